@@ -1,0 +1,863 @@
+==========================
+cuyahoga-ifc specification
+==========================
+
+The design
+==========
+
+cuyahoga-ifc combines the two IF branches of a space-diversity microwave
+receiver. It sits in the modem chip between the converter interface and the
+demodulator. Both branches arrive as 12-bit I/Q samples at 100 MS/s on
+clk_adc. Each branch is written into a bulk-delay buffer and read out in the
+clk_core domain (140 MHz). There the diversity branch is delayed by a
+fraction of a sample in a Farrow filter, multiplied by a complex weight and
+added to the main branch. The sum leaves for the demodulator as 16-bit I/Q
+with a valid flag, at most one sample per core cycle and 100 MS/s sustained.
+
+Two loops keep the branches aligned and in phase. A delay discriminator of
+L complex correlators measures the differential delay, first by a
+correlation sweep over lags of -128 to +128 samples (acquisition) and then
+by early-late correlation (tracking). An LMS loop sets the complex weight
+from the demodulator's slicer error. A supervisor freezes both loops while
+either branch fades, and sequences acquisition into tracking. You reach the
+settings and status over a serial register ring on clk_ring.
+
+In normal operation you release the three resets and do nothing else. The
+default settings reach the core, acquisition starts with both buffer delays
+at 8 samples, and combined samples flow as soon as the buffers hold enough
+history. After two sweeps agree, the block sets the buffer delays from the
+correlation peak and enters tracking, where the main delay is held and the
+diversity delay and fraction follow the tracking loop while the LMS loop
+cophases the branches. A fade freezes both loops, and recovery resumes them.
+
+The block is implemented flat, as one level named ``cuyahoga_ifc``, in IHP
+SG13G2 with six of the kit's SRAM macros. Its size is about 32,000 placed
+cells (estimate). A partition would add port budgets and a second share of
+the IR-drop limit and would not shorten the layout run.
+
+Units and pipeline
+==================
+
+Every unit is in the RTL at full size. Module names start with ``ifc_``,
+one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
+
+   * - Unit
+     - Module
+     - Clock
+     - Content
+   * - Branch ingress, two copies
+     - ifc_ingress
+     - clk_adc
+     - Input registers of one branch, zero when its valid is low
+   * - Write counter
+     - ifc_write_counter
+     - clk_adc
+     - Shared write address of both buffers, 9-bit Gray count of slots written
+   * - Bulk-delay read
+     - ifc_bulk_read
+     - clk_core
+     - Four-flop count synchronizer, read addresses, pairing, integer step
+   * - Fractional delay
+     - ifc_farrow
+     - clk_core
+     - Cubic Lagrange Farrow filter on the diversity branch, main branch
+       delayed to match
+   * - Combiner
+     - ifc_combiner
+     - clk_core
+     - y = 8m + w F, rounded and saturated to 16 bits, dem_out registers
+   * - Weight loop
+     - ifc_weight_loop
+     - clk_core
+     - Error input registers, 64-entry history, complex multiply, weight
+       accumulators
+   * - Snapshot capture
+     - ifc_snapshot
+     - clk_core
+     - 8-bit rounding, packing, ping-pong capture into four 1P macros
+   * - Correlator bank
+     - ifc_correlator_bank, ifc_correlator_lane
+     - clk_core
+     - L complex multiply-accumulate lanes, diversity tap register, one
+       shared magnitude unit
+   * - Peak search
+     - ifc_peak_search
+     - clk_core
+     - Largest magnitude of a sweep, its lag and neighbours
+   * - Delay loop
+     - ifc_delay_loop
+     - clk_core
+     - tau, PI filter, delay split, loss of lock, manual override
+   * - Branch power and fade
+     - ifc_power_detect
+     - clk_core
+     - Leaky power average per branch, fade and recovery
+   * - Loop supervisor
+     - ifc_supervisor
+     - clk_core
+     - IDLE, ACQUIRE, CONFIRM, TRACK and FADE states
+   * - Register ring
+     - ifc_ring_node, ifc_registers
+     - clk_ring
+     - Frame decode and forward, settings registers, status copy
+   * - Settings and status transfer
+     - ifc_settings_sync
+     - clk_ring, clk_core
+     - Held banks with toggle request and acknowledge, both directions
+   * - Clock controllers, two copies
+     - ifc_clock_controller
+     - clk_core or clk_adc, clk_scan
+     - Clock gate and clock mux at the root of each fast tree
+   * - Reset synchronizers
+     - ifc_reset_sync
+     - each
+     - Asynchronous assertion, two-flop release, test bypass
+   * - Wrappers
+     - ifc_sram_2p, ifc_sram_1p, ifc_clock_gate, ifc_clock_mux, ifc_sync
+     -
+     - The only modules that instantiate kit cells or macros
+
+The core pipeline runs every clk_core cycle and carries a valid bit, since
+samples arrive at 100 MS/s against 140 MHz (about 1.4 core cycles a sample).
+Registers that hold sample history (Farrow taps, diversity tap register,
+power averages) advance only on valid samples. Each stage holds at most one
+12x12-bit multiply plus an add, or one adder chain of about 24 bits, to meet
+7.142 ns at the slow corner. Every output port is driven by a register.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 24 20
+
+   * - Instance
+     - Macro
+     - Ports and clocks
+     - Content
+   * - u_bulk_main, u_bulk_div
+     - RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um)
+     - A writes on clk_adc, B reads on clk_core
+     - 256 samples of 12-bit I/Q
+   * - u_snap_main0, u_snap_main1, u_snap_div0, u_snap_div1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 x 118.78 um)
+     - clk_core
+     - 512 samples of 8-bit I/Q, two a word
+
+A bulk-delay word holds I in bits 11:0 and Q in bits 23:12, and bits 31:24
+are 0. A snapshot word j holds sample 2j in bits 15:0 and sample 2j+1 in
+bits 31:16, with I in the low byte of each half. The wrappers tie the BIST
+inputs inactive and A_DLY and B_DLY to 1. Read data is registered at the
+macro pins with no logic ahead of the register, because the macro's
+clock-to-output takes most of the period (see `SRAM read path`_). The 2P
+macro has no conflict handling between its ports, so the bulk-delay reader
+keeps the distance rule of `Bulk-delay buffers`_.
+
+Data path arithmetic
+====================
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Quantity
+     - Format
+   * - ADC sample
+     - 12-bit two's complement
+   * - Slicer error
+     - 10-bit two's complement, LSB equal to one ADC LSB, decision minus
+       received sample (decision - y/8)
+   * - tau
+     - 17-bit signed, samples with 8 fractional bits (Q9.8); floor(tau) is
+       tau >>> 8 and mu is tau[7:0], unsigned in steps of 1/256
+   * - Weight w
+     - 16-bit signed I and Q, Q2.14 (16384 is 1.0), the top 16 bits of a
+       32-bit signed accumulator per component
+   * - dem_out
+     - 16-bit signed with 3 fractional bits relative to the ADC LSB (a main
+       sample m alone leaves as 8m)
+
+All shifts below are arithmetic and round toward minus infinity. sat\ *N*
+saturates to the signed *N*-bit range.
+
+Combiner
+--------
+
+Output sample k counts combined samples since the reader last restarted.
+Dm is the main buffer delay, Dd the diversity buffer delay and mu the
+fraction::
+
+    re = 8*m_i[k-Dm-1] + ((w_i*f_i - w_q*f_q + 1024) >>> 11)
+    im = 8*m_q[k-Dm-1] + ((w_i*f_q + w_q*f_i + 1024) >>> 11)
+    dem_out_i = sat16(re),  dem_out_q = sat16(im)
+
+where f = F(k) is the Farrow output.
+
+Farrow filter
+-------------
+
+The Farrow filter is a cubic Lagrange interpolator on the taps
+a = d[k-Dd], b = d[k-Dd-1], c = d[k-Dd-2] and e = d[k-Dd-3], per component::
+
+    g3 = -a + 3b - 3c + e
+    g2 = 3a - 6b + 3c
+    g1 = -2a - 3b + 6c - e
+    h2 = g2 + ((g3 * mu) >>> 8)
+    h1 = g1 + ((h2 * mu) >>> 8)
+    h0 = (h1 * mu) >>> 8
+    F  = sat12(b + ((h0 * 683) >>> 12))
+
+The factor 683/4096 stands for 1/6. With mu = 0, F(k) = d[k-Dd-1], so both
+branches carry one extra sample of delay and the delay added to the
+diversity branch relative to the main branch is (Dd + mu/256) - Dm = tau.
+
+Rounding to 8 bits
+------------------
+
+Snapshots and the tracking correlators use 8-bit samples::
+
+    s8 = sat8((s12 + 8) >>> 4)
+
+Validity
+--------
+
+Output k is sent (dem_out_valid = 1) only if every input sample that it
+uses was written after the last restart of the reader, that is
+k >= max(Dm + 1, Dd + 3) counted in samples since the restart, where Dm
+and Dd are the largest values in force since then. Earlier outputs are not
+sent.
+
+Bulk-delay buffers
+==================
+
+One write counter (ifc_write_counter) serves both buffers. A sample slot is
+written to both buffers in every clk_adc cycle in which adc_main_valid or
+adc_div_valid is high. A branch whose valid is low in that cycle writes
+zero, so the branches stay aligned and a one-sided loss shows as zero power.
+The input pins are registered once (ifc_ingress, one copy per branch) and
+then written at the counter's address.
+
+The 9-bit count of slots written crosses to clk_core as a Gray code through
+a four-flop synchronizer. This is two stages more than the reset
+synchronizer, so that after a clk_adc reset the reader is cleared before a
+restarted count arrives.
+
+The reader (ifc_bulk_read) forms output k when the synchronized count shows
+sample k written in both buffers. It reads main entry (k - Dm) mod 256 and
+the diversity entries that the Farrow taps need. Delays above 240 are
+clamped to 240.
+
+Distance between written and read entries
+-----------------------------------------
+
+The write pointer leads every entry read by at least 1 and at most 250
+entries. The lower bound holds because the reader reads only entries that
+the synchronized count covers, and the count reaches clk_core through four
+flops after the write. No entry is therefore read in the cycle in which it
+is written. The upper bound is 243 entries for the oldest tap
+(k - Dd - 3 with Dd at 240), plus at most 7 entries for the Gray register,
+the synchronizer and the reader's catch-up after a tap reload. Because 250
+is less than 256, no entry is overwritten before it is read, so neither
+buffer overflows or underflows.
+
+Delay split
+-----------
+
+tau is the delay added to the diversity branch relative to the main branch.
+It is split by floor::
+
+    Dd = Dm + floor(tau),   mu = tau[7:0]
+
+In tracking Dm is held at the value set at confirmation, and only Dd and mu
+follow tau, so the demodulator's input never slips a sample. A tau that
+would take Dd outside 0 to 240 restarts acquisition. With
+CONTROL.manual_delay = 1, Dm, Dd and mu come from MANUAL_DELAY_MAIN,
+MANUAL_DELAY_DIV and MANUAL_FRACTION instead.
+
+Integer step
+------------
+
+The tap register holds the four newest diversity samples, and for output k
+it must hold d[k-Dd] to d[k-Dd-3]. A change of the integer delay is applied
+in the tap register on the same output as the new fraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change since the last output
+     - Tap register
+   * - Dd unchanged
+     - One new sample is pushed
+   * - Dd rose by 1
+     - No sample is pushed (taps hold)
+   * - Dd fell by 1
+     - Two samples are pushed, the second read in a spare core cycle
+   * - Any other change of Dd, or any change of Dm
+     - All four taps are reloaded (up to four read cycles) before the next
+       output
+
+No output is dropped or repeated because of a step. The reader catches up
+afterwards, since it can form one output per core cycle and a core cycle is
+about 0.71 of a sample period.
+
+Acquisition and tracking
+========================
+
+Acquisition
+-----------
+
+When acquisition starts, Dd is set equal to Dm, mu is set to 0, older
+snapshots are discarded, and both delays are held until confirmation. Dm
+keeps its value, which is 8 after a reset. Snapshots are taken at the
+reader's output, ahead of the Farrow filter, from the pairs
+(m[k-Dm], d[k-Dd]) rounded to 8 bits, starting 8 samples after the delays
+are applied.
+
+A snapshot is 512 consecutive pairs, written into the idle buffer of each
+ping-pong pair while the other buffer is swept. A sweep computes, for lags
+l = -128 to +128, on the 8-bit samples::
+
+    C(l)   = sum over n = 128..383 of m[n] * conj(d[n + l])
+    re     = sum(m_i*d_i + m_q*d_q)
+    im     = sum(m_q*d_i - m_i*d_q)
+    mag(l) = max(|re|, |im|) + (min(|re|, |im|) >> 1)
+
+re and im are exact 26-bit sums. In pass number p the L lanes take lags
+-128 + p*L + j (j = 0 to L-1). Lanes beyond +128 are masked in the peak
+search, and diversity word addresses stop at 255. A pass takes 256 cycles
+plus at most 16 cycles of pipeline, and a sweep takes ceil(257/L) passes.
+The peak is the lag of largest magnitude, the smallest lag on a tie. Its
+neighbours are mag(p-1) and mag(p+1), or 0 beyond the ends.
+
+Acquisition is confirmed when two successive sweeps, on successive
+snapshots, give peaks p1 and p2 with ``|p2 - p1| <= 1``. Otherwise p1 takes
+the value p2 and another sweep follows. On confirmation::
+
+    tau = -p2 * 256           (fraction 0)
+    Dm  = max(0, p2) + 8
+    Dd  = Dm - p2
+
+and the weight restarts from WEIGHT_INIT. For example, a diversity signal
+37 samples late peaks at p = +37 and gives tau = -37, Dm = 45 and Dd = 8.
+
+Tracking
+--------
+
+In tracking the lanes correlate the live aligned streams at the Farrow
+output, the main sample m[k-Dm-1] and F(k), each rounded to 8 bits, over a
+window of 2^TRACK_WINDOW valid samples. Lane 0 takes lag -1 (early), lane 1
+lag +1 (late), lane 2 lag 0 (prompt), and lanes 3 and 4, where L allows,
+lags -2 and +2. At each window end, with E = mag(-1) and T = mag(+1)::
+
+    S     = E + T
+    n     = position of the leading one of S (0 if S = 0)
+    e     = sat12(((T - E) <<< 8) >>> n)       (0 if S = 0)
+    integ = sat20(integ + e)
+    u     = (e >>> KP) + (integ >>> KI)
+    tau   = tau - u
+
+The delay loop runs only in TRACK with CONTROL.track_enable = 1. If
+``|e| >= 255`` in four successive windows, lock is lost and acquisition
+restarts. The prompt magnitude of the last window is reported in
+TRACK_PROMPT.
+
+Acquisition time
+----------------
+
+L is 3 (``LANES`` in the shared package). A sweep takes at most
+ceil(257/L) x (256 + 16) core cycles. Confirmation needs the first snapshot
+(520 samples from the start, about 5.2 us) and at least two sweeps, since
+the second snapshot is captured while the first is swept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - L
+     - Passes
+     - Sweep, cycles (max)
+     - Sweep at 140 MHz
+     - First confirmation
+   * - 2
+     - 129
+     - 35,088
+     - 250.6 us
+     - 506 us
+   * - 3
+     - 86
+     - 23,392
+     - 167.1 us
+     - 339 us
+   * - 4
+     - 65
+     - 17,680
+     - 126.3 us
+     - 258 us
+   * - 5
+     - 52
+     - 14,144
+     - 101.0 us
+     - 207 us
+
+The 16 cycles of pass pipeline are a bound. A run that measures less is
+within this table.
+
+Weight loop
+===========
+
+The LMS update is, per output whose error arrives::
+
+    p_re = e_i*x_i + e_q*x_q
+    p_im = e_q*x_i - e_i*x_q                 (exact)
+    acc  = sat32(acc + (p <<< LMS_STEP))     (per component)
+    w    = acc[31:16]
+
+where x = F(k) of that output and e is the error at the input register.
+CONTROL.err_negate negates the error at the input register, saturating to
+-512 to +511.
+
+If dem_out_valid is presented in cycle c, its error is presented in cycle
+c + ERR_LATENCY. A history indexed by a free-running cycle counter, 64
+entries of (x, valid), supplies x when the error is registered. An error
+cycle updates the weight only if dem_err_valid = 1 and the history shows an
+output in cycle c. A cycle in which dem_err_valid differs from the history
+increments ERR_MISMATCH (saturating) and updates nothing.
+
+The loop runs only in TRACK with CONTROL.lms_enable = 1 and no fade. acc
+restarts from WEIGHT_INIT << 16 on confirmation and after reset. With
+CONTROL.manual_weight = 1 the weight is WEIGHT_INIT and acc follows it.
+
+The path from the error pins to the weight register may take at most 5
+clk_core cycles. The loop uses 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register
+   * - 1
+     - dem_err_i, dem_err_q and dem_err_valid at the pins, x from the history
+   * - 2
+     - Partial products of e x conj(x)
+   * - 3
+     - Sums p_re and p_im
+   * - 4
+     - acc, and with it the weight
+
+Branch power, fade and the supervisor
+=====================================
+
+For each branch and each valid pair at the reader's output::
+
+    p     = i*i + q*q                                   (24 bits)
+    acc32 = acc32 + (((p << 8) - acc32) >>> POWER_SHIFT)  (signed difference)
+    power = acc32[31:16]
+
+For a constant-envelope signal of amplitude A (in ADC LSB) the power settles
+at A^2/256, so the default FADE_LEVEL of 256 is an amplitude of 256 and the
+default RECOVER_LEVEL of 512 an amplitude of about 362. The average settles
+over about 2^POWER_SHIFT samples.
+
+A fade is declared when either power falls below FADE_LEVEL. It ends when
+both powers are at or above RECOVER_LEVEL for RECOVER_HOLDOFF consecutive
+valid samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Code
+     - State
+     - Behaviour
+   * - 0
+     - IDLE
+     - CONTROL.acq_enable = 0 or CONTROL.manual_delay = 1. The delays hold,
+       or follow the manual registers.
+   * - 1
+     - ACQUIRE
+     - First sweep after the start of acquisition
+   * - 2
+     - CONFIRM
+     - Further sweeps until two agree, then TRACK
+   * - 3
+     - TRACK
+     - Delay loop and weight loop run as enabled
+   * - 4
+     - FADE
+     - Entered from ACQUIRE, CONFIRM or TRACK. tau and w are held.
+
+On recovery from FADE, a fade entered from TRACK resumes tracking, and a
+fade entered from ACQUIRE or CONFIRM restarts acquisition from its start.
+The sweep in progress is abandoned. A reacquire command (CONTROL bit 8
+written as 1) restarts acquisition from any state but IDLE. Loss of lock and
+a Dd out of range restart acquisition too. STATE.locked is 1 in TRACK and
+in a FADE entered from TRACK. ACQUISITIONS counts every start of
+acquisition.
+
+Clocks, modes and clock controllers
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - clk_core
+     - 7.142 ns (140 MHz)
+     - North edge, shared with the demodulator
+     - Core logic, B ports of the 2P macros, snapshot macros
+   * - clk_adc
+     - 10.0 ns
+     - West edge, from the converter interface
+     - Ingress, write counter, A ports of the 2P macros
+   * - clk_ring
+     - 40.0 ns
+     - North edge
+     - Register ring
+   * - clk_scan
+     - 20.0 ns
+     - North edge, test clock
+     - Every flop in shift, the ring domain in capture
+
+The three functional clocks are asynchronous to each other. Constraint
+clock names start with the name of their master clock (clk_core_occ, for
+example), because the specification's limits find clocks by these
+prefixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocking
+   * - func
+     - 0
+     - 0
+     - Functional clocks, gates open
+   * - shift
+     - 1
+     - 1
+     - Every flop on clk_scan, eight chains
+   * - capture
+     - 1
+     - 0
+     - Two full-rate pulses from the controller that test_capture_adc
+       selects, the ring domain on clk_scan
+
+There are two clock controllers, u_occ_core on clk_core and u_occ_adc on
+clk_adc. Each has an integrated clock gate (ifc_clock_gate, its test enable
+tied low) on the fast clock, followed by a clock mux (ifc_clock_mux) whose
+select is test_mode & scan_en, so that clk_scan drives the tree in shift.
+The gate enable is ~test_mode | pulse. The controller's own flops, a
+two-flop scan_en synchronizer and a three-flop pulse shift register, run on
+the raw fast clock and are cleared while scan_en is high. After the
+synchronized fall of scan_en they open the gate for exactly two fast clock
+pulses, in the controller that test_capture_adc selects (1 for clk_adc, 0
+for clk_core), so the two controllers never pulse in the same capture.
+These five flops in each controller are the only flops that are not scan
+flops, and their instance names contain ``u_occ_``.
+
+The mux switches only while both of its inputs are low. The gate is closed
+while scan_en is high, and the test protocol holds clk_scan low for one scan
+period before and after each change of scan_en, so no pulse is cut short.
+clk_ring passes a plain clock mux (u_ring_clock_mux) that selects clk_scan
+when test_mode = 1.
+
+Functional clock gates are ifc_clock_gate instances (sg13g2_slgcp_1, with
+GATE as enable and SCE as scan_en). They clock the banks that are idle for
+long stretches: correlator lane accumulators, snapshot packing, the
+weight-loop history, and the settings and status banks. Each gate drives at
+most eight flops and stands at a leaf of the tree, so that it replaces a
+leaf buffer and adds no stage.
+
+Resets
+======
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer (ifc_reset_sync). In test mode
+the pin drives the flops directly. A reset seen from another domain (rst_adc_n
+in clk_core, and each side's reset at the other side of the settings
+handshake) passes a two-flop ifc_sync in that domain and is applied as a
+synchronous clear. No running flop of one domain is cleared asynchronously
+by another domain's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset alone
+     - Effect
+   * - rst_adc_n
+     - The ingress registers and the write counter clear, and the converter
+       inputs are ignored. In clk_core the synchronized reset clears the
+       reader and restarts acquisition. No output is sent until the
+       restarted counts satisfy the validity rule.
+   * - rst_core_n
+     - All clk_core logic clears, dem_out_* are 0 and dem_err_* are
+       ignored. The ring side sees the reset and sends the whole settings
+       bank again after release. The core holds its logic idle until that
+       bank has arrived. The reader loads its index from the first
+       synchronized count, so no stale sample leaves.
+   * - rst_ring_n
+     - The ring node and the registers return to their defaults,
+       ring_out_* are 0 and frames are ignored. After release the default
+       bank is sent to the core.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum length
+     - Derivation
+   * - rst_adc_n
+     - 8 clk_adc cycles (80 ns)
+     - The counter's Gray output is 0 from the assertion, and the
+       four-flop synchronizer shows 0 after at most 5 clk_core edges
+       (35.7 ns). The synchronized clear in clk_core releases 2 to 3
+       clk_core cycles after the pin, so the reset must last at least
+       35.7 - 14.3 = 21.4 ns for the reader to leave its clear on a count
+       of 0. 80 ns is about four times this.
+   * - rst_core_n
+     - 4 clk_ring cycles (160 ns)
+     - The ring side samples the reset through two flops on clk_ring. A
+       reset of 160 ns is sampled low by at least three clk_ring edges
+       clear of the setup and hold window, so the ring side always sees
+       it and sends the bank again.
+   * - rst_ring_n
+     - 4 clk_ring cycles (160 ns)
+     - The core side samples it through two flops on clk_core, which needs
+       a little more than one clk_core period (7.142 ns). The ring domain
+       itself clears asynchronously. The same 160 ns as rst_core_n gives a
+       wide margin.
+
+These lengths hold alone and together. The testbench uses exactly these
+lengths.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - From
+     - To
+     - Signal and scheme
+   * - clk_adc
+     - clk_core
+     - 9-bit Gray write count from a register, four flops per bit
+   * - clk_adc
+     - clk_core
+     - Buffer data through the 2P macros, read only after the count shows
+       it written (distance rule)
+   * - rst_adc_n
+     - clk_core
+     - Two-flop ifc_sync, synchronous clear of the reader and restart
+   * - clk_ring
+     - clk_core
+     - Held settings bank, request toggle through two flops, acknowledge
+       toggle back through two flops
+   * - clk_core
+     - clk_ring
+     - Held status bank, the same handshake in the other direction
+   * - rst_core_n, rst_ring_n
+     - the other side of the handshake
+     - Two-flop ifc_sync, synchronous clear of the handshake flops
+   * - scan_en
+     - clk_core, clk_adc
+     - Two-flop synchronizer inside each clock controller
+
+A bank's data is copied only after its request toggle has passed the
+synchronizer, and is held until the acknowledge returns. The paths of the
+bank data and of the macro data are bounded by a maximum delay, never cut
+by a false path. test_mode and test_capture_adc are static.
+
+Floorplan and budgets
+=====================
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Two 2P macros, 702.83 x 136.97 um
+     - 192,533 um2
+   * - Four 1P macros, 416.64 x 118.78 um
+     - 197,954 um2
+   * - Standard cells after scan, clock tree and repair (estimate)
+     - 570,000 um2
+   * - Total
+     - 960,487 um2
+   * - Core at 53% utilization
+     - 1,812,240 um2
+   * - Core at 1.5:1
+     - 1649 x 1099 um
+
+Utilization is the cell and macro area over the core area. The die is the
+core plus the core margin on each side. Because the standard-cell area is
+an estimate, the outline is fixed again from the measured area at RTL
+freeze.
+
+Macro placement
+---------------
+
+Data flows west to east. The 2P macros sit in the west corners, u_bulk_main
+at the south-west with its pins facing north and u_bulk_div at the
+north-west with its pins facing south. The converter pins, clk_adc and its
+controller lie on the west edge between them. The snapshot macros sit in the
+east corners, u_snap_main0 and u_snap_main1 along the south edge and
+u_snap_div0 and u_snap_div1 along the north edge, pins facing the center,
+the two of a pair 10 um apart. Every pin of these macros is on one long
+edge. The bulk-delay read, Farrow filter and supervisor take the west
+center, the correlator bank and delay loop the band between the snapshot
+pairs, and the combiner and weight loop the east edge beside the
+demodulator pins. Halos are 20 um where pins face logic, and the channel
+between a 2P macro and a snapshot pair is at least 40 um.
+
+North macro row
+---------------
+
+Along the north edge, u_bulk_div and the u_snap_div pair take
+702.83 + 416.64 + 10 + 416.64 = 1546.1 um. In a core 1649 um wide this
+leaves a gap of 102.6 um (estimate), which serves as the 40 um channel and
+as the entry for the 28 north pins at about 3.7 um pitch. The row fits
+while the core is at least 1546.1 + 28 x 3 = 1630 um wide, that is while
+the standard-cell area is at least about 548,000 um2 at 53% and 1.5:1. If
+the outline fixed at RTL freeze is narrower, each snapshot pair stands
+rotated in its east corner (247.6 um wide and 416.6 um tall).
+
+Insertion delay
+---------------
+
+The insertion delay from a clock port to any flop or SRAM clock pin,
+controller included, is at most 2.7 ns on clk_core and clk_adc in func and
+capture. It balances against the demodulator's and the converter
+interface's trees. The clk_core controller is placed below its pin near the
+middle of the north edge, so that its tree reaches the west 2P macros and
+the east output registers alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Budget (estimate)
+   * - Controller gate and mux
+     - 0.55 ns
+   * - Trunk to the farthest corner, about 1.8 mm
+     - 0.80 ns
+   * - Tree, clock gates at the leaves
+     - 1.10 ns
+   * - Margin
+     - 0.25 ns
+   * - Total
+     - 2.70 ns
+
+Insertion is measured at every corner with the late derate, and the
+largest figure counts.
+
+Skew
+----
+
+Skew within each domain is at most 0.6 ns. Both trees reach both 2P
+macros, whose A_CLK and B_CLK pins lie 29.4 um apart. In shift, clk_scan
+reaches flops through the clk_core controller, the ring mux and the clk_adc
+controller. The test-only clk_scan legs to the ring mux and to the clk_adc
+controller carry matched delay, so that every flop sees clk_scan within
+0.6 ns.
+
+Power grid and IR drop
+----------------------
+
+The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, which carry the block's supply pins. The SRAMs' Metal4 supply pins
+are crossed by Metal5 straps. The block uses no TopMetal2, which belongs to
+the chip grid. Signals route on Metal1 to Metal5 and TopMetal1.
+
+Static IR drop is at most 2% of the supply on each rail (24 mV at 1.2 V),
+from the feed points where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps. The drop in the chip's grid up to those points adds to
+the block's, so the chip's own share of its limit must allow for it. The
+feed-point assumption is stated in the integration notes.
+
+SRAM read path
+--------------
+
+The clock-to-output figures below are read from the macros' slow Liberty
+(slow_1p08V_125C) in the PDK's sg13g2_sram library.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Arc
+     - Table range
+     - At 0.19 ns slew, 5 fF
+   * - 2P, B_CLK to B_DOUT
+     - 5.25 to 5.57 ns
+     - 5.33 ns
+   * - 1P, A_CLK to A_DOUT
+     - 5.13 to 5.44 ns
+     - 5.19 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - clk_core path from the 2P macro
+     - Time
+   * - Period
+     - 7.142 ns
+   * - Setup uncertainty
+     - -0.215 ns
+   * - Clock-to-output
+     - -5.33 ns
+   * - Late derate, 5% of the clock-to-output
+     - -0.27 ns
+   * - Setup of the capturing scan flop (estimate)
+     - -0.40 ns
+   * - Left for the wire and the clock skew between macro and register
+     - 0.93 ns
+
+The read data is therefore registered at the macro pins, and the register
+is placed beside them.
+
+Open points
+===========
+
+- A frame cut short after its 20th bit has already started to leave the
+  node, with its op and hop fields, when the cut is seen. What those
+  forwarded fields carry is not yet specified.
+- The order of supervisor events that meet in one cycle (a fade with loss
+  of lock, a Dd out of range, a confirmation or a reacquire command) is not
+  yet specified, and the outcomes differ.
+- The state that a reacquire command leaves during FADE is not yet
+  specified.
+- The width in which tau - u is formed, and whether it saturates, is not
+  yet specified.
+- The power average's accumulator width is not yet specified for
+  p = 2^23 (both components at -2048), where p << 8 exceeds the signed
+  32-bit range.
+- The core margin between core and die is set by the floorplan.
