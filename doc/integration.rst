@@ -1,0 +1,251 @@
+==============================
+cuyahoga-ifc integration notes
+==============================
+
+cuyahoga-ifc sits in the modem chip between the converter interface and the
+demodulator. It takes both branches on clk_adc from the west edge, hands
+the combined samples to the demodulator on clk_core at the east edge, and
+takes the slicer error back on the same edge. Settings and status travel on
+the register ring, and the test pins enter at the north edge. The chip
+carries one instance. This document gives what you need to place it, clock
+it, reset it, test it and feed its supplies. The ports and registers are in
+the interface document, and the derivations in the specification.
+
+Pins and edges
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - adc_main_i[11:0], adc_main_q[11:0], adc_main_valid,
+       adc_div_i[11:0], adc_div_q[11:0], adc_div_valid, clk_adc, rst_adc_n
+     - 52
+   * - East
+     - dem_out_i[15:0], dem_out_q[15:0], dem_out_valid, dem_err_i[9:0],
+       dem_err_q[9:0], dem_err_valid
+     - 54
+   * - North
+     - clk_core, rst_core_n, clk_ring, rst_ring_n, clk_scan,
+       ring_in_frame, ring_in_data, ring_out_frame, ring_out_data,
+       test_mode, test_capture_adc, scan_en, scan_in[7:0], scan_out[7:0]
+     - 28
+   * - South
+     - None
+     - 0
+
+The north pins enter through a gap of about 100 um between the macro rows
+(estimate, fixed with the outline at RTL freeze). The block routes signals
+on Metal1 to Metal5 and TopMetal1, and uses no TopMetal2.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 48
+
+   * - Clock
+     - Period
+     - Insertion budget
+     - Balance with
+   * - clk_core
+     - 7.142 ns
+     - 2.7 ns max, func and capture
+     - The demodulator's tree
+   * - clk_adc
+     - 10.0 ns
+     - 2.7 ns max, func and capture
+     - The converter interface's tree
+   * - clk_ring
+     - 40.0 ns
+     -
+     - The ring's neighbours, within the 22 ns port budget
+   * - clk_scan
+     - 20.0 ns
+     -
+     - The tester's chain ends
+
+The insertion delay counts from the clock port to any flop or SRAM clock
+pin, the clock controller included, and is measured at every corner with
+the late derate. The port budgets below count from the mean clock arrival
+at the block's registers, not from the clock port. Your tree must
+therefore deliver clk_core to the demodulator's registers on the east
+edge, and clk_adc to the converter interface's registers on the west edge,
+at the block's mean insertion delay for each corner. Skew inside the block
+is at most 0.6 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure to confirm
+     - Slow corner
+     - Fast corner
+   * - Mean insertion delay, clk_core
+     - not yet measured
+     - not yet measured
+   * - Mean insertion delay, clk_adc
+     - not yet measured
+     - not yet measured
+
+The measured figures are recorded with the runs once the block has a clock
+tree, and this table is filled from them.
+
+The three functional clocks are asynchronous to each other. The block
+handles every crossing between them, so you need no relation between
+their phases.
+
+Resets
+======
+
+Each domain has its own active-low reset pin. You can assert each one
+asynchronously, alone or with the others, and release them in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - rst_adc_n
+     - 8 clk_adc cycles (80 ns)
+     - Samples are accepted from the fourth clk_adc edge after release
+   * - rst_core_n
+     - 4 clk_ring cycles (160 ns)
+     - The core waits for its settings bank from the ring, then resumes
+   * - rst_ring_n
+     - 4 clk_ring cycles (160 ns)
+     - Frames are accepted from the fourth clk_ring edge after release
+
+The clocks must run during a reset of the minimum length, since the other
+domains see each reset through synchronizers. A reset of clk_ring alone
+returns the settings to their defaults, which enable acquisition, so the
+block works without ring access. In both test modes the reset pins drive
+the flops' asynchronous clears directly, without the synchronizers.
+
+Port timing
+===========
+
+The budgets below are the external delays at the ports, counted from the
+mean clock arrival at the block's registers. Every port is timed with an
+sg13g2_buf_4 driver and a 20 fF load. The last column is what is left
+inside the block for the path between the pin and its register at the
+slow corner, after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 18 22 28
+
+   * - Ports
+     - Clock
+     - Modes
+     - External delay
+     - Left inside
+   * - adc_*
+     - clk_adc
+     - func, capture
+     - input 0.5 min, 4.0 max
+     - 5.70 ns
+   * - dem_err_*
+     - clk_core
+     - func, capture
+     - input 0.5 min, 3.6 max
+     - 3.33 ns
+   * - dem_out_*
+     - clk_core
+     - func, capture
+     - output 0.0 min, 3.2 max
+     - 3.73 ns
+   * - ring_in_*, ring_out_*
+     - clk_ring
+     - func
+     - 22 ns in and out
+     - 16.8 ns
+   * - ring_in_*, ring_out_*
+     - clk_scan
+     - shift, capture
+     - 40% of the period, 8 ns
+     - 11.4 ns
+   * - test_*, scan_*
+     - clk_scan
+     - shift, capture
+     - 40% of the period, 8 ns
+     - 11.4 ns
+
+In shift and capture the ring domain runs on clk_scan, so its ports take
+the test ports' budget.
+
+Test
+====
+
+Every flop is a scan flop except the ten flops of the two clock
+controllers (instance names contain ``u_occ_``). The flops are stitched
+into eight chains, balanced within one flop, from scan_in[i] to
+scan_out[i]. Chains follow clock domains where they can, and a lockup latch
+joins segments of different trees. Functional clock gates are open in
+shift, because their test enable is scan_en.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - What the tester does
+   * - shift
+     - 1
+     - 1
+     - Clocks clk_scan at up to 50 MHz. Every flop shifts on clk_scan.
+   * - capture
+     - 1
+     - 0
+     - Runs clk_core and clk_adc at full rate. Sets test_capture_adc
+       before the capture (1 for the clk_adc domain, 0 for the clk_core
+       domain). Gives clk_scan pulses for the ring domain.
+
+The protocol holds clk_scan low for one scan period (20 ns) before and
+after each change of scan_en. Within the capture, the controller that
+test_capture_adc selects synchronizes the fall of scan_en on its own fast
+clock and then passes exactly two full-rate pulses. The other controller
+passes none, so the two fast domains never capture together. scan_en must
+stay low until both pulses have passed. The controller simulation
+(tests/controller) records the pulse count and spacing and shows no pulse
+shorter than half the fast period when scan_en changes at the limits of
+this protocol.
+
+Supplies and IR drop
+====================
+
+The block's supply pins are its TopMetal1 vertical straps. The chip's grid
+on TopMetal2 connects to them with vias where its straps cross them, and
+those crossings are the feed points. The block holds its static IR drop to
+2% of the supply on each rail (24 mV at 1.2 V) from these feed points. The
+drop in the chip's grid up to the feed points comes on top of the block's,
+so the chip must hold its own grid to its share of the chip's limit.
+
+The figure assumes chip TopMetal2 straps of each rail every 200 um in each
+direction, unless the flow's power grid settings state another pitch. Only
+the east-west straps cross the block's TopMetal1 straps, so each TopMetal1
+strap is fed every 200 um along its length, at five or six points over the
+core height of about 1100 um (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Assumption to confirm
+     - Value
+   * - Chip TopMetal2 strap pitch over the block, each rail
+     - 200 um (assumed)
+   * - Static IR drop from the feed points, each rail
+     - not yet measured
+
+If your grid has a coarser pitch, the drop inside the block rises and the
+figure must be measured again with your feed points.
