@@ -1,0 +1,57 @@
+# Synthesis script
+
+# Arguments: top module, output folder, constraints, then the sources
+lassign $argv top out_dir sdc_file
+set sources [lrange $argv 3 end]
+file mkdir $out_dir
+
+set platform /opt/orfs/flow/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# Read the slow corner, cells first since the first library sets the units
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Read the layers and cell outlines for the wire estimate
+read_lef $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $sram/lef/$macro.lef
+}
+
+# Bar the cells that the platform bars, and the scan flops, which the layout
+# swaps in; the wrappers still place their own clock gates
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+  sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}
+
+# Keep every register of the source under its name, storing its own value,
+# so that equivalence and sign-off pair them with the RTL
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_thread_count 4
+
+read_rtl -top $top $sources
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Keep the kit cells that the wrappers place, clock gates that never close included
+set kit_cells [get_cells -hierarchical *.u_cell]
+puts "synth: keeping [llength $kit_cells] placed clock cells"
+if {[llength $kit_cells]} {
+  set_dont_touch $kit_cells
+}
+
+synthesize -stages $out_dir/stages
+
+# Write the netlist, the reference for equivalence and the reports
+write_netlist $out_dir/$top.v
+write_reference -findings $out_dir/reference.findings $out_dir/reference.v
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_design_area > $out_dir/area.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_self_check > $out_dir/self_check.txt
+puts "synth: wrote $out_dir/$top.v"

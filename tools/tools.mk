@@ -1,0 +1,42 @@
+# Synthesis and equivalence rules
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+SYNTH_INPUTS := design.json $(RTL_FILES) sdc/func.sdc $(SDC_PARTS) tools/synth.tcl
+EQUIV_CLOCKS := clk_core clk_adc clk_ring clk_scan
+
+synth: $(SYNTH_NETLIST)
+equiv: $(EQUIV_DIR)/synth/pass
+
+$(SYNTH_DIR)/inputs.sig: FORCE
+	@$(call signature,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+
+# Synthesize the top at the slow corner under the functional constraints
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sig
+	@test -n "$(SYNTH_VERSION)" || { echo "make: gatesyn is not on PATH"; exit 1; }
+	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) sdc/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+$(EQUIV_DIR)/synth/inputs.sig: $(SYNTH_NETLIST) FORCE
+	@$(call signature,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v tools/equiv.sh,$(EQUIV_VERSION))
+
+# Prove the synthesized netlist equal to the RTL
+$(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sig
+	rm -f $@
+	tools/equiv.sh $(TOP) $(SYNTH_DIR) $(SYNTH_NETLIST) $(EQUIV_DIR)/synth "$(EQUIV_CLOCKS)" "scan_en=0"
+	touch $@
+
+# Prove a layout netlist, with its scan chains stitched, equal to the RTL.
+# The layout flow names the netlist in LAYOUT_NETLIST.
+equiv-layout: $(EQUIV_DIR)/layout/pass
+
+$(EQUIV_DIR)/layout/inputs.sig: $(LAYOUT_NETLIST) $(SYNTH_NETLIST) FORCE
+	@test -n "$(LAYOUT_NETLIST)" || { echo "make: no layout netlist is named"; exit 1; }
+	@$(call signature,$@,$(LAYOUT_NETLIST) $(SYNTH_DIR)/reference.v tools/equiv.sh,$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/inputs.sig
+	rm -f $@
+	tools/equiv.sh $(TOP) $(SYNTH_DIR) $(LAYOUT_NETLIST) $(EQUIV_DIR)/layout "$(EQUIV_CLOCKS)" "scan_en=0" "scan_out"
+	touch $@
+
+.PHONY: equiv-layout
