@@ -58,6 +58,7 @@ module ifc_weight_loop_tb;
   longint  model_acc_i = 0;
   longint  model_acc_q = 0;
   int      model_mismatch = 0;
+  bit      model_init_pending = 1'b1;
   int      updates = 0;
   int      saturations = 0;
   int      checked = 0;
@@ -89,7 +90,7 @@ module ifc_weight_loop_tb;
         if (model_mismatch < 65535) model_mismatch++;
         pending_mismatch.delete(t);
       end
-      if (restart || manual) begin
+      if (restart || manual || model_init_pending) begin
         model_acc_i = longint'(signed'(init_i)) * 65536;
         model_acc_q = longint'(signed'(init_q)) * 65536;
       end else if (pending_update.exists(t) && run) begin
@@ -103,6 +104,7 @@ module ifc_weight_loop_tb;
         updates++;
       end
       pending_update.delete(t);
+      if (run) model_init_pending = 1'b0;
 
       // Pair the error on the pins with its history entry
       source = t - clamp_latency(int'(latency));
@@ -184,6 +186,11 @@ module ifc_weight_loop_tb;
     rst_n <= 1'b1;
     @(posedge clk);
     go_quiet(70);
+
+    $display("ifc_weight_loop_tb: initial weight followed until the loop runs");
+    init_i <= 16'h0321;
+    init_q <= 16'hFFF0;
+    go_quiet(5);
 
     $display("ifc_weight_loop_tb: manual weight");
     init_i <= 16'h1234;
