@@ -218,7 +218,10 @@ passes none, so the two fast domains never capture together. scan_en must
 stay low until both pulses have passed. The controller simulation
 (tests/controller) records the pulse count and spacing and shows no pulse
 shorter than half the fast period when scan_en changes at the limits of
-this protocol.
+this protocol. It holds scan_en low for 80 ns, and in its record
+(runs/controller_sim.txt) the second pulse ends at most 39.3 ns after the
+fall of scan_en on clk_core and 55.0 ns on clk_adc. Keep scan_en low for at
+least the 80 ns that it verifies.
 
 Supplies and IR drop
 ====================

@@ -1,0 +1,175 @@
+==========================
+cuyahoga-ifc design review
+==========================
+
+The plan was reviewed before design work began, by readers who had only
+the statement of work and the plan and worked concrete cases through it.
+Findings R1 to R12 come from that review, each with the failing case that
+was shown on the plan. A second review of the fixed plan named C1 to C4
+with their fixes, and their failing cases are written here from those
+fixes. The plan was corrected for all sixteen, and the specification holds
+the corrected design.
+
+The covering tests are named as follows. Testbench runs are the runs of the
+top-level testbench, selected by ``+test=NAME``. The model cases are the
+reference model's cases in tests/cases. Planned means that the test does not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Diversity 37.5 samples late. The early branch (main) was delayed by
+       37 and the diversity branch by 0.5, so the streams left one sample
+       apart and the loop's slope was reversed.
+     - serious
+     - tau is the delay added to the diversity branch, split by floor:
+       Dd - Dm = floor(tau) and mu = tau - floor(tau).
+     - model cases tau_plus_37_5 and tau_minus_37_5 in testbench run datapath,
+       testbench run workload (diversity 37.5 samples late)
+   * - R2
+     - tau dithers around 0. Dm switched between 0 and 1 at each crossing,
+       so the demodulator's input slipped a whole sample.
+     - serious
+     - Dm is set at confirmation to max(0, p) + 8 and held through
+       tracking. Only Dd follows tau, and Dd leaving 0 to 240 restarts
+       acquisition.
+     - testbench run track (tau dithered around 0 and around -5)
+   * - R3
+     - tau steps from 37 + 255/256 to 38. The same entry was read again and
+       the repeated sample entered the taps. The reverse step skipped a
+       sample.
+     - serious
+     - The step is applied in the tap register with the new fraction. The
+       taps hold on +1 and take two samples on -1, using a spare cycle.
+     - testbench run ramp
+   * - R4
+     - At L = 3 the last pass needs diversity sample 512, whose word address
+       wraps to 0.
+     - minor
+     - Lanes beyond +128 are masked in the peak search, and word addresses
+       stop at 255.
+     - testbench run acquire_edges (peaks at +128 and -128, lane past +128
+       masked)
+   * - R5
+     - rst_adc_n alone at a count of 341. The fall to 0 read in clk_core as
+       171 new samples, stale outputs left, and the reader could meet the
+       writer on one 2P entry.
+     - serious
+     - rst_adc_n enters clk_core through a synchronizer and clears the
+       reader, no output leaves until the counts cover the delay, and after
+       a clk_core reset the reader loads its index from the first
+       synchronized count.
+     - testbench runs resets, resets_sweep and resets_together
+   * - R6
+     - Two ring writes, then rst_core_n alone. The core returned to its
+       defaults and no transfer followed, so the core ran with settings that
+       differed from the ring's readback.
+     - serious
+     - Each side's handshake flops are cleared by the other side's reset
+       through a synchronizer, and the whole bank is sent again once both
+       resets have released.
+     - testbench runs resets and resets_sweep (writes, each reset alone,
+       readback and the core following the written values)
+   * - R7
+     - scan_en changes 0.1 ns after a clk_scan edge. The combinational mux
+       select cut a 0.1 ns pulse into part of the tree, or added an edge.
+     - serious
+     - The pulse gate is held closed while scan_en is high, and the test
+       protocol holds clk_scan low for one scan period around each change
+       of scan_en.
+     - controller simulation (tests/controller)
+   * - R8
+     - The controller's own flops stitched into a chain shift at the wrong
+       rate, and clocked from the controller's output they stop their own
+       clock.
+     - serious
+     - These five flops per controller are not scan flops, run on the raw
+       fast clock and are cleared while scan_en is high. They are the only
+       exception to full scan.
+     - floorplan check (scan flops and chains), scan shift simulation
+       through every chain (planned)
+   * - R9
+     - 702.8 + 100 + 416.6 + 40 + 416.6 = 1,676 um of north macro row
+       against a 1,650 um die.
+     - serious
+     - The two macros of a snapshot pair stand 10 um apart, which leaves
+       about 100 um for the 28 north pins. If the frozen outline cannot
+       hold the row, the pairs stand rotated in the east corners.
+     - floorplan check (macro positions, orientations, pin sides)
+   * - R10
+     - In shift and capture the ring flops run on clk_scan (20 ns), where
+       the 22 ns ring budget left about -1.9 ns of slack in and -4 ns out.
+     - serious
+     - In test modes the ring ports are held to 40% of the scan period,
+       like the test ports, and the limits say so.
+     - sign-off timing in shift and capture
+   * - R11
+     - The controller's mux and gate take 0.43 to 0.56 ns at the slow
+       corner, and a gate inside the tree adds 0.29 ns, for 2.75 to 2.89 ns
+       against 2.7 ns.
+     - serious
+     - The controller is budgeted at 0.55 ns, functional clock gates stand
+       at the leaves and drive at most eight flops, and insertion is
+       measured at every corner with the late derate.
+     - insertion-delay script, func and capture (planned)
+   * - R12
+     - In shift clk_scan reached flops through the clk_core tree (about
+       2.3 ns), the ring mux (about 1.0 ns) and the clk_adc controller
+       (about 1.7 ns), a spread of 1.3 to 1.5 ns against 0.6 ns.
+     - serious
+     - The test-only clk_scan legs to the ring mux and to the clk_adc
+       controller carry matched delay.
+     - skew script in shift (planned), sign-off timing in shift and
+       capture (clock check)
+   * - C1
+     - A gap in adc_div_valid alone. With a write count per branch, the
+       diversity count fell behind the main count, and the reader paired
+       samples that were the length of the gap apart from then on.
+     - serious
+     - One write counter serves both buffers. A slot is written to both
+       when either valid is high, and the branch without a sample writes
+       zero.
+     - testbench run datapath (one-sided valid gaps at the full rate)
+   * - C2
+     - A reset of one domain cleared running flops of another domain
+       asynchronously, so their release was not timed against their own
+       clock. With a two-flop count synchronizer, a restarted count could
+       reach the reader as its clear released.
+     - serious
+     - A foreign reset passes a two-flop synchronizer and is applied as a
+       synchronous clear. The Gray count passes four flops, two more than
+       the reset, so the reader is cleared before a restarted count
+       arrives.
+     - testbench runs resets, resets_sweep (reset edges swept over a transfer)
+       and resets_together
+   * - C3
+     - The sign of the slicer error was not stated. A demodulator that
+       returns received minus decision drives the weight away from its
+       optimum.
+     - serious
+     - dem_err is decision minus received, stated at the port, and
+       CONTROL.err_negate inverts it.
+     - testbench run weight (err_negate), testbench run workload (LMS
+       convergence with decision minus received)
+   * - C4
+     - Reacquisition from tracking. Snapshots taken behind the Farrow
+       filter with the old Dd and fraction, or left from before the
+       restart, measured the peak against the old delays, while the
+       confirmation rule assumes Dd = Dm.
+     - serious
+     - When acquisition starts, Dd is set equal to Dm and mu to 0, older
+       snapshots are discarded, and snapshots are taken ahead of the
+       Farrow filter.
+     - testbench run acquire (reacquire in TRACK, DELAY_DIV equal to
+       DELAY_MAIN)
+
+The second review gave no severities. Those of C1 to C4 are the project's
+own reading, since each gives a wrong output or a wrong lock in normal
+operation.
