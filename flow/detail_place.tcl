@@ -1,0 +1,26 @@
+# Detailed placement stage
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage scan_stitch
+set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
+  -clock ${min_clock_layer}-${max_clock_layer}
+
+# Repair slew, load and fanout
+# This also builds the buffer tree of scan_en, which reaches every flop.
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report area and timing
+report_design_area
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage detail_place
+write_def $results_dir/placed.def
+write_verilog $results_dir/placed.v

@@ -1,0 +1,23 @@
+# Timing report of a stage
+
+source [file join [file dirname [info script]] common.tcl]
+set stage $::env(REPORT_STAGE)
+set mode_sdc $::env(REPORT_SDC)
+open_stage $stage $mode_sdc
+
+# Estimate wires from the placement, or from the routes once they exist
+if {$stage in {setup floorplan scan_swap power_grid global_place scan_stitch detail_place}} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
+
+# Report the slow corner
+puts "stage $stage, constraints $mode_sdc"
+report_design_area
+report_worst_slack -max -corner slow
+report_tns -corner slow
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,147 @@
+# Layout settings of cuyahoga_ifc
+
+set design_name cuyahoga_ifc
+
+# Kit and platform
+if {[info exists ::env(PDK_ROOT)]} {
+  set pdk_root $::env(PDK_ROOT)
+} else {
+  set pdk_root /opt/pdk
+}
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+} else {
+  set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
+}
+set sram_dir $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set bulk_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set snapshot_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_lefs [list $sram_dir/lef/$bulk_macro.lef $sram_dir/lef/$snapshot_macro.lef]
+
+# Corners
+set corner_libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${bulk_macro}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${snapshot_macro}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${bulk_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${snapshot_macro}_fast_1p32V_m55C.lib]
+set corners {slow fast}
+
+# Inputs and results
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+proc flow_path {name default} {
+  if {[info exists ::env($name)]} {
+    return [file normalize $::env($name)]
+  }
+  return $default
+}
+set netlist [flow_path FLOW_NETLIST $project_dir/build/synth/cuyahoga_ifc.v]
+set flow_sdc [flow_path FLOW_SDC $project_dir/sdc/func.sdc]
+set results_dir [flow_path FLOW_RESULTS $project_dir/build/flow]
+file mkdir $results_dir
+
+# Cells kept out of logic
+# The clock gate and latch cells stay only where the netlist instantiates
+# them (the wrappers and the lockup latches).
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+  sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1}
+set tie_high_cell sg13g2_tiehi
+set tie_high_port L_HI
+
+# Routing layers
+# TopMetal2 belongs to the chip grid.
+set min_signal_layer Metal1
+set max_signal_layer TopMetal1
+set min_clock_layer Metal2
+set max_clock_layer Metal5
+set forbidden_layers {TopMetal2}
+
+# Tracks
+# The platform's tracks miss the cells' 0.48 x 0.42 um grid, which slows
+# the router, so Metal1 to Metal5 get tracks on that grid.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Floorplan
+# The six macros take 390,500 um2 (2 x 702.83 x 136.97 plus
+# 4 x 416.64 x 118.78). The plan's estimate of 570,000 um2 of cells after
+# scan, tree and repair then needs 1,813,000 um2 of core at 53%, which is
+# the 1,650 x 1,100 um die at 1.5:1. The outline below is derived from the
+# netlist's measured cell area instead: the floorplan adds the area of the
+# scan flops, grows it by the repair allowance and divides by the
+# utilization, so the placed design lands on the target.
+set core_utilization 0.53
+set core_aspect 1.5
+# The margins keep the rows and tracks on the die's own grid.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set repair_allowance 1.06
+
+# Macro placement
+# Both macro types have every pin on their south edge in R0, so MX turns
+# the pins north. The snapshot macros of a pair stand 10 um apart, and at
+# least 40 um of channel separates a 2P macro from a snapshot pair.
+set macro_halo_pins 20.0
+set macro_halo_side 10.0
+set snapshot_pair_gap 10.0
+set macro_channel_min 40.0
+set macro_placement {
+  u_bulk_main    bulk     south west MX
+  u_bulk_div     bulk     north west R0
+  u_snap_main0   snapshot south east MX
+  u_snap_main1   snapshot south east MX
+  u_snap_div0    snapshot north east R0
+  u_snap_div1    snapshot north east R0
+}
+
+# Pins by edge
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_pitch_north 2.4
+set pins_west {adc_main_i* adc_main_q* adc_main_valid clk_adc rst_adc_n
+  adc_div_i* adc_div_q* adc_div_valid}
+set pins_east {dem_out_i* dem_out_q* dem_out_valid dem_err_i* dem_err_q*
+  dem_err_valid}
+set pins_north {ring_in_* ring_out_* test_mode test_capture_adc scan_en
+  scan_in* clk_core clk_scan clk_ring rst_core_n rst_ring_n scan_out*}
+
+# Clock controllers
+set occ_core_pattern *u_occ_core*
+set occ_adc_pattern *u_occ_adc*
+set occ_region_size {60.0 40.0}
+
+# Power grid
+set rail_width 0.44
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+set macro_strap_width 1.8
+set macro_strap_pitch 20.0
+
+# Scan
+# The clock controllers' own flops run on the raw fast clocks and stay
+# plain flops.
+set scan_chain_count 8
+set scan_exclude_pattern *u_occ_*
+set scan_swap {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1
+  sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set lockup_cell sg13g2_dllrq_1
+set scan_out_buffer sg13g2_buf_2
+set scan_enable_port scan_en
+set scan_in_prefix scan_in
+set scan_out_prefix scan_out
+
+# Placement
+set place_density 0.60
+set threads 4

@@ -1,0 +1,354 @@
+# Floorplan and scan check of the placed layout
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+if {[info exists ::env(PLACED_DEF)]} {
+  set def_file $::env(PLACED_DEF)
+} else {
+  set def_file $project_dir/build/flow/placed.def
+}
+if {![file readable $def_file]} {
+  puts "FAIL no placed layout at $def_file"
+  exit 1
+}
+
+# Read the views and the placed layout
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+puts "checking $def_file"
+
+# Record one check
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / $::dbu}]
+}
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+proc near {a b} {
+  return [expr {abs($a - $b) < 1.0}]
+}
+
+# Take the core from the rows
+set rows [$block getRows]
+set core_box [[lindex $rows 0] getBBox]
+lassign [box_microns $core_box] core_left core_bottom core_right core_top
+foreach row $rows {
+  lassign [box_microns [$row getBBox]] x1 y1 x2 y2
+  set core_left [expr {min($core_left, $x1)}]
+  set core_bottom [expr {min($core_bottom, $y1)}]
+  set core_right [expr {max($core_right, $x2)}]
+  set core_top [expr {max($core_top, $y2)}]
+}
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top
+
+# Sum cell and macro area, leaving out fill and decap
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+check utilization [expr {abs($utilization - 100.0 * $core_utilization) <= 1.0}] \
+  [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), target %.0f%%" \
+    $utilization $cell_area $macro_area $core_width $core_height [expr {100.0 * $core_utilization}]]
+
+# Check the aspect of the die
+set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
+check aspect [expr {abs($aspect - $core_aspect) <= 0.02}] \
+  [format "%.3f:1 (die %.1f x %.1f um), target %.1f:1" $aspect \
+    [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $core_aspect]
+
+# Find the six macros
+set found_all 1
+foreach {key kind vertical horizontal orient} $macro_placement {
+  set master [expr {$kind eq "bulk" ? $bulk_macro : $snapshot_macro}]
+  set match {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match *${key}* [$inst getName]]} {
+      lappend match $inst
+    }
+  }
+  check "macro $key" [expr {[llength $match] == 1}] "[llength $match] instance of $master"
+  if {[llength $match] != 1} {
+    set found_all 0
+    continue
+  }
+  set macro($key) [lindex $match 0]
+  set outline($key) [box_microns [$macro($key) getBBox]]
+  set planned($key) [list $vertical $horizontal $orient]
+}
+if {!$found_all} {
+  puts "floorplan_check: $passed passed, $failed failed"
+  exit 1
+}
+
+# Work out the planned arrangement of the snapshot pairs
+proc width_of {key} {
+  set master [$::macro($key) getMaster]
+  return [microns [$master getWidth]]
+}
+set row_length [expr {[width_of u_bulk_div] + $macro_channel_min + [width_of u_snap_div0] \
+  + $snapshot_pair_gap + [width_of u_snap_div1]}]
+set standing [expr {$row_length > $core_width}]
+if {$standing} {
+  foreach key {u_snap_main0 u_snap_div0} {
+    lset planned($key) 2 R90
+  }
+  foreach key {u_snap_main1 u_snap_div1} {
+    lset planned($key) 2 MXR90
+  }
+}
+puts [format "north macro row %.1f um in a %.1f um core: snapshot pairs %s" $row_length $core_width \
+  [expr {$standing ? "stand turned" : "lie along the edges"}]]
+
+# Check orientation and corner of each macro
+foreach key [lsort [array names macro]] {
+  lassign $planned($key) vertical horizontal orient
+  lassign $outline($key) x1 y1 x2 y2
+  set actual [$macro($key) getOrient]
+  check "orientation $key" [expr {$actual eq $orient}] "$actual, planned $orient"
+  set corner_ok [expr {$vertical eq "south" ? [near $y1 $core_bottom] : [near $y2 $core_top]}]
+  if {$horizontal eq "west"} {
+    set corner_ok [expr {$corner_ok && [near $x1 $core_left]}]
+  } else {
+    set corner_ok [expr {$corner_ok && $x2 > ($core_left + $core_right) / 2.0}]
+  }
+  check "corner $key" $corner_ok [format "at {%.1f %.1f %.1f %.1f}, planned %s-%s" $x1 $y1 $x2 $y2 $vertical $horizontal]
+}
+
+# Check the snapshot pairs against the east edge and each other
+foreach {inner outer} {u_snap_main0 u_snap_main1 u_snap_div0 u_snap_div1} {
+  if {$standing} {
+    set gap [expr {[lindex $outline($outer) 0] - [lindex $outline($inner) 2]}]
+    set gap_ok [expr {$gap >= $macro_channel_min}]
+  } else {
+    set gap [expr {[lindex $outline($outer) 0] - [lindex $outline($inner) 2]}]
+    set gap_ok [expr {abs($gap - $snapshot_pair_gap) < 0.5}]
+  }
+  set edge_ok [near [lindex $outline($outer) 2] $core_right]
+  check "pair $inner $outer" [expr {$gap_ok && $edge_ok}] \
+    [format "%.2f um apart, east edge at %.2f of %.2f um" $gap [lindex $outline($outer) 2] $core_right]
+}
+
+# Check the channels between the 2P macros and the snapshot pairs
+foreach {bulk snapshot} {u_bulk_main u_snap_main0 u_bulk_div u_snap_div0} {
+  set channel [expr {[lindex $outline($snapshot) 0] - [lindex $outline($bulk) 2]}]
+  check "channel $bulk $snapshot" [expr {$channel >= $macro_channel_min}] \
+    [format "%.1f um, at least %.0f um" $channel $macro_channel_min]
+}
+
+# Check the halo of each macro
+# The halo box must lie under one placement blockage, and no cell may
+# touch it.
+proc pin_edge {orient} {
+  return [dict get {R0 south MX north R180 north MY south R90 west MXR90 east R270 east MYR90 west} $orient]
+}
+foreach key [lsort [array names macro]] {
+  lassign $outline($key) x1 y1 x2 y2
+  set edge [pin_edge [$macro($key) getOrient]]
+  set left [expr {$edge eq "west" ? $macro_halo_pins : $macro_halo_side}]
+  set right [expr {$edge eq "east" ? $macro_halo_pins : $macro_halo_side}]
+  set below [expr {$edge eq "south" ? $macro_halo_pins : $macro_halo_side}]
+  set above [expr {$edge eq "north" ? $macro_halo_pins : $macro_halo_side}]
+  set halo [list [expr {max($x1 - $left, $core_left)}] [expr {max($y1 - $below, $core_bottom)}] \
+    [expr {min($x2 + $right, $core_right)}] [expr {min($y2 + $above, $core_top)}]]
+  lassign $halo h1 v1 h2 v2
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    lassign [box_microns [$blockage getBBox]] b1 w1 b2 w2
+    if {$b1 <= $h1 + 0.01 && $w1 <= $v1 + 0.01 && $b2 >= $h2 - 0.01 && $w2 >= $v2 - 0.01} {
+      set covered 1
+    }
+  }
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] c1 d1 c2 d2
+    if {$c2 > $h1 + 0.01 && $c1 < $h2 - 0.01 && $d2 > $v1 + 0.01 && $d1 < $v2 - 0.01} {
+      incr intruders
+    }
+  }
+  check "halo $key" [expr {$covered && $intruders == 0}] \
+    [format "%.0f um on the %s pin edge, %.0f um elsewhere: %s, %d cells inside" $macro_halo_pins $edge \
+      $macro_halo_side [expr {$covered ? "blocked" : "no blockage"}] $intruders]
+}
+
+# Check that each port group sits on its edge
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names $bterm
+        break
+      }
+    }
+  }
+  return $names
+}
+foreach {edge patterns} [list west $pins_west east $pins_east north $pins_north] {
+  set ports [port_names $patterns]
+  set wrong {}
+  foreach bterm $ports {
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    lassign [box_microns $pin_box] p1 q1 p2 q2
+    switch $edge {
+      west { set ok [expr {[near $p1 $die_left] && $q1 > [lindex $outline(u_bulk_main) 3] && $q2 < [lindex $outline(u_bulk_div) 1]}] }
+      east { set ok [near $p2 $die_right] }
+      north { set ok [near $q2 $die_top] }
+    }
+    if {!$ok} {
+      lappend wrong [$bterm getName]
+    }
+  }
+  check "pins $edge" [expr {[llength $ports] > 0 && ![llength $wrong]}] \
+    "[llength $ports] ports, [llength $wrong] off the edge [lrange $wrong 0 4]"
+}
+
+# Check the routing layers
+set layers_ok [expr {$min_signal_layer eq "Metal1" && $max_signal_layer eq "TopMetal1"}]
+set def_channel [open $def_file]
+set top_metal_lines 0
+while {[gets $def_channel line] >= 0} {
+  foreach layer $forbidden_layers {
+    if {[string first $layer $line] >= 0} {
+      incr top_metal_lines
+    }
+  }
+}
+close $def_channel
+check "routing layers" [expr {$layers_ok && $top_metal_lines == 0}] \
+  "signals on $min_signal_layer to $max_signal_layer, $top_metal_lines DEF lines on $forbidden_layers"
+
+# Check that every flop but the controllers' is a scan flop
+set plain {}
+set controller {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[dict exists $scan_swap $master_name]} {
+    if {[string match $scan_exclude_pattern [$inst getName]]} {
+      lappend controller [$inst getName]
+    } else {
+      lappend plain [$inst getName]
+    }
+  } elseif {$master_name in $scan_cells} {
+    lappend scan_flops $inst
+  }
+}
+check "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $controller] controller flops, [llength $plain] other plain flops [lrange $plain 0 4]"
+
+# Follow a chain net through buffers to its next chain pin
+proc chain_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[string match "${::scan_out_prefix}\\\[*" [$bterm getName]]} {
+        lappend sinks [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$master_name in $::scan_cells && $pin eq "SCD"} {
+        lappend sinks [list flop $inst]
+      } elseif {$master_name eq $::lockup_cell && $pin eq "D"} {
+        lappend sinks [list latch $inst]
+      } elseif {([string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]) && $pin eq "A"} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Trace each chain from its scan input to its scan output
+set lengths {}
+set chained 0
+set chains_ok 1
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set in_port [$block findBTerm "${scan_in_prefix}\[$chain\]"]
+  if {$in_port eq "NULL"} {
+    set chains_ok 0
+    puts "  chain $chain: no port ${scan_in_prefix}\[$chain\]"
+    continue
+  }
+  set net [$in_port getNet]
+  set length 0
+  set ending ""
+  set steps 0
+  while {$net ne "NULL" && $steps < 1000000} {
+    incr steps
+    set sinks [chain_sinks $net]
+    if {[llength $sinks] != 1} {
+      set ending "a net with [llength $sinks] chain pins"
+      break
+    }
+    lassign [lindex $sinks 0] kind object
+    if {$kind eq "port"} {
+      set ending $object
+      break
+    }
+    if {$kind eq "flop"} {
+      incr length
+      set net [[$object findITerm Q] getNet]
+    } else {
+      set net [[$object findITerm Q] getNet]
+    }
+  }
+  set expected "${scan_out_prefix}\[$chain\]"
+  if {$ending ne $expected} {
+    set chains_ok 0
+  }
+  puts "  chain $chain: $length flops from [$in_port getName] to $ending"
+  lappend lengths $length
+  incr chained $length
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+check "scan chains" [expr {$chains_ok && [llength $lengths] == $scan_chain_count && $spread <= 1 \
+  && $chained == [llength $scan_flops]}] \
+  "[llength $lengths] chains of [lsort -unique -integer $lengths] flops, $chained of [llength $scan_flops] scan flops chained"
+
+# Close with the verdict
+puts "floorplan_check: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
