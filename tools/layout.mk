@@ -1,0 +1,72 @@
+# Layout rules
+
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+LAYOUT_THREADS := 4
+FLOW_DIR := $(BUILD)/flow
+LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl
+PLACED_DEF := $(FLOW_DIR)/placed.def
+LAYOUT_NETLIST := $(FLOW_DIR)/placed.v
+
+# Run one stage script in a session of its own
+define layout_run
+@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_DIR) \
+  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $1 2>&1 | tee $(FLOW_DIR)/$2.log
+endef
+
+# Stage NAME after stage PREVIOUS: a signature of its script, the settings
+# and the previous signature, and a database rebuilt when that changes
+# $(call layout_stage,NAME,PREVIOUS)
+define layout_stage
+$(FLOW_DIR)/$1.sig: $(if $2,$(FLOW_DIR)/$2.sig,$(SYNTH_NETLIST)) FORCE
+	@$$(call signature,$$@,flow/$1.tcl $(LAYOUT_SETTINGS) $(if $2,$(FLOW_DIR)/$2.sig,$(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_PARTS)),$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/$1.odb: $(FLOW_DIR)/$1.sig | $(if $2,$(FLOW_DIR)/$2.odb)
+	rm -f $$@
+	$$(call layout_run,flow/$1.tcl,$1)
+	@test -f $$@
+endef
+
+$(eval $(call layout_stage,setup,))
+$(eval $(call layout_stage,floorplan,setup))
+$(eval $(call layout_stage,scan_swap,floorplan))
+$(eval $(call layout_stage,power_grid,scan_swap))
+$(eval $(call layout_stage,global_place,power_grid))
+$(eval $(call layout_stage,scan_stitch,global_place))
+$(eval $(call layout_stage,detail_place,scan_stitch))
+
+floorplan: $(FLOW_DIR)/power_grid.odb
+place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/placed_func.rpt
+
+# The placed DEF and netlist come with the detailed placement
+$(PLACED_DEF) $(LAYOUT_NETLIST): $(FLOW_DIR)/detail_place.odb
+
+# Time the placed layout in the functional mode
+$(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/detail_place.odb flow/report_timing.tcl $(MODE_SDC)
+	@mkdir -p $(@D)
+	REPORT_STAGE=detail_place REPORT_SDC=sdc/func.sdc FLOW_RESULTS=$(FLOW_DIR) \
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/report_timing.tcl > $@.new 2>&1
+	mv $@.new $@
+	@grep -E '^(worst slack|tns)' $@
+
+# Hold the placed layout to the floorplan and scan targets, and see the
+# check reject a copy with a turned macro and an open chain
+floorplan-check: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) openroad -no_splash -exit tests/floorplan_check.tcl
+	PLACED_DEF=$(PLACED_DEF) DAMAGED_DEF=$(FLOW_DIR)/damaged.def \
+	  openroad -no_splash -exit tests/cases/damage_floorplan.tcl > $(FLOW_DIR)/damaged.log 2>&1
+	@if PLACED_DEF=$(FLOW_DIR)/damaged.def openroad -no_splash -exit tests/floorplan_check.tcl \
+	    > $(FLOW_DIR)/damaged_check.log 2>&1; then \
+	  echo "make: the floorplan check passed a damaged layout"; exit 1; fi
+	@grep -q 'FAIL orientation u_bulk_main' $(FLOW_DIR)/damaged_check.log
+	@grep -q 'FAIL scan chains' $(FLOW_DIR)/damaged_check.log
+	@echo "floorplan check rejects the damaged copy: $$(grep -c '^FAIL' $(FLOW_DIR)/damaged_check.log) failures"
+
+# Draw the placed layout
+layout-image: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=doc/layout.png \
+	  openroad -no_splash -exit flow/layout_image.tcl
+
+ci: floorplan-check
+
+.PHONY: floorplan-check layout-image
