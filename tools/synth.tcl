@@ -54,4 +54,21 @@ report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_self_check > $out_dir/self_check.txt
+
+# Count cells with and without buffers
+set cell_count [llength [get_cells *]]
+set buffer_count [llength [get_cells -quiet -filter {is_buffer == true} *]]
+set register_count [llength [all_registers -cells]]
+set area 0.0
+foreach cell [get_cells *] {
+  set area [expr {$area + [get_property $cell area]}]
+}
+set summary [open $out_dir/summary.txt w]
+puts $summary "cells $cell_count"
+puts $summary "buffers $buffer_count"
+puts $summary "cells_without_buffers [expr {$cell_count - $buffer_count}]"
+puts $summary "registers $register_count"
+puts $summary "area_um2 [format %.1f $area]"
+close $summary
+puts "synth: [expr {$cell_count - $buffer_count}] cells without buffers, $buffer_count buffers, area [format %.1f $area] um2"
 puts "synth: wrote $out_dir/$top.v"
