@@ -226,7 +226,10 @@ least the 80 ns that it verifies.
 Supplies and IR drop
 ====================
 
-The block's supply pins are its TopMetal1 vertical straps. The chip's grid
+The supply nets are VDD and VSS, and the SRAMs' array supply joins VDD
+inside the block. The block's supply pins are its TopMetal1 vertical
+straps, 2.2 um wide, with the straps of each rail at a 75.6 um pitch. The
+chip's grid
 on TopMetal2 connects to them with vias where its straps cross them, and
 those crossings are the feed points. The block holds its static IR drop to
 2% of the supply on each rail (24 mV at 1.2 V) from these feed points. The
@@ -237,7 +240,8 @@ The figure assumes chip TopMetal2 straps of each rail every 200 um in each
 direction, unless the flow's power grid settings state another pitch. Only
 the east-west straps cross the block's TopMetal1 straps, so each TopMetal1
 strap is fed every 200 um along its length, at five or six points over the
-core height of about 1100 um (estimate).
+core height of about 1100 um. With about 22 straps of each rail across the
+core, that gives some 110 to 130 feed points per rail (estimate).
 
 .. list-table::
    :header-rows: 1

@@ -716,9 +716,10 @@ Outline
      - 1649 x 1099 um
 
 Utilization is the cell and macro area over the core area. The die is the
-core plus the core margin on each side. Because the standard-cell area is
-an estimate, the outline is fixed again from the measured area at RTL
-freeze.
+core plus a margin of 10.08 um east and west and 11.34 um north and south,
+which keeps the rows and tracks on the die's grid, so about 1669 x 1122 um
+(estimate). Because the standard-cell area is an estimate, the outline is
+fixed again from the measured area at RTL freeze.
 
 Macro placement
 ---------------
@@ -744,9 +745,11 @@ Along the north edge, u_bulk_div and the u_snap_div pair take
 leaves a gap of 102.6 um (estimate), which serves as the 40 um channel and
 as the entry for the 28 north pins at about 3.7 um pitch. The row fits
 while the core is at least 1546.1 + 28 x 3 = 1630 um wide, that is while
-the standard-cell area is at least about 548,000 um2 at 53% and 1.5:1. If
-the outline fixed at RTL freeze is narrower, each snapshot pair stands
-rotated in its east corner (247.6 um wide and 416.6 um tall).
+the standard-cell area is at least about 548,000 um2 at 53% and 1.5:1. At
+the 2.4 um pitch that the floorplan uses for the north pins, the bound is
+1546.1 + 67.2 = 1613 um, or about 529,000 um2 of cells. If the outline
+fixed at RTL freeze is narrower, each snapshot pair stands rotated in its
+east corner (247.6 um wide and 416.6 um tall).
 
 Insertion delay
 ---------------
@@ -860,4 +863,5 @@ Open points
 - The power average's accumulator width is not yet specified for
   p = 2^23 (both components at -2048), where p << 8 exceeds the signed
   32-bit range.
-- The core margin between core and die is set by the floorplan.
+- The specification's limits give a planned size of 64,000 cells, twice
+  the 32,000 placed cells estimated here.
