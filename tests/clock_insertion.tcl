@@ -1,0 +1,189 @@
+# Clock insertion delay and skew
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# Stop with a failure line
+proc fail {message} {
+  puts "CLOCK INSERTION FAIL: $message"
+  exit 1
+}
+
+# Take a file from the environment
+proc input_file {name {required 1}} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    if {$required} {
+      fail "$name is not set"
+    }
+    return ""
+  }
+  set path [file normalize $::env($name)]
+  if {![file readable $path]} {
+    fail "$name names $path, which cannot be read"
+  }
+  return $path
+}
+
+set def_file [input_file CLOCK_DEF]
+set sdc_file [input_file CLOCK_SDC]
+set spef_slow [input_file CLOCK_SPEF_SLOW 0]
+set spef_fast [input_file CLOCK_SPEF_FAST 0]
+if {($spef_slow eq "") != ($spef_fast eq "")} {
+  fail "give CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST together"
+}
+if {![info exists ::env(CLOCK_CSV)] || $::env(CLOCK_CSV) eq ""} {
+  fail "CLOCK_CSV is not set"
+}
+set csv_file [file normalize $::env(CLOCK_CSV)]
+if {[info exists ::env(CLOCK_MODE)]} {
+  set mode $::env(CLOCK_MODE)
+} else {
+  set mode [file rootname [file tail $sdc_file]]
+}
+
+# Limits of the specification
+# Insertion counts from the clock port, through the capture clock
+# controller, to every flop and SRAM clock pin of the fast domains.
+set insertion_limit 2.7
+set insertion_clocks {clk_core clk_adc}
+set insertion_modes {func capture}
+set skew_limit 0.6
+set required_clocks(func) {clk_core clk_adc clk_ring}
+set required_clocks(capture) {clk_core clk_adc clk_scan}
+set required_clocks(shift) {clk_scan}
+if {![info exists required_clocks($mode)]} {
+  fail "unknown mode $mode, expected one of [lsort [array names required_clocks]]"
+}
+
+# Read the layout and both corners
+# The constraints source their parts by paths from the project root.
+cd $project_dir
+puts "reading $def_file in mode $mode"
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_def $def_file
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Annotate extracted parasitics, or estimate them from the placement
+if {$spef_slow ne ""} {
+  puts "reading parasitics $spef_slow and $spef_fast"
+  read_spef -corner slow $spef_slow
+  read_spef -corner fast $spef_fast
+  set parasitics extracted
+} else {
+  puts "estimating parasitics from the placement"
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics estimated
+}
+
+# Collect the flop and SRAM clock pins
+# Lockup latches and clock gates are not sinks.
+set sinks [all_registers -edge_triggered -clock_pins]
+if {![llength $sinks]} {
+  fail "no flop or SRAM clock pin in $def_file"
+}
+set macro_pins 0
+foreach pin $sinks {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in [list $bulk_macro $snapshot_macro]} {
+    incr macro_pins
+  }
+}
+puts "found [llength $sinks] clock pins, $macro_pins of them on SRAMs"
+
+# Read the rising-edge arrival of each pin at each corner
+# The arrival of the clock's rising edge at a sink is its insertion delay,
+# early and late derates applied.
+set csv [open $csv_file w]
+puts $csv "mode,corner,clock,pin,early_ns,late_ns"
+set unclocked 0
+foreach corner $corners {
+  puts "reading arrivals at the $corner corner"
+  foreach pin $sinks {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 4 $pin
+    set report [sta::redirect_string_end]
+    set found 0
+    foreach line [split $report "\n"] {
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f } $line -> clock early late]} {
+        if {$early eq "---" || $late eq "---"} {
+          fail "no rising arrival of $clock at [get_full_name $pin]: $line"
+        }
+        set key [list $corner $clock]
+        lappend arrival($key) [list $late $early [get_full_name $pin]]
+        puts $csv "$mode,$corner,$clock,[get_full_name $pin],$early,$late"
+        incr found
+      } elseif {![regexp {^\(\S+ v\) r ---:--- f } $line]} {
+        fail "unparsed arrival line for [get_full_name $pin]: $line"
+      }
+    }
+    if {!$found && $corner eq [lindex $corners 0]} {
+      incr unclocked
+    }
+  }
+}
+close $csv
+puts "wrote $csv_file"
+puts "$unclocked clock pins get no clock in this mode"
+
+# Judge each clock at each corner
+# Skew compares late arrivals at one corner, so that the derate is not
+# counted as skew: the uncertainty already holds the variation.
+set failures 0
+set rows {}
+foreach corner $corners {
+  foreach clock $required_clocks($mode) {
+    if {![info exists arrival([list $corner $clock])]} {
+      fail "clock $clock reaches no sink at the $corner corner"
+    }
+  }
+}
+puts ""
+puts [format "%-8s %-6s %-9s %6s %9s %9s %9s %7s %7s  %s" \
+  mode corner clock sinks "min (ns)" "max (ns)" "skew (ns)" insert skew "latest sink"]
+foreach key [lsort [array names arrival]] {
+  lassign $key corner clock
+  set sorted [lsort -real -index 0 $arrival($key)]
+  lassign [lindex $sorted 0] earliest
+  lassign [lindex $sorted end] latest - latest_pin
+  set skew [expr {$latest - $earliest}]
+  set insertion_verdict -
+  if {$clock in $insertion_clocks && $mode in $insertion_modes} {
+    if {$latest <= $insertion_limit} {
+      set insertion_verdict pass
+    } else {
+      set insertion_verdict FAIL
+      incr failures
+    }
+  }
+  if {$skew <= $skew_limit} {
+    set skew_verdict pass
+  } else {
+    set skew_verdict FAIL
+    incr failures
+  }
+  puts [format "%-8s %-6s %-9s %6d %9.3f %9.3f %9.3f %7s %7s  %s" \
+    $mode $corner $clock [llength $sorted] $earliest $latest $skew \
+    $insertion_verdict $skew_verdict $latest_pin]
+}
+puts ""
+puts "limits: insertion $insertion_limit ns on $insertion_clocks in $insertion_modes, skew $skew_limit ns, $parasitics parasitics"
+
+if {$failures} {
+  puts "CLOCK INSERTION FAIL: $failures figures over their limits in $mode"
+  exit 1
+}
+puts "CLOCK INSERTION PASS: $mode"
+exit 0
