@@ -20,7 +20,11 @@ proc open_stage {stage {sdc ""}} {
   set_thread_count $::threads
   read_corners
   read_db $::results_dir/$stage.odb
+  set ::clock_tree_built [expr {$stage in $::tree_stages}]
   read_sdc $sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
   puts "opened $stage with [llength [[ord::get_db_block] getInsts]] instances"

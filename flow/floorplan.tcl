@@ -164,8 +164,10 @@ if {!$snapshot_standing} {
     [lindex $outline(u_snap_div1) 0] $core_top]
 }
 
-# Cut the rows under the macros
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Cut the rows under the macros and their side halos
+# Rails of rows that run up to a macro would short to its Metal1
+# obstruction.
+cut_rows -halo_width_x $macro_halo_side -halo_width_y $macro_halo_side
 
 # Place pins evenly along a stretch of one edge
 proc place_edge_pins {patterns edge begin end layer} {

@@ -145,3 +145,28 @@ set scan_out_prefix scan_out
 # Placement
 set place_density 0.60
 set threads 4
+
+# Clock tree
+# The kit's fanout limit of 8 holds inside the trees too, so a leaf cluster
+# takes eight sinks at most.
+set tree_stages {clock_tree global_route fill detail_route}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.30
+
+# Timing repair
+# The SRAMs' hold windows need the larger hold margin.
+set hold_margin 0.10
+set setup_margin 0.0
+
+# Global routing
+# Capacity is taken off the crowded lower layers, which shortens detailed
+# routing.
+set route_adjustments {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+
+# Fill
+# Decap cells break rule M1.b next to the rails, so only plain fill is used.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

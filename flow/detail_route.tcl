@@ -1,0 +1,22 @@
+# Detailed routing stage
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage fill
+set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
+  -clock ${min_clock_layer}-${max_clock_layer}
+
+# Route in detail and cure antennas
+detailed_route -output_drc $results_dir/route_drc.rpt \
+  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
+check_antennas
+
+# Write the routed layout before extraction
+save_stage detail_route
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns

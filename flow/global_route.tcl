@@ -1,0 +1,37 @@
+# Global routing stage
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage clock_tree
+
+# Route on Metal1 to TopMetal1, clocks on the middle layers
+set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
+  -clock ${min_clock_layer}-${max_clock_layer}
+dict for {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Route and report congestion
+global_route -congestion_report_file $results_dir/congestion.rpt
+
+# Repair antennas on the routes
+repair_antennas $antenna_diode -ratio_margin 30
+check_placement
+
+# Repair timing on the routed estimate
+# The routes of the cells that repair touches are redone incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+
+# Report timing
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage global_route
