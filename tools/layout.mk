@@ -34,9 +34,16 @@ $(eval $(call layout_stage,power_grid,scan_swap))
 $(eval $(call layout_stage,global_place,power_grid))
 $(eval $(call layout_stage,scan_stitch,global_place))
 $(eval $(call layout_stage,detail_place,scan_stitch))
+$(eval $(call layout_stage,clock_tree,detail_place))
+$(eval $(call layout_stage,global_route,clock_tree))
+$(eval $(call layout_stage,fill,global_route))
+$(eval $(call layout_stage,detail_route,fill))
 
 floorplan: $(FLOW_DIR)/power_grid.odb
 place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/placed_func.rpt
+cts: $(FLOW_DIR)/clock_tree.odb
+route: $(FLOW_DIR)/global_route.odb
+final: $(FLOW_DIR)/detail_route.odb
 
 # The placed DEF and netlist come with the detailed placement
 $(PLACED_DEF) $(LAYOUT_NETLIST): $(FLOW_DIR)/detail_place.odb
@@ -69,4 +76,4 @@ layout-image: $(PLACED_DEF)
 
 ci: floorplan-check
 
-.PHONY: floorplan-check layout-image
+.PHONY: final floorplan-check layout-image
