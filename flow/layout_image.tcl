@@ -11,9 +11,10 @@ foreach lef $macro_lefs {
 read_def $::env(IMAGE_DEF)
 
 # Draw cells, macros, pins and halos without the supply wires
-save_image -width 900 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Layers/Metal1 false} \
+  -display_option {Misc/Instances/Pins false} \
+  -display_option {Misc/Instances/Names false} \
   $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"

@@ -48,6 +48,20 @@ foreach inst $flops {
   incr swapped
 }
 puts "swapped $swapped flops for scan flops"
+
+# Hand scan_en to scan flops that synthesis placed itself
+# Synthesis ties their scan inputs, and the chains take SCD later.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_cells && ![string match $scan_exclude_pattern [$inst getName]]} {
+    set enable [$inst findITerm SCE]
+    if {[$enable getNet] ne $scan_enable} {
+      $enable connect $scan_enable
+      incr joined
+    }
+  }
+}
+puts "joined $joined more scan flops to $scan_enable_port"
 puts "kept [llength $kept] controller flops: [lsort $kept]"
 
 save_stage scan_swap
