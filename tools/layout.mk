@@ -69,10 +69,12 @@ floorplan-check: $(PLACED_DEF)
 	@grep -q 'FAIL scan chains' $(FLOW_DIR)/damaged_check.log
 	@echo "floorplan check rejects the damaged copy: $$(grep -c '^FAIL' $(FLOW_DIR)/damaged_check.log) failures"
 
-# Draw the placed layout
+# Draw the placed layout, in few colours to keep the file small
 layout-image: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=doc/layout.png \
+	@command -v pngquant > /dev/null || { echo "make: pngquant is not installed (apt-get install pngquant)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(FLOW_DIR)/layout.png \
 	  openroad -no_splash -exit flow/layout_image.tcl
+	pngquant --quality 40-80 --speed 1 --force --output doc/layout.png $(FLOW_DIR)/layout.png
 
 ci: floorplan-check
 
