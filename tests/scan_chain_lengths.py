@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# Scan chain lengths of a stitched netlist
+
+import argparse
+import re
+import sys
+
+CHAINS = 8
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+LOCKUP = re.compile(r"^sg13g2_dllrq")
+PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
+PLAIN_FLOP = re.compile(r"^sg13g2_df")
+CONTROLLER = "u_occ_"
+
+
+def fail(message):
+    print("SCAN CHAIN FAIL: %s" % message)
+    sys.exit(1)
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        text = text[1:].strip()
+    return text
+
+
+def read_netlist(path):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    instances = {}
+    loads = {}
+    statement = re.compile(r"(?:^|;)\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+|[^()\s])[^()]*?)?\s*\)")
+    for match in statement.finditer(text):
+        cell, name, body = match.group(1), net_name(match.group(2)), match.group(3)
+        pins = {}
+        for pin, net in connection.findall(body):
+            if net:
+                pins[pin] = net_name(net)
+        instances[name] = (cell, pins)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+    return instances, loads
+
+
+def output_net(instances, name, pin):
+    net = instances[name][1].get(pin)
+    if net is None:
+        fail("%s has no %s connection" % (name, pin))
+    return net
+
+
+def next_stage(instances, loads, net, chain):
+    """Scan inputs reached from a net through buffers, and whether it is the scan output."""
+    found = []
+    at_output = False
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current == "scan_out[%d]" % chain:
+            at_output = True
+        for name, pin in loads.get(current, []):
+            cell = instances[name][0]
+            if SCAN_FLOP.match(cell) and pin == "SCD":
+                found.append((name, "flop"))
+            elif LOCKUP.match(cell) and pin == "D":
+                found.append((name, "lockup"))
+            elif PASS_CELL.match(cell) and pin == "A":
+                pending.append(output_net(instances, name, "X"))
+    return found, at_output
+
+
+def trace(instances, loads, chain):
+    net = "scan_in[%d]" % chain
+    flops = []
+    lockups = 0
+    visited = set()
+    while True:
+        found, at_output = next_stage(instances, loads, net, chain)
+        if len(found) > 1:
+            fail("chain %d forks at %s into %s" % (chain, net, ", ".join(name for name, _ in found)))
+        if not found:
+            if at_output:
+                return flops, lockups
+            fail("chain %d stops at net %s after %d flops" % (chain, net, len(flops)))
+        name, kind = found[0]
+        if name in visited:
+            fail("chain %d loops at %s" % (chain, name))
+        visited.add(name)
+        if kind == "flop":
+            flops.append(name)
+        else:
+            lockups += 1
+        net = output_net(instances, name, "Q")
+
+
+def read_chain_file(path):
+    lengths = {}
+    for line in open(path):
+        match = re.match(r"chain (\d+) \S+ -> \S+, (\d+) flops", line)
+        if match:
+            lengths[int(match.group(1))] = int(match.group(2))
+    if not lengths:
+        fail("no chain lines in %s" % path)
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a stitched netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("--chains", help="chain file written by the layout flow")
+    arguments = parser.parse_args()
+
+    # Trace every chain from its scan input to its scan output
+    try:
+        instances, loads = read_netlist(arguments.netlist)
+    except OSError as error:
+        fail(str(error))
+    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
+    print("%s: %d instances, %d scan flops" % (arguments.netlist, len(instances), len(scan_flops)))
+    if not scan_flops:
+        fail("no scan flop in %s: is the netlist stitched?" % arguments.netlist)
+    traced = {}
+    on_chains = set()
+    for chain in range(CHAINS):
+        flops, lockups = trace(instances, loads, chain)
+        traced[chain] = len(flops)
+        on_chains.update(flops)
+        print("chain %d: %d flops, %d lockup latches" % (chain, len(flops), lockups))
+
+    # Hold the lengths to the chain file and to the scan flop count
+    findings = []
+    if arguments.chains:
+        listed = read_chain_file(arguments.chains)
+        for chain in range(CHAINS):
+            if listed.get(chain) != traced[chain]:
+                findings.append("chain %d has %d flops in the netlist and %s in %s"
+                                % (chain, traced[chain], listed.get(chain, "none"), arguments.chains))
+    plain = sorted(name for name, (cell, _) in instances.items() if PLAIN_FLOP.match(cell))
+    outside = [name for name in plain if CONTROLLER not in name]
+    print("%d plain flops, %d of them outside the clock controllers" % (len(plain), len(outside)))
+    if outside:
+        findings.append("%d flops outside the clock controllers are not scan flops, such as %s"
+                        % (len(outside), outside[0]))
+    missing = scan_flops - on_chains
+    if missing:
+        findings.append("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    if max(traced.values()) - min(traced.values()) > 1:
+        findings.append("chains differ by more than one flop")
+    for line in findings:
+        print(line)
+    if findings:
+        fail("%d findings" % len(findings))
+    print("lengths: %s" % " ".join(str(traced[chain]) for chain in range(CHAINS)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
