@@ -2,10 +2,13 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Read the libraries of both corners
-proc read_corners {} {
-  define_corners {*}$::corners
-  foreach corner $::corners {
+# Read the libraries of the corners
+proc read_corners {{corners ""}} {
+  if {$corners eq ""} {
+    set corners $::corners
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib $::corner_libs($corner) {
       read_liberty -corner $corner $lib
     }
@@ -13,12 +16,12 @@ proc read_corners {} {
 }
 
 # Open the database of an earlier stage with its constraints
-proc open_stage {stage {sdc ""}} {
+proc open_stage {stage {sdc ""} {corners ""}} {
   if {$sdc eq ""} {
     set sdc $::flow_sdc
   }
   set_thread_count $::threads
-  read_corners
+  read_corners $corners
   read_db $::results_dir/$stage.odb
   set ::clock_tree_built [expr {$stage in $::tree_stages}]
   read_sdc $sdc

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set stage $::env(REPORT_STAGE)
 set mode_sdc $::env(REPORT_SDC)
-open_stage $stage $mode_sdc
+open_stage $stage $mode_sdc slow
 
 # Estimate wires from the placement, or from the routes once they exist
 if {$stage in {setup floorplan scan_swap power_grid global_place scan_stitch detail_place}} {
@@ -14,10 +14,11 @@ if {$stage in {setup floorplan scan_swap power_grid global_place scan_stitch det
 }
 
 # Report the slow corner
-puts "stage $stage, constraints $mode_sdc"
+puts "stage $stage, constraints $mode_sdc, slow corner"
 report_design_area
-report_worst_slack -max -corner slow
-report_tns -corner slow
-report_checks -path_delay max -corner slow -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
