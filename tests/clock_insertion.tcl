@@ -100,6 +100,39 @@ foreach pin $sinks {
 }
 puts "found [llength $sinks] clock pins, $macro_pins of them on SRAMs"
 
+# Check that extracted parasitics cover the nets into the sinks
+# A SPEF written while the clocks were ideal can lack the clock nets, and
+# the arrivals then look balanced.
+if {$parasitics eq "extracted"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^ (\S+)$} $line -> driver]} {
+      set unannotated($driver) 1
+    }
+  }
+  set bare 0
+  foreach pin $sinks {
+    set net [get_nets -of_objects $pin]
+    if {[info exists net_checked([get_full_name $net])]} {
+      continue
+    }
+    set net_checked([get_full_name $net]) 1
+    foreach driver [concat [get_pins -of_objects $net -filter "direction==output"] \
+                      [get_ports -of_objects $net -filter "direction==input"]] {
+      if {[info exists unannotated([get_full_name $driver])]} {
+        incr bare
+        puts "no parasitics on [get_full_name $net], driven by [get_full_name $driver]"
+      }
+    }
+  }
+  if {$bare} {
+    fail "$bare clock nets into the sinks have no parasitics"
+  }
+  puts "parasitics cover the [array size net_checked] nets into the sinks"
+}
+
 # Read the rising-edge arrival of each pin at each corner
 # The arrival of the clock's rising edge at a sink is its insertion delay,
 # early and late derates applied.
