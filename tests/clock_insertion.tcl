@@ -138,7 +138,7 @@ if {$parasitics eq "extracted"} {
 # early and late derates applied.
 set csv [open $csv_file w]
 puts $csv "mode,corner,clock,pin,early_ns,late_ns"
-set unclocked 0
+set unclocked {}
 foreach corner $corners {
   puts "reading arrivals at the $corner corner"
   foreach pin $sinks {
@@ -163,13 +163,21 @@ foreach corner $corners {
       }
     }
     if {!$found && $corner eq [lindex $corners 0]} {
-      incr unclocked
+      lappend unclocked [get_full_name $pin]
     }
   }
 }
 close $csv
 puts "wrote $csv_file"
-puts "$unclocked clock pins get no clock in this mode"
+
+# Allow only the clock controllers' own flops to go without a clock, in
+# shift, where their fast clock is held still
+puts "[llength $unclocked] clock pins get no clock in this mode"
+foreach pin $unclocked {
+  if {$mode ne "shift" || ![string match *u_occ_* $pin]} {
+    fail "$pin gets no clock in $mode"
+  }
+}
 
 # Judge each clock at each corner
 # Skew compares late arrivals at one corner, so that the derate is not
