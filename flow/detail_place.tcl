@@ -10,6 +10,9 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
 estimate_parasitics -placement
 repair_design
 
+# Repair setup on the placement
+repair_timing -setup -setup_margin $setup_margin
+
 # Legalize
 detailed_placement
 optimize_mirroring

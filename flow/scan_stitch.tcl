@@ -46,6 +46,73 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Order locations along a serpentine
+# Stripes twice as many as chains keep each chain in a compact band.
+set core [$block getCoreArea]
+set stripe_height [expr {[$core dy] / (2.0 * $scan_chain_count)}]
+proc serpentine_key {x y} {
+  set stripe [expr {int(($y - [$::core yMin]) / $::stripe_height)}]
+  set along [expr {$stripe % 2 ? -$x : $x}]
+  return [list $stripe $along]
+}
+proc compare_keys {a b} {
+  lassign $a stripe_a along_a
+  lassign $b stripe_b along_b
+  if {$stripe_a != $stripe_b} {
+    return [expr {$stripe_a < $stripe_b ? -1 : 1}]
+  }
+  return [expr {$along_a < $along_b ? -1 : ($along_a > $along_b ? 1 : 0)}]
+}
+
+# Split the constant nets by location
+# Synthesis ties every constant pin, the resets of flops without one among
+# them, to a single tie cell, whose net would need a buffer tree across the
+# die. Each run of nearby pins gets a tie cell of its own instead.
+set split 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[dict exists $tie_cells [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+foreach tie $ties {
+  set master_name [[$tie getMaster] getName]
+  set output [$tie findITerm [dict get $tie_cells $master_name]]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] <= $tie_fanout + 1} {
+    continue
+  }
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [$iterm getAvgXY] found x y
+      lappend keyed [list [serpentine_key $x $y] $iterm $x $y]
+    }
+  }
+  set loads [lsort -command compare_keys -index 0 $keyed]
+  for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+    set run [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $run {
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    set cell [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_split_$first"]
+    $cell setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+    $cell setPlacementStatus PLACED
+    set run_net [odb::dbNet_create $block "[$net getName]_split_$first"]
+    [$cell findITerm [dict get $tie_cells $master_name]] connect $run_net
+    foreach load $run {
+      [lindex $load 1] connect $run_net
+    }
+    incr split
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+}
+puts "split constant nets over $split tie cells"
+
 # Collect the scan flops by clock tree
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -91,23 +158,6 @@ proc first_stage {inst} {
 }
 
 # Order the flops of each tree along a serpentine
-# Stripes twice as many as chains keep each chain in a compact band.
-set core [$block getCoreArea]
-set stripe_height [expr {[$core dy] / (2.0 * $scan_chain_count)}]
-proc serpentine_key {inst} {
-  lassign [$inst getLocation] x y
-  set stripe [expr {int(($y - [$::core yMin]) / $::stripe_height)}]
-  set along [expr {$stripe % 2 ? -$x : $x}]
-  return [list $stripe $along]
-}
-proc compare_keys {a b} {
-  lassign $a stripe_a along_a
-  lassign $b stripe_b along_b
-  if {$stripe_a != $stripe_b} {
-    return [expr {$stripe_a < $stripe_b ? -1 : 1}]
-  }
-  return [expr {$along_a < $along_b ? -1 : ($along_a > $along_b ? 1 : 0)}]
-}
 set order {}
 set roots [lsort -command {apply {{a b} {
   expr {[llength [dict get $::domains $b]] - [llength [dict get $::domains $a]]}
@@ -115,7 +165,7 @@ set roots [lsort -command {apply {{a b} {
 foreach root $roots {
   set keyed {}
   foreach inst [dict get $domains $root] {
-    lappend keyed [list [serpentine_key $inst] $inst]
+    lappend keyed [list [serpentine_key {*}[$inst getLocation]] $inst]
   }
   foreach pair [lsort -command compare_keys -index 0 $keyed] {
     lappend order [lindex $pair 1]
@@ -155,6 +205,31 @@ foreach members $chains {
   lappend checked $members
 }
 set chains $checked
+
+# Remove a cell that drives nothing, and so on back along its inputs
+proc remove_unloaded {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      remove_unloaded [$driver getInst]
+    }
+  }
+}
 
 # Get the net on a pin, making one if the pin is open
 proc pin_net {inst pin} {
@@ -218,17 +293,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $out_port connect $out_net
   }
   foreach iterm [$out_net getITerms] {
-    set tie [$iterm getInst]
+    set driver [$iterm getInst]
     $iterm disconnect
-    set used 0
-    foreach other [$tie getITerms] {
-      if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
-        set used 1
-      }
-    }
-    if {!$used} {
-      odb::dbInst_destroy $tie
-    }
+    remove_unloaded $driver
   }
   set buffer [add_cell $scan_out_buffer "scan_out_buffer_$chain" $previous]
   [$buffer findITerm A] connect $chain_net

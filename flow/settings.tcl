@@ -52,6 +52,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
   sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1}
 set tie_high_cell sg13g2_tiehi
 set tie_high_port L_HI
+set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_fanout 8
 
 # Routing layers
 # TopMetal2 belongs to the chip grid.
