@@ -270,15 +270,23 @@ foreach inst [$block getInsts] {
 check "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, [llength $controller] controller flops, [llength $plain] other plain flops [lrange $plain 0 4]"
 
-# Follow a chain net through buffers to its next chain pin
+# Follow a chain net through buffers and inverters to its next chain pin
+# Timing repair may rebuild a scan path with an inverter pair, so each
+# sink carries the parity of the inversions on its way.
 proc chain_sinks {net} {
   set sinks {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
+  set seen [dict create]
   while {[llength $pending]} {
     set pending [lassign $pending current]
+    lassign $current current parity
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
     foreach bterm [$current getBTerms] {
       if {[string match "${::scan_out_prefix}\\\[*" [$bterm getName]]} {
-        lappend sinks [list port [$bterm getName]]
+        lappend sinks [list port [$bterm getName] $parity]
       }
     }
     foreach iterm [$current getITerms] {
@@ -286,13 +294,18 @@ proc chain_sinks {net} {
       set master_name [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {$master_name in $::scan_cells && $pin eq "SCD"} {
-        lappend sinks [list flop $inst]
+        lappend sinks [list flop $inst $parity]
       } elseif {$master_name eq $::lockup_cell && $pin eq "D"} {
-        lappend sinks [list latch $inst]
-      } elseif {([string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]) && $pin eq "A"} {
+        lappend sinks [list latch $inst $parity]
+      } elseif {$pin eq "A" && ([string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name])} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
-          lappend pending $output
+          lappend pending [list $output $parity]
+        }
+      } elseif {$pin eq "A" && [string match sg13g2_inv_* $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [expr {1 - $parity}]]
         }
       }
     }
@@ -319,10 +332,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr steps
     set sinks [chain_sinks $net]
     if {[llength $sinks] != 1} {
-      set ending "a net with [llength $sinks] chain pins"
+      set ending "net [$net getName] with [llength $sinks] chain pins"
       break
     }
-    lassign [lindex $sinks 0] kind object
+    lassign [lindex $sinks 0] kind object parity
+    if {$parity} {
+      set ending "an odd number of inverters before [expr {$kind eq "port" ? $object : [$object getName]}]"
+      break
+    }
     if {$kind eq "port"} {
       set ending $object
       break
