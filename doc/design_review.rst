@@ -12,8 +12,7 @@ the corrected design.
 
 The covering tests are named as follows. Testbench runs are the runs of the
 top-level testbench, selected by ``+test=NAME``. The model cases are the
-reference model's cases in tests/cases. Planned means that the test does not
-exist yet.
+reference model's cases in tests/cases. The scripts named are in tests.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +93,7 @@ exist yet.
        fast clock and are cleared while scan_en is high. They are the only
        exception to full scan.
      - floorplan check (scan flops and chains), scan shift simulation
-       through every chain (planned)
+       through every chain (tests/scan_shift.sh)
    * - R9
      - 702.8 + 100 + 416.6 + 40 + 416.6 = 1,676 um of north macro row
        against a 1,650 um die.
@@ -118,7 +117,8 @@ exist yet.
      - The controller is budgeted at 0.55 ns, functional clock gates stand
        at the leaves and drive at most eight flops, and insertion is
        measured at every corner with the late derate.
-     - insertion-delay script, func and capture (planned)
+     - insertion-delay script (tests/clock_insertion.tcl), func and
+       capture
    * - R12
      - In shift clk_scan reached flops through the clk_core tree (about
        2.3 ns), the ring mux (about 1.0 ns) and the clk_adc controller
@@ -126,8 +126,8 @@ exist yet.
      - serious
      - The test-only clk_scan legs to the ring mux and to the clk_adc
        controller carry matched delay.
-     - skew script in shift (planned), sign-off timing in shift and
-       capture (clock check)
+     - skew script in shift (tests/clock_insertion.tcl), sign-off timing
+       in shift and capture (clock check)
    * - C1
      - A gap in adc_div_valid alone. With a write count per branch, the
        diversity count fell behind the main count, and the reader paired
