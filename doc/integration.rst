@@ -93,8 +93,8 @@ is at most 0.6 ns.
      - not yet measured
      - not yet measured
 
-The measured figures are recorded with the runs once the block has a clock
-tree, and this table is filled from them.
+The insertion-delay script (tests/clock_insertion.tcl) measures them on
+every layout with a clock tree, and this table is filled from its record.
 
 The three functional clocks are asynchronous to each other. The block
 handles every crossing between them, so you need no relation between
