@@ -11,7 +11,7 @@ dict for {layer share} $route_adjustments {
 }
 
 # Route and report congestion
-global_route -congestion_report_file $results_dir/congestion.rpt
+global_route -verbose -congestion_report_file $results_dir/congestion.rpt
 
 # Repair antennas on the routes
 repair_antennas $antenna_diode -ratio_margin 30
