@@ -59,12 +59,15 @@ mkdir -p "$work"
 printf '%s\n' "${sources[@]}" "${models[@]}" tests/four_state_tb.sv > "$work/files.f"
 echo "four-state run of the $kind: ${#sources[@]} design files, seed $seed"
 
-# Run the bench
+# Run the bench, stopped after 15 minutes
 status=0
-"$hook" "$kind" "$work/files.f" four_state_tb "$seed" > "$work/run.log" 2>&1 || status=$?
+timeout 900 "$hook" "$kind" "$work/files.f" four_state_tb "$seed" > "$work/run.log" 2>&1 || status=$?
 grep -v '^\s*$' "$work/run.log" | grep -E 'ns: |^output|^dem_out|^ring_out|^scan_out|FOUR STATE' || true
 if [ "$status" -eq 127 ]; then
   fail "simulator not installed"
+fi
+if [ "$status" -eq 124 ]; then
+  fail "simulation timed out after 900 s"
 fi
 
 # Insist on the table and the bench's own verdict

@@ -62,13 +62,16 @@ read -r -a lengths < <(sed -n 's/^lengths: //p' "$work/chains.log")
   done
 } > "$work/files.f"
 
-# Shift the patterns
+# Shift the patterns, stopped after 30 minutes
 echo "shifting patterns through chains of ${lengths[*]} flops"
 status=0
-"$hook" netlist "$work/files.f" scan_shift_tb 1 > "$work/run.log" 2>&1 || status=$?
+timeout 1800 "$hook" netlist "$work/files.f" scan_shift_tb 1 > "$work/run.log" 2>&1 || status=$?
 grep -E '^(shifting|chain|[0-9]+ |SCAN SHIFT)' "$work/run.log" || true
 if [ "$status" -eq 127 ]; then
   fail "simulator not installed"
+fi
+if [ "$status" -eq 124 ]; then
+  fail "simulation timed out after 1800 s"
 fi
 grep -q '^chain ' "$work/run.log" || fail "no table in $work/run.log (exit status $status)"
 [ "$status" -eq 0 ] || fail "simulation ended with status $status, see $work/run.log"
