@@ -8,6 +8,10 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
 # Route in detail and cure antennas
 detailed_route -output_drc $results_dir/route_drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
+
+# Repair setup and hold on extracted wires, routing the changes
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 check_antennas
 
 # Write the routed layout before extraction
@@ -16,7 +20,9 @@ write_def $results_dir/final.def
 write_verilog $results_dir/final.v
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The database is written first, since extraction drops the router's
+# patches.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns

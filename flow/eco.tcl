@@ -13,7 +13,7 @@ foreach corner $corners {
   }
 }
 if {![info exists ::env(ECO_SPEF_SLOW)]} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -15,6 +15,5 @@ save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \
-  -display_option {Misc/Instances/Names false} \
   $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"
