@@ -2,14 +2,28 @@
 # Equivalence of a netlist with the RTL
 set -euo pipefail
 
-# Usage: equiv.sh TOP SYNTH_DIR NETLIST OUT_DIR "CLOCK .." "PORT=VALUE .." "REMOVED_OUTPUT .."
+# Usage: equiv.sh TOP SYNTH_DIR NETLIST OUT_DIR [--clock NAME] [--const PORT=VALUE]
+#                 [--reset PORT=VALUE] [--remove OUTPUT] ..
 top=$1
 synth_dir=$2
 netlist=$3
 out_dir=$4
-clocks=$5
-constants=${6:-}
-removed=${7:-}
+shift 4
+clocks=""
+constants=""
+resets=""
+removed=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --clock) clocks="$clocks $2" ;;
+    --const) constants="$constants $2" ;;
+    --reset) resets="$resets $2" ;;
+    --remove) removed="$removed $2" ;;
+    *) echo "equiv: unknown option $1"; exit 5 ;;
+  esac
+  shift 2
+done
+[ -n "$clocks" ] || { echo "equiv: name at least one clock"; exit 5; }
 
 command -v eqcheck >/dev/null || { echo "equiv: eqcheck is not on PATH"; exit 5; }
 for file in "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" "$netlist"; do
@@ -60,7 +74,15 @@ for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
 done
 
 clock_list=$(echo $clocks | sed -E "s/([^ ]+)/'\1'/g; s/ /, /g")
-constant_map=$(echo $constants | sed -E "s/ +/, /g; s/([^ =,]+)=([01])/\1: \2/g")
+as_map() { echo $1 | sed -E "s/ +/, /g; s/([^ =,]+)=([01])/\1: \2/g"; }
+
+# Let an x of the RTL match any value where the reference has one, as an
+# index past the end of an array does
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$synth_dir/reference.findings" 2>/dev/null; then
+  golden_x=dont_care
+  echo "equiv: the RTL holds x values, see $synth_dir/reference.findings"
+fi
 
 # Write the job
 cat > "$work/job.yaml" <<JOB
@@ -71,7 +93,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$libraries]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clock_list]
 hints: ['in/stages']
@@ -84,7 +106,12 @@ if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
   echo "control_rule: off" >> "$work/job.yaml"
 fi
 if [ -n "$constants" ]; then
-  echo "constants: {$constant_map}" >> "$work/job.yaml"
+  echo "constants: {$(as_map "$constants")}" >> "$work/job.yaml"
+fi
+if [ -n "$resets" ]; then
+  echo "reset: {$(as_map "$resets")}" >> "$work/job.yaml"
+  # Hold the resets for the specification's longest minimum, 8 cycles
+  echo "reset_cycles: 8" >> "$work/job.yaml"
 fi
 
 echo "equiv: proving $netlist against the RTL of $top"

@@ -3,7 +3,8 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 SYNTH_INPUTS := design.json $(RTL_FILES) sdc/func.sdc $(SDC_PARTS) tools/synth.tcl
-EQUIV_CLOCKS := clk_core clk_adc clk_ring clk_scan
+EQUIV_OPTIONS := --clock clk_core --clock clk_adc --clock clk_ring --clock clk_scan \
+  --reset rst_core_n=0 --reset rst_adc_n=0 --reset rst_ring_n=0 --const scan_en=0
 
 synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_DIR)/synth/pass
@@ -23,7 +24,7 @@ $(EQUIV_DIR)/synth/inputs.sig: $(SYNTH_NETLIST) FORCE
 # Prove the synthesized netlist equal to the RTL
 $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sig
 	rm -f $@
-	tools/equiv.sh $(TOP) $(SYNTH_DIR) $(SYNTH_NETLIST) $(EQUIV_DIR)/synth "$(EQUIV_CLOCKS)" "scan_en=0"
+	tools/equiv.sh $(TOP) $(SYNTH_DIR) $(SYNTH_NETLIST) $(EQUIV_DIR)/synth $(EQUIV_OPTIONS)
 	touch $@
 
 # Prove a layout netlist, with its scan chains stitched, equal to the RTL.
@@ -36,7 +37,8 @@ $(EQUIV_DIR)/layout/inputs.sig: $(LAYOUT_NETLIST) $(SYNTH_NETLIST) FORCE
 
 $(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/inputs.sig
 	rm -f $@
-	tools/equiv.sh $(TOP) $(SYNTH_DIR) $(LAYOUT_NETLIST) $(EQUIV_DIR)/layout "$(EQUIV_CLOCKS)" "scan_en=0" "scan_out"
+	tools/equiv.sh $(TOP) $(SYNTH_DIR) $(LAYOUT_NETLIST) $(EQUIV_DIR)/layout $(EQUIV_OPTIONS) \
+	  --remove scan_out
 	touch $@
 
 .PHONY: equiv-layout
