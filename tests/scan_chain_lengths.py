@@ -9,6 +9,7 @@ CHAINS = 8
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP = re.compile(r"^sg13g2_dllrq")
 PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 CONTROLLER = "u_occ_"
 
@@ -53,26 +54,29 @@ def output_net(instances, name, pin):
 
 
 def next_stage(instances, loads, net, chain):
-    """Scan inputs reached from a net through buffers, and whether it is the scan output."""
+    """Scan inputs reached from a net through buffers and inverters, with
+    their inversion, and the inversion at the scan output if it is reached."""
     found = []
-    at_output = False
-    pending = [net]
+    at_output = None
+    pending = [(net, 0)]
     seen = set()
     while pending:
-        current = pending.pop()
-        if current in seen:
+        current, inverted = pending.pop()
+        if (current, inverted) in seen:
             continue
-        seen.add(current)
+        seen.add((current, inverted))
         if current == "scan_out[%d]" % chain:
-            at_output = True
+            at_output = inverted
         for name, pin in loads.get(current, []):
             cell = instances[name][0]
             if SCAN_FLOP.match(cell) and pin == "SCD":
-                found.append((name, "flop"))
+                found.append((name, "flop", inverted))
             elif LOCKUP.match(cell) and pin == "D":
-                found.append((name, "lockup"))
+                found.append((name, "lockup", inverted))
             elif PASS_CELL.match(cell) and pin == "A":
-                pending.append(output_net(instances, name, "X"))
+                pending.append((output_net(instances, name, "X"), inverted))
+            elif INVERTER.match(cell) and pin == "A":
+                pending.append((output_net(instances, name, "Y"), 1 - inverted))
     return found, at_output
 
 
@@ -80,19 +84,21 @@ def trace(instances, loads, chain):
     net = "scan_in[%d]" % chain
     flops = []
     lockups = 0
+    inversions = 0
     visited = set()
     while True:
         found, at_output = next_stage(instances, loads, net, chain)
         if len(found) > 1:
-            fail("chain %d forks at %s into %s" % (chain, net, ", ".join(name for name, _ in found)))
+            fail("chain %d forks at %s into %s" % (chain, net, ", ".join(item[0] for item in found)))
         if not found:
-            if at_output:
-                return flops, lockups
+            if at_output is not None:
+                return flops, lockups, (inversions + at_output) % 2
             fail("chain %d stops at net %s after %d flops" % (chain, net, len(flops)))
-        name, kind = found[0]
+        name, kind, inverted = found[0]
         if name in visited:
             fail("chain %d loops at %s" % (chain, name))
         visited.add(name)
+        inversions += inverted
         if kind == "flop":
             flops.append(name)
         else:
@@ -127,12 +133,14 @@ def main():
     if not scan_flops:
         fail("no scan flop in %s: is the netlist stitched?" % arguments.netlist)
     traced = {}
+    inverting = {}
     on_chains = set()
     for chain in range(CHAINS):
-        flops, lockups = trace(instances, loads, chain)
+        flops, lockups, inverting[chain] = trace(instances, loads, chain)
         traced[chain] = len(flops)
         on_chains.update(flops)
-        print("chain %d: %d flops, %d lockup latches" % (chain, len(flops), lockups))
+        print("chain %d: %d flops, %d lockup latches%s"
+              % (chain, len(flops), lockups, ", inverting" if inverting[chain] else ""))
 
     # Hold the lengths to the chain file and to the scan flop count
     findings = []
@@ -158,6 +166,7 @@ def main():
     if findings:
         fail("%d findings" % len(findings))
     print("lengths: %s" % " ".join(str(traced[chain]) for chain in range(CHAINS)))
+    print("inverting: %s" % " ".join(str(inverting[chain]) for chain in range(CHAINS)))
     return 0
 
 

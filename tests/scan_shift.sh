@@ -50,15 +50,19 @@ python3 tests/scan_chain_lengths.py "$netlist" ${chain_file:+--chains "$chain_fi
 cat "$work/chains.log"
 [ "$status" -eq 0 ] || fail "the chains could not be traced"
 read -r -a lengths < <(sed -n 's/^lengths: //p' "$work/chains.log")
+read -r -a inverting < <(sed -n 's/^inverting: //p' "$work/chains.log")
 [ ${#lengths[@]} -eq 8 ] || fail "expected eight chain lengths"
+[ ${#inverting[@]} -eq 8 ] || fail "expected the inversion of eight chains"
 
 # List the netlist, the models and the bench, with each chain's length
+# and inversion
 {
   echo "$netlist"
   printf '%s\n' "${models[@]}"
   echo tests/scan_shift_tb.sv
   for chain in "${!lengths[@]}"; do
     echo "+length_$chain=${lengths[$chain]}"
+    echo "+invert_$chain=${inverting[$chain]}"
   done
 } > "$work/files.f"
 

@@ -54,8 +54,10 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
-  // Expected lengths from the plusargs, 0 where none is given
+  // Expected lengths and inversions from the plusargs, length 0 where none
+  // is given
   int expected [CHAINS];
+  int inverting [CHAINS];
   int longest = 0;
   logic pattern [CHAINS][PATTERN_BITS];
   logic observed [CHAINS][LENGTH_MAX + PATTERN_BITS];
@@ -64,7 +66,7 @@ module scan_shift_tb;
   function automatic int errors_at(input int chain, input int length);
     int count = 0;
     for (int bit_index = 0; bit_index < PATTERN_BITS; bit_index++) begin
-      if (observed[chain][bit_index + length - 1] !== pattern[chain][bit_index]) begin
+      if (observed[chain][bit_index + length - 1] !== (pattern[chain][bit_index] ^ inverting[chain][0])) begin
         count++;
       end
     end
@@ -80,6 +82,9 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length_%0d=%%d", chain), expected[chain])) begin
         expected[chain] = 0;
+      end
+      if (!$value$plusargs($sformatf("invert_%0d=%%d", chain), inverting[chain])) begin
+        inverting[chain] = 0;
       end
       if (expected[chain] > LENGTH_MAX) begin
         $error("chain %0d: length %0d is over the bench's %0d", chain, expected[chain], LENGTH_MAX);
