@@ -82,6 +82,7 @@ foreach tie $ties {
   if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] <= $tie_fanout + 1} {
     continue
   }
+  $net setDoNotTouch 0
   set keyed {}
   foreach iterm [$net getITerms] {
     if {$iterm ne $output} {

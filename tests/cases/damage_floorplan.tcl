@@ -20,12 +20,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cut the first chain behind its scan input
-set scan_input [[$block findBTerm "${scan_in_prefix}\[0\]"] getNet]
-foreach iterm [$scan_input getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
+# Open the scan input of one chained flop
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SCD]
+  if {[[$inst getMaster] getName] in $scan_cells && [$iterm getNet] ne "NULL"} {
     $iterm disconnect
-    puts "opened the scan input of [[$iterm getInst] getName]"
+    puts "opened the scan input of [$inst getName]"
+    break
   }
 }
 
