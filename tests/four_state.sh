@@ -62,7 +62,7 @@ echo "four-state run of the $kind: ${#sources[@]} design files, seed $seed"
 # Run the bench, stopped after 15 minutes
 status=0
 timeout 900 "$hook" "$kind" "$work/files.f" four_state_tb "$seed" > "$work/run.log" 2>&1 || status=$?
-grep -v '^\s*$' "$work/run.log" | grep -E 'ns: |^output|^dem_out|^ring_out|^scan_out|FOUR STATE' || true
+grep -E 'ns: |^ *(output|dem_out|ring_out|scan_out)|FOUR STATE' "$work/run.log" || true
 if [ "$status" -eq 127 ]; then
   fail "simulator not installed"
 fi
@@ -71,7 +71,7 @@ if [ "$status" -eq 124 ]; then
 fi
 
 # Insist on the table and the bench's own verdict
-grep -q '^output ' "$work/run.log" || fail "no table in $work/run.log (exit status $status)"
+grep -q '^ *output ' "$work/run.log" || fail "no table in $work/run.log (exit status $status)"
 if [ "$status" -ne 0 ]; then
   fail "simulation ended with status $status, see $work/run.log"
 fi

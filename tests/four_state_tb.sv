@@ -225,7 +225,7 @@ module four_state_tb;
 
   // Print one row of the table
   task automatic row(input string name, input string clock, input int samples, input int unknown);
-    $display("%-16s %-9s %9d %9d", name, clock, samples, unknown);
+    $display("%16s %9s %9d %9d", name, clock, samples, unknown);
   endtask
 
   initial begin
@@ -277,7 +277,7 @@ module four_state_tb;
     // Report
     unknown_total = unknown_valid + unknown_frame + unknown_data;
     $display("");
-    $display("%-16s %-9s %9s %9s", "output", "clock", "samples", "unknown");
+    $display("%16s %9s %9s %9s", "output", "clock", "samples", "unknown");
     row("dem_out_valid", "clk_core", core_samples, unknown_valid);
     row("ring_out_frame", "clk_ring", ring_samples, unknown_frame);
     row("ring_out_data", "clk_ring", ring_samples, unknown_data);

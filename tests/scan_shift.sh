@@ -70,14 +70,14 @@ read -r -a inverting < <(sed -n 's/^inverting: //p' "$work/chains.log")
 echo "shifting patterns through chains of ${lengths[*]} flops"
 status=0
 timeout 1800 "$hook" netlist "$work/files.f" scan_shift_tb 1 > "$work/run.log" 2>&1 || status=$?
-grep -E '^(shifting|chain|[0-9]+ |SCAN SHIFT)' "$work/run.log" || true
+grep -E '^(shifting| *chain| *[0-9]+ |SCAN SHIFT)' "$work/run.log" || true
 if [ "$status" -eq 127 ]; then
   fail "simulator not installed"
 fi
 if [ "$status" -eq 124 ]; then
   fail "simulation timed out after 1800 s"
 fi
-grep -q '^chain ' "$work/run.log" || fail "no table in $work/run.log (exit status $status)"
+grep -q '^ *chain ' "$work/run.log" || fail "no table in $work/run.log (exit status $status)"
 [ "$status" -eq 0 ] || fail "simulation ended with status $status, see $work/run.log"
 grep -q '^SCAN SHIFT PASS$' "$work/run.log" || fail "no pass line from the bench, see $work/run.log"
 echo "SCAN SHIFT PASS: 8 chains of ${lengths[*]} flops"

@@ -76,7 +76,7 @@ module scan_shift_tb;
   initial begin
     int cycles;
     int measured;
-    int failures = 0;
+    automatic int failures = 0;
     logic [31:0] state;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -133,7 +133,7 @@ module scan_shift_tb;
 
     // Compare each chain at its length and find the length it shows
     $display("");
-    $display("%-6s %9s %9s %9s", "chain", "expected", "measured", "errors");
+    $display("%6s %9s %9s %9s", "chain", "expected", "measured", "errors");
     for (int chain = 0; chain < CHAINS; chain++) begin
       int errors;
       measured = 0;
@@ -144,7 +144,7 @@ module scan_shift_tb;
         end
       end
       errors = (expected[chain] > 0) ? errors_at(chain, expected[chain]) : ((measured > 0) ? 0 : PATTERN_BITS);
-      $display("%-6d %9d %9d %9d", chain, expected[chain], measured, errors);
+      $display("%6d %9d %9d %9d", chain, expected[chain], measured, errors);
       if (errors != 0 || measured == 0 || (expected[chain] > 0 && measured != expected[chain])) begin
         failures++;
       end
