@@ -36,7 +36,6 @@ module ifc_ring_node_tb;
   status_t core_status;
   settings_t core_settings;
   logic settings_valid;
-  logic reacquire;
   logic core_slow = 1'b0;
 
   ifc_ring_node u_node (
@@ -80,8 +79,7 @@ module ifc_ring_node_tb;
     .status_load(status_load),
     .core_status(core_status),
     .core_settings(core_settings),
-    .settings_valid(settings_valid),
-    .reacquire(reacquire)
+    .settings_valid(settings_valid)
   );
 
   // Clocks
@@ -153,13 +151,17 @@ module ifc_ring_node_tb;
   logic [7:0] fraction_seen [$];
   logic [7:0] fraction_last = 8'hxx;
   int reacquire_pulses = 0;
+  logic core_toggle_last = 1'b0;
   always @(negedge clk_core) begin
     if (settings_valid === 1'b1 && core_settings.manual_fraction !== fraction_last) begin
       fraction_seen.push_back(core_settings.manual_fraction);
       fraction_last = core_settings.manual_fraction;
     end
-    if (reacquire === 1'b1) begin
+    if (rst_core_n === 1'b0) begin
+      core_toggle_last = 1'b0;
+    end else if (core_settings.reacquire_toggle !== core_toggle_last) begin
       reacquire_pulses++;
+      core_toggle_last = core_settings.reacquire_toggle;
     end
   end
 
@@ -338,14 +340,23 @@ module ifc_ring_node_tb;
     end
   endtask
 
+  // The core's reacquire toggle is its own, so it is left out here
+  function automatic bit core_matches();
+    settings_t expected;
+    expected = model_settings();
+    expected.reacquire_toggle = core_settings.reacquire_toggle;
+    return core_settings === expected;
+  endfunction
+
   task automatic wait_core_match();
     int waited;
     waited = 0;
-    while (core_settings !== model_settings() && waited < 2000) begin
+    while (!core_matches() && waited < 2000) begin
       @(negedge clk_ring);
       waited++;
     end
-    check(core_settings === model_settings(), "core settings differ from the written registers");
+    check(core_matches(), "core settings differ from the written registers");
+    check(ring_settings.reacquire_toggle === model_toggle, "ring reacquire toggle differs");
   endtask
 
   task automatic read_all_settings();
@@ -515,13 +526,20 @@ module ifc_ring_node_tb;
     check(fraction_last == 8'(6 * 17), "core did not end with the last write");
     $display("  %0d writes met a transfer, core saw manual_fraction %p", busy_writes, fraction_seen);
     core_slow = 1'b0;
-    repeat (4) @(negedge clk_ring);
+    #(CORE_SLOW);
 
     // Ring reset alone returns the defaults to both sides
     $display("ring reset alone");
+    if (!model_toggle) begin
+      write_register(8'h00, model[0] | 16'h0100);
+      wait_core_match();
+      repeat (4) @(negedge clk_ring);
+    end
+    pulses = reacquire_pulses;
     reset_ring();
     read_all_settings();
     wait_core_match();
+    check(reacquire_pulses == pulses, "the ring reset gave a reacquire command");
 
     // Core reset alone clears the core, then the written bank returns
     $display("core reset alone");
