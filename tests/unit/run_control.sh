@@ -26,4 +26,12 @@ run_bench ifc_ring_node_tb \
   rtl/ifc_ring_node.sv rtl/ifc_registers.sv rtl/ifc_settings_sync.sv \
   tests/unit/ifc_ring_node_tb.sv
 
+# Whole top with the stand-ins for kit cells and macros
+design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+run_bench cuyahoga_ifc_smoke_tb \
+  $design_files \
+  tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_2.sv \
+  tests/unit/RM_IHPSG13_1P_256x32_c2_bm_bist.sv tests/unit/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+  tests/unit/cuyahoga_ifc_smoke_tb.sv
+
 echo "control unit benches pass"
