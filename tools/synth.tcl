@@ -33,6 +33,10 @@ set_register_policy keep
 set_keep_registers
 set_thread_count 4
 
+# Build for a late derate 5% above the constraints' own, as margin for
+# what placement and the clock tree lose
+set_layout_estimate -figures {derate 0.05}
+
 read_rtl -top $top $sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
