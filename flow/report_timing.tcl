@@ -5,12 +5,14 @@ set stage $::env(REPORT_STAGE)
 set mode_sdc $::env(REPORT_SDC)
 open_stage $stage $mode_sdc slow
 
-# Estimate wires from the placement, or from the routes once they exist
-if {$stage in {setup floorplan scan_swap power_grid global_place scan_stitch detail_place}} {
+# Estimate wires from the placement or the global routes, or extract them
+# once they are routed in detail
+if {$stage in {setup floorplan scan_swap power_grid global_place scan_stitch detail_place clock_tree}} {
   estimate_parasitics -placement
-} else {
-  set_propagated_clock [all_clocks]
+} elseif {$stage in {global_route fill}} {
   estimate_parasitics -global_routing
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
 # Report the slow corner
