@@ -8,6 +8,7 @@ module ifc_ring_node_tb;
   localparam real CORE_FAST = 7.142;
   localparam real CORE_SLOW = 2500.0;
   localparam int FORWARD_DELAY = 20;
+  localparam real RESET_LENGTH = 4.0 * RING_PERIOD;
   localparam int FRAME_BITS = 40;
   localparam int HEADER_REWRITE_BITS = 19;
   localparam logic [1:0] OP_NONE = 2'b00;
@@ -239,6 +240,20 @@ module ifc_ring_node_tb;
         returned[15 - index] = out_bits[24 + index];
       end
     end
+  endtask
+
+  // Drive a frame without checking what leaves
+  task automatic send_frame(input logic [1:0] op, input logic [7:0] address, input logic [15:0] data);
+    logic [39:0] fields;
+    fields = {op, 6'd0, address, 8'h00, data};
+    @(negedge clk_ring);
+    for (int index = FRAME_BITS - 1; index >= 0; index--) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = fields[index];
+      @(negedge clk_ring);
+    end
+    ring_in_frame = 1'b0;
+    ring_in_data = 1'b0;
   endtask
 
   // Register model
@@ -556,6 +571,48 @@ module ifc_ring_node_tb;
     core_status = status;
     repeat (10) @(negedge clk_ring);
     read_register(8'h1B, status_field(status, 'h1B));
+
+    // Core reset at every point of a settings transfer
+    $display("core reset swept across a settings transfer");
+    for (int offset = 0; offset < 280; offset += 7) begin
+      fork
+        write_register(8'h0C, 16'(1000 + offset));
+        begin
+          @(posedge settings_written);
+          repeat (offset) #1;
+          rst_core_n = 1'b0;
+          #(RESET_LENGTH);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_core_match();
+      check(settings_valid === 1'b1, $sformatf("no bank after a core reset %0d ns into a transfer", offset));
+    end
+
+    // Ring reset at every point of a settings transfer
+    $display("ring reset swept across a settings transfer");
+    for (int offset = 0; offset < 280; offset += 7) begin
+      fork
+        send_frame(OP_WRITE, 8'h0C, 16'(3000 + offset));
+        begin
+          @(posedge settings_written);
+          repeat (offset) #1;
+          rst_ring_n = 1'b0;
+          #(RESET_LENGTH);
+          rst_ring_n = 1'b1;
+        end
+      join
+      model_reset();
+      repeat (FORWARD_DELAY + 4) @(negedge clk_ring);
+      wait_core_match();
+      read_register(8'h0C, model[12]);
+    end
+
+    // Status after both resets
+    status = random_status();
+    core_status = status;
+    repeat (10) @(negedge clk_ring);
+    read_register(8'h1C, status_field(status, 'h1C));
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
