@@ -29,13 +29,18 @@ foreach inst [$block getInsts] {
 puts [format "netlist cells %.0f um2, scan flops add %.0f um2, macros %.0f um2" \
   $cell_area $scan_growth $macro_area]
 
-# Size the core for the target utilization
+# Size the die for the target utilization and aspect
+# The die height solves (aspect * height - 2 * margin_x) *
+# (height - 2 * margin_y) = core area, then snaps to rows and sites.
 set placed_area [expr {($cell_area + $scan_growth) * $repair_allowance + $macro_area}]
 set core_area [expr {$placed_area / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
+set linear [expr {2 * $die_aspect * $core_margin_y + 2 * $core_margin_x}]
+set constant [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
+set die_height_estimate [expr {($linear + sqrt($linear * $linear - 4 * $die_aspect * $constant)) / (2 * $die_aspect)}]
+set core_height [expr {round(($die_height_estimate - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_width [expr {round(($die_aspect * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
 puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 # Make the die and rows

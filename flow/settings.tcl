@@ -73,16 +73,18 @@ set track_pitch_y 0.42
 # The six macros take 390,500 um2 (2 x 702.83 x 136.97 plus
 # 4 x 416.64 x 118.78). The plan's estimate of 570,000 um2 of cells after
 # scan, tree and repair then needs 1,813,000 um2 of core at 53%, which is
-# the 1,650 x 1,100 um die at 1.5:1. The outline below is derived from the
+# the 1,650 x 1,100 um die at 1.5:1. The outline is derived from the
 # netlist's measured cell area instead: the floorplan adds the area of the
-# scan flops, grows it by the repair allowance and divides by the
-# utilization, so the placed design lands on the target.
-set core_utilization 0.53
-set core_aspect 1.5
+# scan flops, grows it by the allowance for the ties, buffers and resizing
+# of placement, and divides by the utilization. The allowance is the growth
+# measured from the scan netlist to the placed layout (639,700 to
+# 667,200 um2 on the first full netlist, 4.3%).
 # The margins keep the rows and tracks on the die's own grid.
+set core_utilization 0.53
+set die_aspect 1.5
+set repair_allowance 1.043
 set core_margin_x 10.08
 set core_margin_y 11.34
-set repair_allowance 1.06
 
 # Macro placement
 # Both macro types have every pin on their south edge in R0, so MX turns

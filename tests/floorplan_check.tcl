@@ -83,9 +83,9 @@ check utilization [expr {abs($utilization - 100.0 * $core_utilization) <= 1.0}] 
 
 # Check the aspect of the die
 set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
-check aspect [expr {abs($aspect - $core_aspect) <= 0.02}] \
+check aspect [expr {abs($aspect - $die_aspect) <= 0.01}] \
   [format "%.3f:1 (die %.1f x %.1f um), target %.1f:1" $aspect \
-    [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $core_aspect]
+    [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $die_aspect]
 
 # Find the six macros
 set found_all 1
