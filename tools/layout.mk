@@ -49,8 +49,10 @@ final: $(FLOW_DIR)/detail_route.odb
 $(PLACED_DEF) $(LAYOUT_NETLIST): $(FLOW_DIR)/detail_place.odb
 
 # Time the placed layout in the functional mode
-$(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/detail_place.odb flow/report_timing.tcl $(MODE_SDC)
-	@mkdir -p $(@D)
+$(FLOW_DIR)/reports/placed_func.sig: $(FLOW_DIR)/detail_place.sig FORCE
+	@$(call signature,$@,flow/report_timing.tcl $(LAYOUT_SETTINGS) sdc/func.sdc $(SDC_PARTS) $(FLOW_DIR)/detail_place.sig,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/reports/placed_func.sig | $(FLOW_DIR)/detail_place.odb
 	REPORT_STAGE=detail_place REPORT_SDC=sdc/func.sdc FLOW_RESULTS=$(FLOW_DIR) \
 	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/report_timing.tcl > $@.new 2>&1
 	mv $@.new $@
