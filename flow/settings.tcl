@@ -121,6 +121,8 @@ set occ_region_size {60.0 40.0}
 
 # Power grid
 set rail_width 0.44
+set strap_m5_width 1.8
+set strap_m5_pitch 52.92
 set strap_tm1_width 2.2
 set strap_tm1_pitch 75.6
 set strap_tm1_offset 13.6
