@@ -23,5 +23,6 @@ bound_crossing clk_scan clk_core
 # Status bank and its acknowledge toggle
 bound_crossing clk_core clk_scan
 
-# Bound the scan outputs
+# Bound the scan outputs and inputs
 bound_scan_outputs
+bound_scan_inputs

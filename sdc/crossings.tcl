@@ -45,3 +45,25 @@ proc bound_scan_outputs {} {
     set_max_delay $crossing_bound -to $outputs
   }
 }
+
+# Bound the scan inputs outside shift, once the layout has stitched the
+# chains. The first flop of a chain takes scan_in only through its scan
+# input, which captures in shift alone, so where that flop runs on a
+# functional clock the path is bounded by one scan period.
+proc bound_scan_inputs {} {
+  set scan_period 20.0
+  set foreign_ends {}
+  foreach end [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    set flop [get_cells -of_objects $end]
+    set clock_pin [get_pins -of_objects $flop -filter "direction == input && is_clock"]
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] && [get_property [lindex $clocks 0] full_name] ne "clk_scan"} {
+      lappend foreign_ends $end
+    }
+  }
+  if {[llength $foreign_ends]} {
+    set_max_delay $scan_period -from [get_ports scan_in*] -to $foreign_ends
+    # No hold relation exists between clk_scan and a functional clock
+    set_false_path -hold -from [get_ports scan_in*] -to $foreign_ends
+  }
+}

@@ -20,5 +20,6 @@ bound_crossing clk_ring clk_core
 # Status bank, its acknowledge toggle and the core-side reset
 bound_crossing clk_core clk_ring
 
-# Bound the scan outputs
+# Bound the scan outputs and inputs
 bound_scan_outputs
+bound_scan_inputs
