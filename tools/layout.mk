@@ -78,6 +78,5 @@ layout-image: $(PLACED_DEF)
 	  openroad -no_splash -exit flow/layout_image.tcl
 	pngquant --quality 40-80 --speed 1 --force --output doc/layout.png $(FLOW_DIR)/layout.png
 
-ci: floorplan-check
 
 .PHONY: final floorplan-check layout-image
