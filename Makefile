@@ -42,13 +42,33 @@ bench:
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
-# Checks of every landing: bench, the flow through placement, equivalence
-# of its last netlist, and the constraints on the placed layout (on the
-# synthesized netlist while the layout flow has no placement)
+# Checks of every landing, each a target of its own so that CI can count
+# them: bench, the flow through placement, equivalence of its last netlist,
+# the constraints on the placed layout, and the four-state reset check
+CI_CHECKS := ci-bench synth equiv place equiv-layout ci-early floorplan-check ci-four-state
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
-ci: synth equiv $(if $(LAYOUT_NETLIST),place equiv-layout)
+
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+
+ci-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+
+ci-four-state:
+	tests/four_state.sh
+
+# Run every check, count them, and fail when one fails
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci-bench ci-early ci-four-state
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_ci $(BUILD)/signoff_early
