@@ -4,13 +4,253 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage detail_place
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
   -clock ${min_clock_layer}-${max_clock_layer}
+
+# Estimate wires by the extraction rules
+# The delays are matched on these estimates, which then come nearer to the
+# routed trees than the platform's layer values.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 estimate_parasitics -placement
 
-# Build the trees
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+# Find one clock cell and the net on its output
+proc clock_cell {pattern} {
+  set cells [get_cells $pattern]
+  if {[llength $cells] != 1} {
+    error "expected one clock cell matching $pattern, found [llength $cells]"
+  }
+  return $cells
+}
+proc output_net {cell} {
+  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+proc input_pin {cell} {
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+proc net_loads {net} {
+  return [get_pins -of_objects $net -filter "direction == input"]
+}
+
+# Give the location of a pin in microns
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+proc centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Put a clock cell in front of some loads
+set clock_cells {}
+proc add_clock_cell {cell_name name loads location} {
+  set inst [insert_buffer -buffer_cell $cell_name -load_pins $loads -location $location \
+    -buffer_name $name -net_name $name]
+  lappend ::clock_cells $inst
+  return $inst
+}
+
+# Run a chain of cells from a driver at one place to loads at another,
+# one cell every trunk span, the last one beside the driver
+proc add_clock_run {cell_name name loads from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / $::trunk_span)))}]
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set share [expr {double($stage) / $stages}]
+    set location [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    set inst [add_clock_cell $cell_name ${name}_$stage $loads $location]
+    set loads [input_pin $inst]
+  }
+  return $loads
+}
+
+# Find the controllers' muxes and the functional clock gates
+set core_mux [clock_cell $core_mux_pattern]
+set adc_mux [clock_cell $adc_mux_pattern]
+set ring_mux [clock_cell $ring_mux_cell_pattern]
+set functional_gates [get_cells $functional_gate_pattern]
+puts "found [llength $functional_gates] functional clock gates"
+
+# Split the clk_core sinks into quadrants of the core
+set core_root_net [output_net $core_mux]
+set core_sinks [net_loads $core_root_net]
+foreach quadrant {south_west south_east north_west north_east} {
+  set sinks($quadrant) {}
+}
+foreach pin $core_sinks {
+  lassign [pin_location $pin] x y
+  set vertical [expr {$y < $core_middle_y ? "south" : "north"}]
+  set horizontal [expr {$x < $core_middle_x ? "west" : "east"}]
+  lappend sinks(${vertical}_$horizontal) $pin
+}
+
+# Put a tap at the centroid of each quadrant's sinks
+foreach quadrant {south_west south_east north_west north_east} {
+  if {![llength $sinks($quadrant)]} {
+    error "no clk_core sink in the $quadrant quadrant"
+  }
+  set tap_location($quadrant) [centroid $sinks($quadrant)]
+  set tap($quadrant) [add_clock_cell $trunk_buffer clk_core_tap_$quadrant $sinks($quadrant) \
+    $tap_location($quadrant)]
+  puts [format "clk_core tap %-10s %5d sinks at {%.0f %.0f}" $quadrant [llength $sinks($quadrant)] \
+    {*}$tap_location($quadrant)]
+}
+
+# Join the taps in pairs on the core's middle line
+foreach side {west east} {
+  set pair [list $tap(south_$side) $tap(north_$side)]
+  set branch_x [expr {([lindex $tap_location(south_$side) 0] + [lindex $tap_location(north_$side) 0]) / 2.0}]
+  set branch($side) [add_clock_cell $trunk_buffer clk_core_branch_$side \
+    [concat [input_pin $tap(south_$side)] [input_pin $tap(north_$side)]] [list $branch_x $core_middle_y]]
+}
+
+# Join the branches at the core centre and run the trunk up to the controller
+set centre [add_clock_cell $trunk_buffer clk_core_centre \
+  [concat [input_pin $branch(west)] [input_pin $branch(east)]] [list $core_middle_x $core_middle_y]]
+set root_location [pin_location [get_pins -of_objects $core_mux -filter "direction == output"]]
+add_clock_run $trunk_buffer clk_core_trunk [input_pin $centre] $root_location \
+  [list $core_middle_x $core_middle_y]
+
+# Run the test-only clk_scan legs from the port to the three muxes
+set scan_port [get_ports clk_scan]
+set scan_bterm [$block findBTerm clk_scan]
+set scan_box [$scan_bterm getBBox]
+set scan_location [list [expr {([$scan_box xMin] + [$scan_box xMax]) / 2.0 / $dbu}] \
+  [expr {([$scan_box yMin] + [$scan_box yMax]) / 2.0 / $dbu}]]
+foreach {leg mux} [list core $core_mux adc $adc_mux ring $ring_mux] {
+  set scan_input($leg) [get_pins -of_objects $mux -filter "direction == input && name == A1"]
+  add_clock_run $scan_leg_buffer clk_scan_leg_$leg $scan_input($leg) $scan_location \
+    [pin_location $scan_input($leg)]
+}
+
+# Legalize the trunk and leg cells
+detailed_placement
+
+# Buffer the functional clock gates
+# The kit's only scan clock gate is a drive-1 cell, whose edge at eight
+# flops is far slower than the clock slew limit, so each gate drives a
+# leaf buffer. These come first, so that the trees above see the delay
+# behind each gate and balance the gated branches against the others.
+set gate_nets {}
+foreach gate $functional_gates {
+  lappend gate_nets [output_net $gate]
+}
+clock_tree_synthesis -clk_nets $gate_nets -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+
+# Build the trees below the taps and the other two muxes
+set tree_nets [list [output_net $adc_mux] [output_net $ring_mux]]
+foreach quadrant {south_west south_east north_west north_east} {
+  lappend tree_nets [output_net $tap($quadrant)]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Take the mean late arrival of some clock pins at the slow corner
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Select a mode by its static test inputs
+proc select_mode {test_mode scan_enable} {
+  set_case_analysis $test_mode [get_ports test_mode]
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
+proc release_mode {} {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Delay some loads up to a target arrival, measured at other pins
+# Coarse delay cells go first, then buffers. A cell that would pass the
+# target by more than the tolerance is taken back.
+proc match_delay {name loads measured target} {
+  set added 0
+  foreach cell_name $::clock_delay_cells {
+    while {$target - [mean_arrival $measured] > $::clock_match_tolerance} {
+      begin_trial
+      set inst [add_clock_cell $cell_name ${name}_delay_$added $loads [centroid $loads]]
+      if {[mean_arrival $measured] - $target > $::clock_match_tolerance} {
+        end_trial -undo
+        set ::clock_cells [lrange $::clock_cells 0 end-1]
+        break
+      }
+      end_trial -keep
+      set loads [input_pin $inst]
+      incr added
+    }
+  }
+  puts [format "%s: %d delay cells, %.3f ns against %.3f ns" $name $added [mean_arrival $measured] $target]
+}
+
+# Sort the sinks by the functional clock that reaches them
+select_mode 0 0
+set controller_flops {}
+foreach clock {clk_core clk_adc clk_ring} {
+  set tree_sinks($clock) {}
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match $scan_exclude_pattern $name]} {
+    lappend controller_flops $pin
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    set clock_name [get_full_name $clock]
+    if {[info exists tree_sinks($clock_name)]} {
+      lappend tree_sinks($clock_name) $pin
+    }
+  }
+}
+
+# Delay the controllers' own flops to the mean of their trees
+foreach {clock pattern} [list clk_core $occ_core_pattern clk_adc $occ_adc_pattern] {
+  set flops {}
+  foreach pin $controller_flops {
+    if {[string match $pattern [get_full_name $pin]]} {
+      lappend flops $pin
+    }
+  }
+  match_delay ${clock}_controller $flops $flops [mean_arrival $tree_sinks($clock)]
+}
+release_mode
+
+# Match the clk_scan legs in shift to the latest tree
+select_mode 1 1
+set latest 0.0
+foreach {leg clock} {core clk_core adc clk_adc ring clk_ring} {
+  set shift_mean($leg) [mean_arrival $tree_sinks($clock)]
+  set latest [expr {max($latest, $shift_mean($leg))}]
+  puts [format "clk_scan through the %s tree: mean %.3f ns before matching" $leg $shift_mean($leg)]
+}
+foreach {leg clock} {core clk_core adc clk_adc ring clk_ring} {
+  match_delay clk_scan_$leg $scan_input($leg) $tree_sinks($clock) $latest
+}
+release_mode
+
+# Keep the trunk, leg and delay cells from later repair
+set_dont_touch $clock_cells
 
 # Read the port budgets again against the built trees
 # The budgets count from the mean clock arrival at the registers, which
@@ -30,6 +270,7 @@ check_placement -verbose
 global_connect
 
 # Report the trees and timing
+puts "added [llength $clock_cells] trunk, leg and delay cells"
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

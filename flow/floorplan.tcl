@@ -246,6 +246,12 @@ set fence_y [expr {$pin_position(clk_adc) - $fence_height / 2.0}]
 fence_instances occ_adc $occ_adc_pattern $core_left $fence_y \
   [expr {$core_left + $fence_width}] [expr {$fence_y + $fence_height}]
 
+# Fence the ring clock mux beside the clk_core controller
+lassign $ring_mux_region_size mux_width mux_height
+set mux_x [expr {$fence_x + $fence_width}]
+fence_instances ring_mux $ring_mux_pattern $mux_x [expr {$core_top - $mux_height}] \
+  [expr {$mux_x + $mux_width}] $core_top
+
 # Record the outline
 puts [format "utilization planned %.1f%% of a %.0f um2 core" [expr {100.0 * $placed_area / ($core_width * $core_height)}] [expr {$core_width * $core_height}]]
 

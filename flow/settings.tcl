@@ -115,9 +115,13 @@ set pins_north {ring_in_* ring_out_* test_mode test_capture_adc scan_en
   scan_in* clk_core clk_scan clk_ring rst_core_n rst_ring_n scan_out*}
 
 # Clock controllers
+# The ring clock mux stands beside the clk_core controller, next to its pin
+# and to clk_scan, so that the two test-only clk_scan legs start together.
 set occ_core_pattern *u_occ_core*
 set occ_adc_pattern *u_occ_adc*
+set ring_mux_pattern *u_ring_clock_mux*
 set occ_region_size {60.0 40.0}
+set ring_mux_region_size {20.0 20.0}
 
 # Power grid
 set rail_width 0.44
@@ -161,6 +165,26 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.30
+set functional_gate_pattern *u_gate.u_cell
+
+# Clock trunks
+# The clk_core trunk runs from its controller at the north edge to the core
+# centre and splits there into an H of four taps, one at the centroid of
+# each quadrant's sinks. A trunk stage spans at most 400 um. The clk_adc and
+# ring trees start at their controller's mux.
+set core_mux_pattern *u_occ_core.u_shift_mux.u_cell
+set adc_mux_pattern *u_occ_adc.u_shift_mux.u_cell
+set ring_mux_cell_pattern *u_ring_clock_mux.u_cell
+set trunk_buffer sg13g2_buf_16
+set trunk_span 400.0
+set scan_leg_buffer sg13g2_buf_8
+
+# Matched clock delays
+# The controllers' own flops run on the raw fast clock, and the clk_scan
+# legs of the three trees join at their muxes, so each gets delay cells up
+# to the mean arrival of the tree that it must match, within the tolerance.
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+set clock_match_tolerance 0.05
 
 # Timing repair
 # The SRAMs' hold windows need the larger hold margin.
