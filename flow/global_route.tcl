@@ -14,7 +14,9 @@ dict for {layer share} $route_adjustments {
 global_route -verbose -congestion_report_file $results_dir/congestion.rpt
 
 # Repair antennas on the routes
-repair_antennas $antenna_diode -ratio_margin 30
+# Bridges to a higher layer take the place of diodes. A diode on a scan
+# input's net would stand as a timing endpoint of that input.
+repair_antennas $antenna_diode -ratio_margin 30 -jumper_only
 check_placement
 
 # Repair timing on the routed estimate

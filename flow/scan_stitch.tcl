@@ -182,25 +182,43 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   incr start $length
 }
 
-# Keep synchronizer first stages off the chain ends
-# The last flop swaps places with the nearest earlier flop of its own tree
-# that is no first stage.
+# Find whether a reset clears a flop
+# A reset pin on a tie cell's net, as on flops that have no reset in the
+# RTL, clears nothing.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver [$reset getNet]]
+  if {$driver eq ""} {
+    return [expr {[llength [[$reset getNet] getBTerms]] > 0}]
+  }
+  return [expr {![dict exists $::tie_cells [[[$driver getInst] getMaster] getName]]}]
+}
+
+# End each chain on a flop that a reset clears, and no synchronizer stage
+# The scan output then leaves reset known in functional mode. The last flop
+# swaps places with the nearest earlier flop of its own tree that fits.
+proc fits_chain_end {inst} {
+  return [expr {[has_reset $inst] && ![first_stage $inst]}]
+}
 set checked {}
 foreach members $chains {
   set last [expr {[llength $members] - 1}]
-  if {[first_stage [lindex $members $last]]} {
+  if {![fits_chain_end [lindex $members $last]]} {
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
       set candidate [lindex $members $index]
-      if {$domain($candidate) eq $domain([lindex $members $last]) && ![first_stage $candidate]} {
+      if {$domain($candidate) eq $domain([lindex $members $last]) && [fits_chain_end $candidate]} {
         set ending [lindex $members $last]
         lset members $last $candidate
         lset members $index $ending
-        puts "moved synchronizer stage [$ending getName] off the end of a chain"
+        puts "moved [$ending getName] off the end of a chain for [$candidate getName]"
         break
       }
     }
-    if {[first_stage [lindex $members $last]]} {
-      error "chain ends on synchronizer stage [[lindex $members $last] getName]"
+    if {![fits_chain_end [lindex $members $last]]} {
+      error "no flop with a reset to end the chain on [[lindex $members $last] getName]"
     }
   }
   lappend checked $members
@@ -252,6 +270,27 @@ proc add_cell {master_name name neighbour} {
   return $cell
 }
 
+# Repeat a net from a port to a far load
+# Each span is short enough that its wire needs no antenna diode, which
+# would stand as an extra timing endpoint of the scan input.
+proc add_repeaters {net from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set span [expr {round($::scan_repeater_span * $::dbu)}]
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $span)}]
+  set master [[ord::get_db] findMaster $::scan_repeater]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set cell [odb::dbInst_create [ord::get_db_block] $master "${name}_$index"]
+    $cell setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_$index"]
+    [$cell findITerm X] connect $net
+  }
+  return $net
+}
+
 # Wire each chain from its scan input to its scan output
 # A lockup latch, open while the launching clock is low, joins two flops
 # on different clock trees. Its reset is tied off.
@@ -266,7 +305,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   puts $report "chain $chain [$in_port getName] -> [$out_port getName], [llength $members] flops"
   set previous ""
-  set chain_net [$in_port getNet]
+  set port_box [[lindex [$in_port getBPins] 0] getBBox]
+  set chain_net [add_repeaters [$in_port getNet] [list [$port_box xMin] [$port_box yMin]] \
+    [[lindex $members 0] getLocation] scan_in_repeater_$chain]
   foreach inst $members {
     if {$previous ne "" && $domain($previous) ne $domain($inst)} {
       set latch [add_cell $lockup_cell "scan_lockup_${chain}_$lockups" $previous]

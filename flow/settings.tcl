@@ -148,6 +148,8 @@ set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1
   sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
 set lockup_cell sg13g2_dllrq_1
 set scan_out_buffer sg13g2_buf_2
+set scan_repeater sg13g2_buf_2
+set scan_repeater_span 300.0
 set scan_enable_port scan_en
 set scan_in_prefix scan_in
 set scan_out_prefix scan_out
