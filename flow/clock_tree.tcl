@@ -264,6 +264,17 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Repair hold in shift as well
+# In shift every data port times against clk_scan with no hold margin
+# outside, which the flow's own constraints do not hold the inputs to.
+read_sdc $project_dir/sdc/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Legalize the new cells
 detailed_placement
 check_placement -verbose

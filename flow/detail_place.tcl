@@ -5,6 +5,11 @@ open_stage scan_stitch
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
   -clock ${min_clock_layer}-${max_clock_layer}
 
+# Buffer the ports
+# Every port that switches meets a buffer before any logic. Clock ports
+# lead to their controllers and muxes, and are left out.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en, which reaches every flop.
 estimate_parasitics -placement

@@ -285,7 +285,7 @@ proc add_repeaters {net from to name} {
     $cell setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create [ord::get_db_block] "${name}_$index"]
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_${index}_out"]
     [$cell findITerm X] connect $net
   }
   return $net
