@@ -15,6 +15,7 @@ FLOW_SDC := sdc/flow.sdc
 SDC_PARTS := sdc/clocks.tcl sdc/interfaces.tcl sdc/crossings.tcl /opt/signoff/sdc.tcl
 
 SYNTH_DIR := $(BUILD)/synth
+VIEWS_DIR := $(BUILD)/views
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -24,7 +25,7 @@ EQUIV_DIR := $(BUILD)/equiv
 signature = mkdir -p $(dir $1) && { sha256sum $2; echo '$3'; } > $1.new && \
   if cmp -s $1.new $1; then rm -f $1.new; else mv $1.new $1; echo "make: $1 changed"; fi
 
-.PHONY: all synth equiv floorplan place cts route gds views bench signoff ci clean FORCE
+.PHONY: all synth equiv floorplan place cts route gds views bench signoff layout-checks ci clean FORCE
 all: synth
 FORCE:
 
@@ -34,13 +35,51 @@ include tools/tools.mk
 # Layout stages, whose rules come with the layout flow
 floorplan place cts route gds views: | tools/layout.mk
 
+# Merge the routed layout with the kit's cell and SRAM layouts
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/write_gds.py
+	python3 flow/write_gds.py $< $@
+
+# Hand-off views: GDS, abstract, timing per corner, netlist, parasitics, SDC
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEW_FILES)
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 # Testbench against the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff_bench
 
-# Whole sign-off from a rebuilt layout
+# Whole sign-off from a rebuilt layout, then the project's own checks,
+# each of which runs even when an earlier one fails
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	exit $$status
+
+# Project checks on the final layout: floorplan and chains of the placed
+# layout, scan shift, four-state and weight-loop depth on the routed
+# netlist, and clock insertion and skew in each mode on the extracted
+# parasitics, with the arrivals written to runs/
+FINAL_DEF = $(FLOW_DIR)/final.def
+FINAL_NETLIST = $(FLOW_DIR)/final.v
+CLOCK_MODES := func capture shift
+layout-checks: $(PLACED_DEF) $(FINAL_DEF) $(FINAL_NETLIST) $(VIEW_FILES)
+	@failed=""; \
+	PLACED_DEF=$(PLACED_DEF) openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
+	tests/scan_shift.sh $(FINAL_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
+	tests/four_state.sh --netlist $(FINAL_NETLIST) || failed="$$failed four_state"; \
+	python3 tests/weight_loop_depth.py $(FINAL_NETLIST) || failed="$$failed weight_loop_depth"; \
+	for mode in $(CLOCK_MODES); do \
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=sdc/$$mode.sdc CLOCK_MODE=$$mode \
+	    CLOCK_SPEF_SLOW=$(VIEWS_DIR)/$(TOP)_slow.spef CLOCK_SPEF_FAST=$(VIEWS_DIR)/$(TOP)_fast.spef \
+	    CLOCK_CSV=runs/clock_insertion_$$mode.csv \
+	    openroad -no_splash -exit tests/clock_insertion.tcl | grep -v '^ *sg13g2_\|^ *RM_' \
+	    || failed="$$failed clock_insertion_$$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make: checks failed:$$failed"; exit 1; fi; \
+	echo "make: every check of the final layout passed"
 
 # Checks of every landing, each a target of its own so that CI can count
 # them: bench, the flow through placement, equivalence of its last netlist,

@@ -30,6 +30,10 @@ set corner_libs(fast) [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_dir/lib/${bulk_macro}_fast_1p32V_m55C.lib \
   $sram_dir/lib/${snapshot_macro}_fast_1p32V_m55C.lib]
+set corner_libs(typ) [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${bulk_macro}_typ_1p20V_25C.lib \
+  $sram_dir/lib/${snapshot_macro}_typ_1p20V_25C.lib]
 set corners {slow fast}
 
 # Inputs and results
