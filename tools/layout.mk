@@ -45,6 +45,30 @@ cts: $(FLOW_DIR)/clock_tree.odb
 route: $(FLOW_DIR)/global_route.odb
 final: $(FLOW_DIR)/detail_route.odb
 
+# The routed DEF and netlist come with the detailed routing
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/detail_route.odb
+
+# Write the abstract, netlist, parasitics and constraints of the views,
+# then each corner's timing view in a session of its own
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+$(VIEWS_DIR)/$(TOP).sdc: $(FLOW_DIR)/detail_route.odb flow/views.tcl $(LAYOUT_SETTINGS)
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log
+	@test -f $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef): \
+  $(VIEWS_DIR)/$(TOP).sdc
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).sdc
+	VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) VIEW_CORNER=$* \
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
+	@test -f $@
+
 # The placed DEF and netlist come with the detailed placement
 $(PLACED_DEF) $(LAYOUT_NETLIST): $(FLOW_DIR)/detail_place.odb
 
