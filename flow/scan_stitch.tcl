@@ -197,11 +197,52 @@ proc has_reset {inst} {
   return [expr {![dict exists $::tie_cells [[[$driver getInst] getMaster] getName]]}]
 }
 
-# End each chain on a flop that a reset clears, and no synchronizer stage
+# Find whether a flop stays known once its reset is released
+# Its data input must depend only on flops that a reset clears, ports and
+# constants. A cone past the search limit, or one that reaches an SRAM or
+# a flop without a reset, does not count.
+proc known_after_reset {inst} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[dict size $seen] > $::scan_end_cone_limit} {
+      return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set source [$driver getInst]
+    set master_name [[$source getMaster] getName]
+    if {[[$source getMaster] isBlock]} {
+      return 0
+    }
+    if {$master_name in $::scan_cells || [dict exists $::scan_swap $master_name]} {
+      if {![has_reset $source]} {
+        return 0
+      }
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return 1
+}
+
+# End each chain on a flop that stays known after reset, and no
+# synchronizer stage
 # The scan output then leaves reset known in functional mode. The last flop
 # swaps places with the nearest earlier flop of its own tree that fits.
 proc fits_chain_end {inst} {
-  return [expr {[has_reset $inst] && ![first_stage $inst]}]
+  return [expr {[has_reset $inst] && ![first_stage $inst] && [known_after_reset $inst]}]
 }
 set checked {}
 foreach members $chains {

@@ -153,6 +153,7 @@ set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1
 set lockup_cell sg13g2_dllrq_1
 set scan_out_buffer sg13g2_buf_2
 set scan_repeater sg13g2_buf_2
+set scan_end_cone_limit 400
 set scan_repeater_span 300.0
 set scan_enable_port scan_en
 set scan_in_prefix scan_in
