@@ -69,16 +69,22 @@
   ],
   "bench": {
     "top": "cuyahoga_ifc_tb",
-    "files": [
-      "tb/cuyahoga_ifc_tb.sv"
-    ],
+    "files": ["tb/cuyahoga_ifc_tb.sv"],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": ["tests/cases"],
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=datapath",
+      "+test=ramp",
+      "+test=acquire_edges",
+      "+test=acquire",
+      "+test=track",
+      "+test=weight",
+      "+test=resets",
+      "+test=resets_sweep",
+      "+test=resets_together +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
