@@ -69,9 +69,13 @@
   ],
   "bench": {
     "top": "cuyahoga_ifc_tb",
-    "files": ["tb/cuyahoga_ifc_tb.sv"],
+    "files": [
+      "tb/cuyahoga_ifc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
     "plusargs": [
       "+test=workload",
@@ -97,9 +101,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "sdc/func.sdc",
-      "sdc/shift.sdc",
-      "sdc/capture.sdc"
+      "sdc/func.sdc"
     ]
   },
   "goal": {
