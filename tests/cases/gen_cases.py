@@ -167,6 +167,13 @@ def make_weight_steps():
         y = y_new
         lines += [weight[0], weight[1], y[0], y[1]]
     lines += [(main[0] ** 2 + main[1] ** 2) >> 8, (div[0] ** 2 + div[1] ** 2) >> 8]
+
+    # Add a step with a larger LMS_STEP
+    accumulator = model.lms_step(accumulator, error, div, step + 2)
+    weight = model.weight_of(accumulator)
+    y_new = model.combine(main, div, weight)
+    assert y_new != y
+    lines += [weight[0], weight[1], y_new[0], y_new[1]]
     return ["%04x" % (v & 0xFFFF) for v in lines]
 
 
