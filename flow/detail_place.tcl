@@ -10,6 +10,15 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
 # lead to their controllers and muxes, and are left out.
 buffer_ports -inputs -outputs
 
+# Keep each port's own buffer through later repair, which would otherwise
+# merge a reset port's buffer into the tree behind it
+foreach port [get_ports -filter "direction != inout"] {
+  set port_cells [get_cells -of_objects [get_nets -of_objects $port]]
+  if {[llength $port_cells] == 1 && [string match *buf* [get_property $port_cells ref_name]]} {
+    set_dont_touch $port_cells
+  }
+}
+
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en, which reaches every flop.
 estimate_parasitics -placement
