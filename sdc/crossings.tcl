@@ -56,6 +56,10 @@ proc bound_scan_inputs {} {
   foreach end [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
     set flop [get_cells -of_objects $end]
     set clock_pin [get_pins -of_objects $flop -filter "direction == input && is_clock"]
+    # Skip ends that are not flops, such as an antenna diode
+    if {![llength $clock_pin]} {
+      continue
+    }
     set clocks [get_property $clock_pin clocks]
     if {[llength $clocks] && [get_property [lindex $clocks 0] full_name] ne "clk_scan"} {
       lappend foreign_ends $end
