@@ -71,12 +71,17 @@ layout-checks: $(PLACED_DEF) $(FINAL_DEF) $(FINAL_NETLIST) $(VIEW_FILES)
 	tests/scan_shift.sh $(FINAL_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
 	tests/four_state.sh --netlist $(FINAL_NETLIST) || failed="$$failed four_state"; \
 	python3 tests/weight_loop_depth.py $(FINAL_NETLIST) || failed="$$failed weight_loop_depth"; \
+	mkdir -p $(BUILD)/clock; \
+	echo "# Clock insertion and skew of the final layout, written by make layout-checks (tests/clock_insertion.tcl)" \
+	  > runs/clock_insertion.txt; \
 	for mode in $(CLOCK_MODES); do \
 	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=sdc/$$mode.sdc CLOCK_MODE=$$mode \
 	    CLOCK_SPEF_SLOW=$(VIEWS_DIR)/$(TOP)_slow.spef CLOCK_SPEF_FAST=$(VIEWS_DIR)/$(TOP)_fast.spef \
-	    CLOCK_CSV=runs/clock_insertion_$$mode.csv \
-	    openroad -no_splash -exit tests/clock_insertion.tcl | grep -v '^ *sg13g2_\|^ *RM_' \
+	    CLOCK_CSV=$(BUILD)/clock/clock_insertion_$$mode.csv \
+	    openroad -no_splash -exit tests/clock_insertion.tcl > $(BUILD)/clock/$$mode.log 2>&1 \
 	    || failed="$$failed clock_insertion_$$mode"; \
+	  grep -v '^ *sg13g2_\|^ *RM_' $(BUILD)/clock/$$mode.log; \
+	  sed -n '/^mode  *corner/,/^CLOCK INSERTION/p' $(BUILD)/clock/$$mode.log >> runs/clock_insertion.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make: checks failed:$$failed"; exit 1; fi; \
 	echo "make: every check of the final layout passed"
