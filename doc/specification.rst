@@ -25,15 +25,18 @@ settings and status over a serial register ring on clk_ring.
 In normal operation you release the three resets and do nothing else. The
 default settings reach the core, acquisition starts with both buffer delays
 at 8 samples, and combined samples flow as soon as the buffers hold enough
-history. After two sweeps agree, the block sets the buffer delays from the
-correlation peak and enters tracking, where the main delay is held and the
-diversity delay and fraction follow the tracking loop while the LMS loop
-cophases the branches. A fade freezes both loops, and recovery resumes them.
+history. They keep flowing through acquisition. After two sweeps agree, the
+block sets the buffer delays from the correlation peak and enters tracking,
+where the main delay is held and the diversity delay and fraction follow
+the tracking loop while the LMS loop cophases the branches. A fade freezes
+both loops, and recovery resumes them.
 
 The block is implemented flat, as one level named ``cuyahoga_ifc``, in IHP
-SG13G2 with six of the kit's SRAM macros. Its size is about 32,000 placed
-cells (estimate). A partition would add port budgets and a second share of
-the IR-drop limit and would not shorten the layout run.
+SG13G2 with six of the kit's SRAM macros. Synthesis gives 32,927 cells, and
+the placed layout holds 36,955 instances before the clock tree, counting the
+macros and the scan ties (Lane count of the correlator bank, in runs/). A
+partition would add port budgets and a second share of the IR-drop limit
+and would not shorten the layout run.
 
 Units and pipeline
 ==================
@@ -234,6 +237,10 @@ k >= max(Dm + 1, Dd + 3) counted in samples since the restart, where Dm
 and Dd are the largest values in force since then. Earlier outputs are not
 sent.
 
+The reader restarts only after a converter reset, and after a core reset
+once the first settings bank has arrived. A change of the delays, at the
+start of acquisition, at confirmation or in tracking, never restarts it.
+
 Bulk-delay buffers
 ==================
 
@@ -277,7 +284,10 @@ It is split by floor::
 
 In tracking Dm is held at the value set at confirmation, and only Dd and mu
 follow tau, so the demodulator's input never slips a sample. A tau that
-would take Dd outside 0 to 240 restarts acquisition. With
+would take Dd outside 0 to 240 restarts acquisition. tau - u is formed at
+22 bits and is not saturated. The result is taken only if the Dd that it
+gives lies in 0 to 240, so floor(tau) stays within -240 to +240 and tau
+fits its 17 bits. Otherwise tau keeps its value and acquisition restarts. With
 CONTROL.manual_delay = 1, Dm, Dd and mu come from MANUAL_DELAY_MAIN,
 MANUAL_DELAY_DIV and MANUAL_FRACTION instead.
 
@@ -316,10 +326,11 @@ Acquisition
 
 When acquisition starts, Dd is set equal to Dm, mu is set to 0, older
 snapshots are discarded, and both delays are held until confirmation. Dm
-keeps its value, which is 8 after a reset. Snapshots are taken at the
-reader's output, ahead of the Farrow filter, from the pairs
-(m[k-Dm], d[k-Dd]) rounded to 8 bits, starting 8 samples after the delays
-are applied.
+keeps its value, which is 8 after a reset. The reader takes the move of Dd
+to Dm as a tap reload (see `Integer step`_), not as a restart, so the
+combined stream goes on without a gap. Snapshots are taken at the reader's
+output, ahead of the Farrow filter, from the pairs (m[k-Dm], d[k-Dd])
+rounded to 8 bits, starting 8 samples after the delays are applied.
 
 A snapshot is 512 consecutive pairs, written into the idle buffer of each
 ping-pong pair while the other buffer is swept. A sweep computes, for lags
@@ -353,9 +364,10 @@ Tracking
 
 In tracking the lanes correlate the live aligned streams at the Farrow
 output, the main sample m[k-Dm-1] and F(k), each rounded to 8 bits, over a
-window of 2^TRACK_WINDOW valid samples. Lane 0 takes lag -1 (early), lane 1
-lag +1 (late), lane 2 lag 0 (prompt), and lanes 3 and 4, where L allows,
-lags -2 and +2. At each window end, with E = mag(-1) and T = mag(+1)::
+window of 2^TRACK_WINDOW valid samples. Lane 0 takes lag -1 (early) and
+lane 1 lag +1 (late). With the two lanes built there is no prompt lane, so
+TRACK_PROMPT reads 0. At each window end, with E = mag(-1) and
+T = mag(+1)::
 
     S     = E + T
     n     = position of the leading one of S (0 if S = 0)
@@ -366,49 +378,36 @@ lags -2 and +2. At each window end, with E = mag(-1) and T = mag(+1)::
 
 The delay loop runs only in TRACK with CONTROL.track_enable = 1. If
 ``|e| >= 255`` in four successive windows, lock is lost and acquisition
-restarts. The prompt magnitude of the last window is reported in
-TRACK_PROMPT.
+restarts.
 
 Acquisition time
 ----------------
 
-L is 3 (``LANES`` in the shared package). A sweep takes at most
-ceil(257/L) x (256 + 16) core cycles. Confirmation needs the first snapshot
-(520 samples from the start, about 5.2 us) and at least two sweeps, since
-the second snapshot is captured while the first is swept.
+L is 2 (``LANES`` in rtl/ifc_pkg.sv), the lane count whose placed size came
+nearest the planned 32,000 cells (Lane count of the correlator bank, in
+runs/). A sweep takes ceil(257/2) = 129 passes of at most 256 + 16 core
+cycles. Confirmation needs the first snapshot (520 samples from the start,
+about 5.2 us) and at least two sweeps, since the second snapshot is
+captured while the first is swept.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 24 24 24
+   :widths: 40 30 30
 
-   * - L
-     - Passes
-     - Sweep, cycles (max)
-     - Sweep at 140 MHz
-     - First confirmation
-   * - 2
-     - 129
+   * - Sweep
+     - Core cycles
+     - At 140 MHz
+   * - Bound, 129 x (256 + 16)
      - 35,088
      - 250.6 us
-     - 506 us
-   * - 3
-     - 86
-     - 23,392
-     - 167.1 us
-     - 339 us
-   * - 4
-     - 65
-     - 17,680
-     - 126.3 us
-     - 258 us
-   * - 5
-     - 52
-     - 14,144
-     - 101.0 us
-     - 207 us
+   * - Measured by the correlator bank's unit testbench
+       (tests/unit/run_acquisition.sh)
+     - 33,166
+     - 236.9 us
 
-The 16 cycles of pass pipeline are a bound. A run that measures less is
-within this table.
+With the bound, the first confirmation comes at most 5.2 + 2 x 250.6 =
+506 us after acquisition starts, if the peaks of the first two sweeps
+agree.
 
 Weight loop
 ===========
@@ -432,8 +431,12 @@ output in cycle c. A cycle in which dem_err_valid differs from the history
 increments ERR_MISMATCH (saturating) and updates nothing.
 
 The loop runs only in TRACK with CONTROL.lms_enable = 1 and no fade. acc
-restarts from WEIGHT_INIT << 16 on confirmation and after reset. With
+is loaded with WEIGHT_INIT << 16 on every confirmation. From a core reset
+until the loop first runs, acc follows WEIGHT_INIT, because the settings
+bank arrives some cycles after the reset is released. With
 CONTROL.manual_weight = 1 the weight is WEIGHT_INIT and acc follows it.
+When manual_weight returns to 0 the weight holds its value, and does not
+follow later writes of WEIGHT_INIT until the next confirmation.
 
 The path from the error pins to the weight register may take at most 5
 clk_core cycles. The loop uses 4.
@@ -462,14 +465,19 @@ For each branch and each valid pair at the reader's output::
     acc32 = acc32 + (((p << 8) - acc32) >>> POWER_SHIFT)  (signed difference)
     power = acc32[31:16]
 
-For a constant-envelope signal of amplitude A (in ADC LSB) the power settles
-at A^2/256, so the default FADE_LEVEL of 256 is an amplitude of 256 and the
-default RECOVER_LEVEL of 512 an amplitude of about 362. The average settles
-over about 2^POWER_SHIFT samples.
+acc32 is unsigned, and the difference is formed at 34 bits. The largest p
+is 2^23 (both components at -2048), for which p << 8 is 2^31. Each step
+moves acc32 less than the whole difference, so acc32 never reaches 2^31
+and the power is at most 32,767. For a constant-envelope signal of
+amplitude A (in ADC LSB) the power settles at A^2/256, so the default
+FADE_LEVEL of 256 is an amplitude of 256 and the default RECOVER_LEVEL of
+512 an amplitude of about 362. The average settles over about
+2^POWER_SHIFT samples.
 
 A fade is declared when either power falls below FADE_LEVEL. It ends when
 both powers are at or above RECOVER_LEVEL for RECOVER_HOLDOFF consecutive
-valid samples.
+valid samples. The fade flag is set by a core reset, since both powers
+start from 0.
 
 .. list-table::
    :header-rows: 1
@@ -498,10 +506,28 @@ valid samples.
 On recovery from FADE, a fade entered from TRACK resumes tracking, and a
 fade entered from ACQUIRE or CONFIRM restarts acquisition from its start.
 The sweep in progress is abandoned. A reacquire command (CONTROL bit 8
-written as 1) restarts acquisition from any state but IDLE. Loss of lock and
-a Dd out of range restart acquisition too. STATE.locked is 1 in TRACK and
-in a FADE entered from TRACK. ACQUISITIONS counts every start of
-acquisition.
+written as 1) restarts acquisition from any state but IDLE. Loss of lock, a
+Dd out of range and a converter reset restart acquisition too. STATE.locked
+is 1 in TRACK and in a FADE entered from TRACK. ACQUISITIONS counts every
+start of acquisition.
+
+Events that meet in one clk_core cycle are taken in this order, and only
+the first acts:
+
+#. Acquisition disabled, manual delay, or no settings bank yet: IDLE.
+#. A start of acquisition: from IDLE, on a reacquire command, loss of
+   lock, a Dd out of range, a converter reset, or recovery from a FADE
+   entered from ACQUIRE or CONFIRM.
+#. A fade in ACQUIRE, CONFIRM or TRACK: FADE.
+#. Recovery from a FADE entered from TRACK: TRACK.
+#. Sweep progress and confirmation.
+
+A fade that comes with a confirmation therefore wins, and acquisition
+restarts on recovery. A start of acquisition while the fade flag is set
+enters ACQUIRE for one cycle and then FADE, which counts as entered from
+ACQUIRE. This is what a reacquire command does in FADE, and what happens
+after a core reset until both branches have power. Each such start adds
+to ACQUISITIONS, so after a core reset and the first recovery it reads 2.
 
 Clocks, modes and clock controllers
 ===================================
@@ -580,18 +606,21 @@ when test_mode = 1.
 Functional clock gates are ifc_clock_gate instances (sg13g2_slgcp_1, with
 GATE as enable and SCE as scan_en). They clock the banks that are idle for
 long stretches: correlator lane accumulators, snapshot packing, the
-weight-loop history, and the settings and status banks. Each gate drives at
-most eight flops and stands at a leaf of the tree, so that it replaces a
-leaf buffer and adds no stage.
+weight-loop history, and the settings and status banks. Each gate serves
+at most eight flops. The kit's only scan clock gate is a drive-1 cell,
+whose edge at eight flops is slower than the 150 ps clock slew limit of
+sign-off, so every gate drives one leaf buffer, which drives the flops.
+The trees are described in `Clock trees`_.
 
 Resets
 ======
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer (ifc_reset_sync). In test mode
-the pin drives the flops directly. A reset seen from another domain (rst_adc_n
-in clk_core, and each side's reset at the other side of the settings
-handshake) passes a two-flop ifc_sync in that domain and is applied as a
+the pin drives the flops directly. A reset seen from another domain
+(rst_adc_n in clk_core, and each side's reset at the other side of the
+settings handshake) clears a running flag in its own domain, which passes a
+two-flop ifc_sync into the other domain and is applied there as a
 synchronous clear. No running flop of one domain is cleared asynchronously
 by another domain's reset.
 
@@ -630,11 +659,11 @@ Minimum lengths
    * - rst_adc_n
      - 8 clk_adc cycles (80 ns)
      - The counter's Gray output is 0 from the assertion, and the
-       four-flop synchronizer shows 0 after at most 5 clk_core edges
-       (35.7 ns). The synchronized clear in clk_core releases 2 to 3
-       clk_core cycles after the pin, so the reset must last at least
-       35.7 - 14.3 = 21.4 ns for the reader to leave its clear on a count
-       of 0. 80 ns is about four times this.
+       four-flop synchronizer and the count register show 0 after at most
+       5 clk_core edges (35.7 ns). The synchronized clear in clk_core
+       releases at least 2 clk_core cycles after the pin, so a reset of
+       35.7 - 14.3 = 21.4 ns is enough for the reader to leave its clear on
+       a count of 0. 80 ns is about four times this.
    * - rst_core_n
      - 4 clk_ring cycles (160 ns)
      - The ring side samples the reset through two flops on clk_ring. A
@@ -670,23 +699,27 @@ Crossings
        it written (distance rule)
    * - rst_adc_n
      - clk_core
-     - Two-flop ifc_sync, synchronous clear of the reader and restart
+     - A running flag through a two-flop ifc_sync, synchronous clear of the
+       reader and restart of acquisition
    * - clk_ring
      - clk_core
-     - Held settings bank, request toggle through two flops, acknowledge
-       toggle back through two flops
+     - Held settings bank, request toggle through three flops, acknowledge
+       toggle back through three flops
    * - clk_core
      - clk_ring
      - Held status bank, the same handshake in the other direction
    * - rst_core_n, rst_ring_n
      - the other side of the handshake
-     - Two-flop ifc_sync, synchronous clear of the handshake flops
+     - A running flag through a two-flop ifc_sync, synchronous clear of the
+       handshake flops
    * - scan_en
      - clk_core, clk_adc
      - Two-flop synchronizer inside each clock controller
 
 A bank's data is copied only after its request toggle has passed the
-synchronizer, and is held until the acknowledge returns. The paths of the
+synchronizer, and is held until the acknowledge returns. Each side's running
+flag passes two flops and the toggles pass three, so a reset of the far
+side is seen no later than the toggle change that it causes. The paths of the
 bank data and of the macro data are bounded by a maximum delay, never cut
 by a false path. test_mode and test_capture_adc are static.
 
@@ -696,30 +729,56 @@ Floorplan and budgets
 Outline
 -------
 
+Utilization is the cell and macro area over the core area. The floorplan
+stage (flow/floorplan.tcl, with its figures in flow/settings.tcl) derives
+the outline from the synthesized netlist. It adds the area that the scan
+flops will add, grows the cells by the allowance for the ties, buffers and
+resizing of placement, and divides by the target utilization. The
+allowance of 4.3% is the growth measured from the scan netlist to the
+placed layout on the first full netlist (639,700 to 667,200 um2).
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Area
-   * - Two 2P macros, 702.83 x 136.97 um
-     - 192,533 um2
-   * - Four 1P macros, 416.64 x 118.78 um
-     - 197,954 um2
-   * - Standard cells after scan, clock tree and repair (estimate)
-     - 570,000 um2
+   * - Netlist cells
+     - 554,702 um2
+   * - Scan flops, added area
+     - 85,538 um2
+   * - Placement allowance, 4.3%
+     - 27,530 um2
+   * - Two 2P macros (702.83 x 136.97 um) and four 1P macros
+       (416.64 x 118.78 um)
+     - 390,487 um2
    * - Total
-     - 960,487 um2
+     - 1,058,257 um2
    * - Core at 53% utilization
-     - 1,812,240 um2
-   * - Core at 1.5:1
-     - 1649 x 1099 um
+     - 1,996,711 um2
 
-Utilization is the cell and macro area over the core area. The die is the
-core plus a margin of 10.08 um east and west and 11.34 um north and south,
-which keeps the rows and tracks on the die's grid, so about 1669 x 1122 um
-(estimate). Because the standard-cell area is an estimate, the outline is
-fixed again from the measured area at RTL freeze.
+The die, not the core, is 1.5:1. The core is the die less a margin of
+10.08 um east and west and 11.34 um north and south, which keeps the rows
+and tracks on the die's grid. The die height h therefore solves
+(1.5 h - 2 x 10.08) x (h - 2 x 11.34) = 1,996,711 um2, and the core is then
+snapped to whole rows (3.78 um) and sites (0.48 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Outline
+     - Size
+   * - Die, 1.5:1
+     - 1757.76 x 1171.80 um
+   * - Core, 304 rows of 3620 sites
+     - 1737.60 x 1149.12 um
+   * - Utilization of the placed layout, 666,759 um2 of cells
+     - 52.95%
+
+The floorplan stage prints the netlist areas and the outline, and the
+floorplan check (tests/floorplan_check.tcl) prints the placed utilization
+and the aspect ratio.
 
 Macro placement
 ---------------
@@ -740,16 +799,42 @@ between a 2P macro and a snapshot pair is at least 40 um.
 North macro row
 ---------------
 
-Along the north edge, u_bulk_div and the u_snap_div pair take
-702.83 + 416.64 + 10 + 416.64 = 1546.1 um. In a core 1649 um wide this
-leaves a gap of 102.6 um (estimate), which serves as the 40 um channel and
-as the entry for the 28 north pins at about 3.7 um pitch. The row fits
-while the core is at least 1546.1 + 28 x 3 = 1630 um wide, that is while
-the standard-cell area is at least about 548,000 um2 at 53% and 1.5:1. At
-the 2.4 um pitch that the floorplan uses for the north pins, the bound is
-1546.1 + 67.2 = 1613 um, or about 529,000 um2 of cells. If the outline
-fixed at RTL freeze is narrower, each snapshot pair stands rotated in its
-east corner (247.6 um wide and 416.6 um tall).
+Along the north edge, u_bulk_div stands in the west corner (702.83 um) and
+the u_snap_div pair in the east corner (416.64 + 10 + 416.64 = 843.28 um).
+In the 1737.60 um core this leaves a channel of 191.49 um between them,
+which the floorplan check reports as 191.4 um. The 28 north pins are placed
+at a 2.4 um pitch over 67.2 um in the middle of the channel, clear of the
+10 um side halos. The row needs a core of at least
+702.83 + 40 + 843.28 = 1586.11 um, so both snapshot pairs lie flat along
+the edges. The floorplan stage would stand each pair rotated in its east
+corner only if the core were narrower than that.
+
+Clock trees
+-----------
+
+The flow builds the trees in flow/clock_tree.tcl. Each clock controller is
+fenced beside its clock pin, u_occ_core below clk_core in the north channel
+and u_occ_adc beside clk_adc on the west edge. The ring clock mux is
+fenced beside u_occ_core, next to clk_scan.
+
+- clk_core: a trunk of sg13g2_buf_16 cells, one every 400 um at most, runs
+  from the controller's mux to the core centre. There it splits as an H,
+  through one branch cell for each half of the core, into four taps, one at
+  the centroid of the sinks of each quadrant. A leaf tree is built below
+  each tap.
+- clk_adc and clk_ring: a tree is built from the output of the controller's
+  mux and of the ring clock mux.
+- Functional clock gates: each gate drives one leaf buffer. These buffers
+  are placed before the trees above them are built, so the trees balance
+  the gated branches against the others.
+- The controllers' own flops run on the raw fast clock. They get delay
+  cells up to the mean arrival of their tree's sinks.
+- clk_scan: a test-only leg of sg13g2_buf_8 cells runs from the clk_scan
+  pin to each of the three muxes. In shift, each leg gets delay cells until
+  the mean arrival of its tree matches that of the latest tree (R12).
+
+Matching stops within 0.05 ns of the target. The trunk, leg and delay cells
+are kept out of later timing repair.
 
 Insertion delay
 ---------------
@@ -757,39 +842,45 @@ Insertion delay
 The insertion delay from a clock port to any flop or SRAM clock pin,
 controller included, is at most 2.7 ns on clk_core and clk_adc in func and
 capture. It balances against the demodulator's and the converter
-interface's trees. The clk_core controller is placed below its pin near the
-middle of the north edge, so that its tree reaches the west 2P macros and
-the east output registers alike.
+interface's trees. Insertion is measured at every corner with the late
+derate, and the largest figure counts. The insertion-delay script
+(tests/clock_insertion.tcl) reads the arrival at every sink of the routed
+layout with extracted parasitics, in each mode, and make layout-checks
+records its table in runs/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 20 22 30 28
 
-   * - Part
-     - Budget (estimate)
-   * - Controller gate and mux
-     - 0.55 ns
-   * - Trunk to the farthest corner, about 1.8 mm
-     - 0.80 ns
-   * - Tree, clock gates at the leaves
-     - 1.10 ns
-   * - Margin
-     - 0.25 ns
-   * - Total
-     - 2.70 ns
+   * - Clock
+     - Modes
+     - Insertion, slow corner, late derate
+     - Skew, slow corner
+   * - clk_core
+     - func, capture
+     - 1.70 to 2.15 ns
+     - 0.455 ns
+   * - clk_adc
+     - func, capture
+     - 0.90 to 1.17 ns
+     - 0.269 ns
+   * - clk_scan
+     - shift
+     - 1.70 to 2.15 ns
+     - 0.455 ns
 
-Insertion is measured at every corner with the late derate, and the
-largest figure counts.
+The largest insertion, 2.15 ns on clk_core, leaves 0.55 ns of the 2.7 ns
+limit. The fast corner gives smaller figures in every mode.
 
 Skew
 ----
 
-Skew within each domain is at most 0.6 ns. Both trees reach both 2P
-macros, whose A_CLK and B_CLK pins lie 29.4 um apart. In shift, clk_scan
-reaches flops through the clk_core controller, the ring mux and the clk_adc
-controller. The test-only clk_scan legs to the ring mux and to the clk_adc
-controller carry matched delay, so that every flop sees clk_scan within
-0.6 ns.
+Skew within each domain is at most 0.6 ns. The skew script is the
+insertion-delay script above, which compares the late arrivals of one
+clock at one corner. Both trees reach both 2P macros, whose A_CLK and B_CLK
+pins lie 29.4 um apart. In shift, clk_scan reaches the flops through the
+clk_core controller, the ring mux and the clk_adc controller, and the
+matched legs hold the spread to the 0.455 ns of the table.
 
 Power grid and IR drop
 ----------------------
@@ -846,22 +937,3 @@ The clock-to-output figures below are read from the macros' slow Liberty
 
 The read data is therefore registered at the macro pins, and the register
 is placed beside them.
-
-Open points
-===========
-
-- A frame cut short after its 20th bit has already started to leave the
-  node, with its op and hop fields, when the cut is seen. What those
-  forwarded fields carry is not yet specified.
-- The order of supervisor events that meet in one cycle (a fade with loss
-  of lock, a Dd out of range, a confirmation or a reacquire command) is not
-  yet specified, and the outcomes differ.
-- The state that a reacquire command leaves during FADE is not yet
-  specified.
-- The width in which tau - u is formed, and whether it saturates, is not
-  yet specified.
-- The power average's accumulator width is not yet specified for
-  p = 2^23 (both components at -2048), where p << 8 exceeds the signed
-  32-bit range.
-- The specification's limits give a planned size of 64,000 cells, twice
-  the 32,000 placed cells estimated here.
