@@ -131,7 +131,8 @@ complement.
      - out
      - 8
      - clk_scan
-     - Chain outputs, tied low in the RTL until the chains are stitched
+     - Chain outputs, tied low in the RTL and driven by the last flop of
+       each chain in the layout
 
 Converter side
 --------------
@@ -201,7 +202,9 @@ Node
 ----
 
 The node forwards every frame on ring_out_frame and ring_out_data exactly
-20 clk_ring cycles after it arrives.
+20 clk_ring cycles after it arrives. It holds the header (op, hop and addr)
+once frame bit 15 is in, and rewrites op and hop as frame bit 0 leaves,
+which is when frame bit 18 has arrived.
 
 .. list-table::
    :header-rows: 1
@@ -216,23 +219,36 @@ The node forwards every frame on ring_out_frame and ring_out_data exactly
      - Not executed. It leaves with hop - 1.
    * - op 00 or 11
      - Unchanged
-   * - ring_in_frame falls before 40 bits
-     - Not executed, forwarded as it came (see `Open points`_)
+   * - 18 bits or fewer
+     - Not executed, forwarded exactly as it came
+   * - 19 to 39 bits, op 01 or 10
+     - Not executed. op and hop are rewritten as for a whole frame (op = 11
+       at hop 0, hop - 1 otherwise), and the other bits pass as they came,
+       with no read data inserted.
+   * - 19 to 39 bits, op 00 or 11
+     - Not executed, forwarded exactly as it came
    * - ring_in_frame stays high beyond 40 bits
      - The first 40 bits are handled as a frame, later bits are forwarded
        unchanged
+   * - Already running when rst_ring_n is released
+     - Not decoded, forwarded unchanged
 
-A write takes effect in the ring-side register when the frame's last bit
-has arrived. A read of an unknown address returns 0, and a write to it is
-ignored. A write to a status address is ignored. Both are still executed
-frames and leave with op = 11.
+Note that a read or write cut short at hop 0 comes back with op = 11 like
+an executed one, so you must check the length of every reply frame.
+
+A write reaches the ring-side register on the third clk_ring edge after
+its last bit, counting the edge that samples the last bit as the first. A
+read of an unknown address returns 0, and a write to it is ignored. A
+write to a status address is ignored. Both are still executed frames and
+leave with op = 11.
 
 Settings registers
 ------------------
 
 Settings are 16-bit registers that you can read and write. Unused bits read
-0 and ignore writes. Where a field has a clamp, the core uses the clamped
-value. The values listed are the reset values.
+0 and ignore writes. Where a field has a clamp, it reads back the value
+written, and only the copy sent to the core is clamped. The values listed
+are the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +365,14 @@ Status registers
 ----------------
 
 Status registers are read-only and refreshed continuously from clk_core.
-A read returns the ring-side copy, which is at most about 2 us old. Unused
-bits read 0, so signed fields narrower than 16 bits are not sign-extended.
+A read returns the ring-side copy, which is at most about 2 us old. The 16
+bits of one read always come from one status update. Unused bits read 0,
+so signed fields narrower than 16 bits are not sign-extended.
+
+The ring-side copy is cleared by rst_ring_n and reads 0 until the first
+status update arrives, a few clk_ring cycles after both resets have
+released. While rst_core_n is asserted, no update is sent, and a read
+returns the copy of the last update before the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +430,10 @@ bits read 0, so signed fields narrower than 16 bits are not sign-extended.
      - [15:0] saturating count of acquisition starts
    * - 0x1F
      - TRACK_PROMPT
-     - [15:0] prompt magnitude of the last tracking window, bits 26:11
+     - [15:0] prompt magnitude of the last tracking window, bits 26:11.
+       Reads 0, because the two lanes built have no prompt lag.
 
-The counters are cleared only by rst_core_n.
+The counters ERR_MISMATCH and ACQUISITIONS are cleared by rst_core_n.
 
 Settings and status transfer
 ----------------------------
@@ -418,10 +441,18 @@ Settings and status transfer
 The ring-side settings registers are copied into a held bank, and a request
 toggle crosses to clk_core. The core copies the whole bank and returns an
 acknowledge toggle. The core therefore changes all its settings at once,
-and always to a set that the ring side held at one moment. Status crosses
-the other way in the same manner, continuously. The reacquire command
-crosses as a toggle bit inside the settings bank, and the core acts on each
-bank in which the toggle has changed.
+and always to a set that the ring side held at one moment. A transfer
+starts on the clk_ring cycle after the write and ends well before the next
+frame can deliver a write. Status crosses the other way in the same
+manner, continuously.
+
+The reacquire command crosses as a toggle bit inside the settings bank,
+and the core acts on each bank in which the toggle has changed. The first
+bank after a core reset only sets the core's reference for the toggle, and
+a ring reset returns both the ring's toggle and that reference to 0, so
+neither reset reads as a command. A command written while rst_core_n is
+asserted, or before the core has its first bank, is therefore dropped. The
+core starts acquisition after its reset in any case.
 
 Where requests meet
 ===================
@@ -437,10 +468,10 @@ Where requests meet
        acknowledge returns. The core ends with the last written values,
        taken in write order. It can see the bank in flight first, which
        holds the earlier writes only.
-   * - Two reacquire commands before one transfer starts
-     - Both fall into one bank, in which the toggle has changed twice, so
-       the core sees no change and no reacquisition follows (see
-       `Open points`_).
+   * - Two reacquire commands in one bank
+     - Cannot happen while the core runs, because every transfer ends
+       before the next frame can deliver a write. Commands written while
+       rst_core_n is asserted are dropped.
    * - A read and a write of one 2P entry
      - Cannot happen. The writer leads every entry read by 1 to 250
        entries, and no entry is read in the cycle in which it is written.
@@ -454,13 +485,27 @@ Where requests meet
    * - A reacquire command during tracking
      - Acquisition restarts. Dd is set equal to Dm, mu to 0, older
        snapshots are discarded, and the state becomes ACQUIRE. Dm keeps
-       its value.
+       its value, and the combined stream goes on.
+   * - A reacquire command in FADE
+     - Acquisition starts, and since the fade flag is still set the state
+       becomes FADE again one cycle later, now as a fade entered from
+       ACQUIRE. STATE.locked is 0, ACQUISITIONS is incremented, and on
+       recovery acquisition starts again and ACQUISITIONS is incremented
+       once more.
+   * - Events of the supervisor in one clk_core cycle
+     - Taken in the order that the specification gives under Branch
+       power, fade and the supervisor. Only the first acts.
    * - A reacquire command in IDLE
      - Ignored
    * - A write of a status address
      - Ignored. The frame leaves with op = 11.
    * - A frame cut short
      - Not executed. No register changes, and no read data is inserted.
+       op and hop are rewritten if the frame reached 19 bits (see
+       `Node`_).
+   * - A frame already running when rst_ring_n is released
+     - Not decoded and forwarded unchanged. The bits that arrived during
+       the reset are lost, so the node downstream sees a frame cut short.
    * - rst_ring_n in mid-frame
      - The node and registers return to their defaults at once, ring_out_*
        are 0, and the frame is not executed. A write whose last bit had
@@ -468,7 +513,9 @@ Where requests meet
        frame cut short.
    * - rst_core_n in mid-frame
      - The ring side executes the frame as usual. A write reaches the core
-       with the whole bank that is sent again after the core's reset.
+       with the whole bank that is sent again after the core's reset. A
+       read of a status address returns the last update before the
+       reset.
    * - rst_adc_n in mid-frame
      - No effect on the ring
 
@@ -477,29 +524,16 @@ Resets
 
 While a domain's reset is asserted, its ports accept nothing: frames,
 converter samples and errors are ignored, and its outputs are 0. The
-domain leaves reset through its two-flop synchronizer. A transfer presented
-at the first two clock edges after the reset pin rises is ignored, one at
-the third edge may be ignored, and one from the fourth edge on is accepted.
-After rst_core_n, dem_err_* are also ignored until the first settings bank
-has arrived. The effect of each reset alone and the minimum lengths
-(rst_adc_n 8 clk_adc cycles, rst_core_n and rst_ring_n 4 clk_ring cycles)
-are in the specification.
+domain leaves reset through its two-flop synchronizer. Counting the clock
+edges after the reset pin rises, a sample or error presented at the first
+two edges is ignored, one at the third may be ignored, and one from the
+fourth edge on is accepted. The ring node must see frame low once before
+it decodes a frame, so a frame is decoded if its first bit comes at the
+fifth edge or later, may be decoded at the fourth, and passes undecoded
+earlier.
 
-Open points
-===========
-
-- For a frame cut short after its 20th bit, the op and hop fields have
-  already left the node when the cut is seen. What these forwarded fields
-  carry is not yet specified.
-- The handling of a frame already in progress when rst_ring_n is released
-  is not yet specified.
-- Whether a read of a clamped field returns the value written or the
-  clamped value is not yet specified.
-- Whether the 16 bits of read data are taken from one status update is not
-  yet specified.
-- Two reacquire commands that fall into one settings bank cancel. No
-  minimum spacing of reacquire commands is specified yet.
-- The STATE that a reacquire command leaves during FADE is not yet
-  specified.
-- What a status read returns while rst_core_n is asserted, and from
-  rst_ring_n until the first status transfer, is not yet specified.
+After rst_core_n no output is sent until the first settings bank has
+arrived, so the demodulator has no error to return. An error presented in
+that time counts as a mismatch. The effect of each reset alone and the
+minimum lengths (rst_adc_n 8 clk_adc cycles, rst_core_n and rst_ring_n
+4 clk_ring cycles) are in the specification.
