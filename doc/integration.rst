@@ -38,9 +38,11 @@ Pins and edges
      - None
      - 0
 
-The north pins enter through a gap of about 100 um between the macro rows
-(estimate, fixed with the outline at RTL freeze). The block routes signals
-on Metal1 to Metal5 and TopMetal1, and uses no TopMetal2.
+The die is 1757.76 x 1171.80 um. The north pins sit at a 2.4 um pitch in
+the middle of the 191 um channel between u_bulk_div and the north snapshot
+pair. The floorplan check (tests/floorplan_check.tcl) finds every pin on
+its edge. The block routes signals on Metal1 to Metal5 and TopMetal1, and
+uses no TopMetal2.
 
 Clocks
 ======
@@ -79,22 +81,27 @@ edge, and clk_adc to the converter interface's registers on the west edge,
 at the block's mean insertion delay for each corner. Skew inside the block
 is at most 0.6 ns.
 
+The insertion-delay script (tests/clock_insertion.tcl) measures every sink
+of the routed layout with extracted parasitics, and make layout-checks
+records its table in runs/. The mean arrival lies within these ranges of
+late arrivals, in func and capture alike.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure to confirm
+   * - Clock arrival at the registers
      - Slow corner
      - Fast corner
-   * - Mean insertion delay, clk_core
-     - not yet measured
-     - not yet measured
-   * - Mean insertion delay, clk_adc
-     - not yet measured
-     - not yet measured
+   * - clk_core
+     - 1.70 to 2.15 ns
+     - 0.71 to 0.90 ns
+   * - clk_adc
+     - 0.90 to 1.17 ns
+     - 0.35 to 0.50 ns
 
-The insertion-delay script (tests/clock_insertion.tcl) measures them on
-every layout with a clock tree, and this table is filled from its record.
+These figures change with every layout, so you must take them from the
+record of the layout that you receive.
 
 The three functional clocks are asynchronous to each other. The block
 handles every crossing between them, so you need no relation between
@@ -115,16 +122,18 @@ asynchronously, alone or with the others, and release them in any order.
      - Release
    * - rst_adc_n
      - 8 clk_adc cycles (80 ns)
-     - Samples are accepted from the fourth clk_adc edge after release
+     - Samples are accepted from the fourth clk_adc edge after the pin
+       rises
    * - rst_core_n
      - 4 clk_ring cycles (160 ns)
      - The core waits for its settings bank from the ring, then resumes
    * - rst_ring_n
      - 4 clk_ring cycles (160 ns)
-     - Frames are accepted from the fourth clk_ring edge after release
+     - A frame is decoded if its first bit comes at the fifth clk_ring
+       edge after the pin rises, or later
 
 The clocks must run during a reset of the minimum length, since the other
-domains see each reset through synchronizers. A reset of clk_ring alone
+domains see each reset through synchronizers. rst_ring_n alone
 returns the settings to their defaults, which enable acquisition, so the
 block works without ring access. In both test modes the reset pins drive
 the flops' asynchronous clears directly, without the synchronizers.
@@ -172,12 +181,23 @@ slow corner, after the setup uncertainty.
      - shift, capture
      - 40% of the period, 8 ns
      - 11.4 ns
-   * - test_*, scan_*
+   * - adc_*, dem_err_*, dem_out_*
+     - clk_scan
+     - shift
+     - 40% of the period, 8 ns
+     - 11.4 ns
+   * - scan_en, scan_in
      - clk_scan
      - shift, capture
      - 40% of the period, 8 ns
      - 11.4 ns
+   * - scan_out
+     - clk_scan
+     - shift
+     - 40% of the period, 8 ns
+     - 11.4 ns
 
+test_mode and test_capture_adc are static in every mode and are not timed.
 In shift and capture the ring domain runs on clk_scan, so its ports take
 the test ports' budget.
 
@@ -185,11 +205,34 @@ Test
 ====
 
 Every flop is a scan flop except the ten flops of the two clock
-controllers (instance names contain ``u_occ_``). The flops are stitched
-into eight chains, balanced within one flop, from scan_in[i] to
-scan_out[i]. Chains follow clock domains where they can, and a lockup latch
-joins segments of different trees. Functional clock gates are open in
-shift, because their test enable is scan_en.
+controllers (instance names contain ``u_occ_``). The flow stitches the
+5,893 scan flops into eight chains, from scan_in[i] to scan_out[i], after
+placement. Chains follow clock domains where they can, and a lockup latch
+joins segments of different trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Chains of the routed layout
+     - Value
+   * - Length
+     - 737 flops in chains 0 to 4, 736 in chains 5 to 7
+   * - Lockup latches
+     - 2, both in chain 7
+   * - Inverting chains
+     - None
+
+No chain ends on the first stage of a synchronizer. Each chain ends on a
+flop whose data depends only on flops that a reset clears, ports and
+constants, so scan_out is known after reset in func. Each scan input is
+repeated every 300 um on its way to the first flop of its chain.
+Functional clock gates are open in shift, because their test enable is
+scan_en. The figures come from the floorplan check and the scan shift
+simulation (tests/scan_shift.sh), which shifts patterns through every chain
+of the routed netlist. The four-state simulation (tests/four_state.sh)
+finds no unknown value on dem_out_valid, ring_out_* or scan_out after
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +259,7 @@ test_capture_adc selects synchronizes the fall of scan_en on its own fast
 clock and then passes exactly two full-rate pulses. The other controller
 passes none, so the two fast domains never capture together. scan_en must
 stay low until both pulses have passed. The controller simulation
-(tests/controller) records the pulse count and spacing and shows no pulse
+(tests/controller/run.sh) records the pulse count and spacing and shows no pulse
 shorter than half the fast period when scan_en changes at the limits of
 this protocol. It holds scan_en low for 80 ns, and in its record
 (runs/controller_sim.txt) the second pulse ends at most 39.3 ns after the
@@ -229,8 +272,7 @@ Supplies and IR drop
 The supply nets are VDD and VSS, and the SRAMs' array supply joins VDD
 inside the block. The block's supply pins are its TopMetal1 vertical
 straps, 2.2 um wide, with the straps of each rail at a 75.6 um pitch. The
-chip's grid
-on TopMetal2 connects to them with vias where its straps cross them, and
+chip's grid on TopMetal2 connects to them with vias where its straps cross them, and
 those crossings are the feed points. The block holds its static IR drop to
 2% of the supply on each rail (24 mV at 1.2 V) from these feed points. The
 drop in the chip's grid up to the feed points comes on top of the block's,
@@ -240,8 +282,8 @@ The figure assumes chip TopMetal2 straps of each rail every 200 um in each
 direction, unless the flow's power grid settings state another pitch. Only
 the east-west straps cross the block's TopMetal1 straps, so each TopMetal1
 strap is fed every 200 um along its length, at five or six points over the
-core height of about 1100 um. With about 22 straps of each rail across the
-core, that gives some 110 to 130 feed points per rail (estimate).
+core height of 1149 um. With about 23 straps of each rail across the
+1738 um core, that gives some 115 to 140 feed points per rail.
 
 .. list-table::
    :header-rows: 1
