@@ -2,17 +2,17 @@
 cuyahoga-ifc design review
 ==========================
 
-The plan was reviewed before design work began, by readers who had only
-the statement of work and the plan and worked concrete cases through it.
-Findings R1 to R12 come from that review, each with the failing case that
-was shown on the plan. A second review of the fixed plan named C1 to C4
-with their fixes, and their failing cases are written here from those
-fixes. The plan was corrected for all sixteen, and the specification holds
-the corrected design.
+The plan was reviewed before design work began, against the statement of
+work alone, by working concrete cases through it. Findings R1 to R12 come
+from that review, each with the failing case that was shown on the plan. A
+second review of the fixed plan named C1 to C4 with their fixes, and their
+failing cases are written here from those fixes. The plan was corrected for
+all sixteen, and the specification holds the corrected design.
 
-The covering tests are named as follows. Testbench runs are the runs of the
-top-level testbench, selected by ``+test=NAME``. The model cases are the
-reference model's cases in tests/cases. The scripts named are in tests.
+A testbench run is a run of tb/cuyahoga_ifc_tb.sv selected by
+``+test=NAME``, as the bench section of design.json lists them. The model
+cases are the reference model's cases in tests/cases. The scripts named
+are in tests/ and run on the routed layout in make layout-checks.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,9 @@ reference model's cases in tests/cases. The scripts named are in tests.
      - serious
      - tau is the delay added to the diversity branch, split by floor:
        Dd - Dm = floor(tau) and mu = tau - floor(tau).
-     - model cases tau_plus_37_5 and tau_minus_37_5 in testbench run datapath,
-       testbench run workload (diversity 37.5 samples late)
+     - testbench run datapath (model cases tau_plus_37_5 and
+       tau_minus_37_5), testbench run workload (diversity 37.5 samples
+       late)
    * - R2
      - tau dithers around 0. Dm switched between 0 and 1 at each crossing,
        so the demodulator's input slipped a whole sample.
@@ -39,7 +40,8 @@ reference model's cases in tests/cases. The scripts named are in tests.
      - Dm is set at confirmation to max(0, p) + 8 and held through
        tracking. Only Dd follows tau, and Dd leaving 0 to 240 restarts
        acquisition.
-     - testbench run track (tau dithered around 0 and around -5)
+     - testbench run track (tau dithered around 0 and around -5, Dd driven
+       below 0)
    * - R3
      - tau steps from 37 + 255/256 to 38. The same entry was read again and
        the repeated sample entered the taps. The reverse step skipped a
@@ -54,8 +56,8 @@ reference model's cases in tests/cases. The scripts named are in tests.
      - minor
      - Lanes beyond +128 are masked in the peak search, and word addresses
        stop at 255.
-     - testbench run acquire_edges (peaks at +128 and -128, lane past +128
-       masked)
+     - testbench run acquire_edges (peaks at +128 and -128, and at L = 2
+       the lane at +129 masked)
    * - R5
      - rst_adc_n alone at a count of 341. The fall to 0 read in clk_core as
        171 new samples, stale outputs left, and the reader could meet the
@@ -83,7 +85,7 @@ reference model's cases in tests/cases. The scripts named are in tests.
      - The pulse gate is held closed while scan_en is high, and the test
        protocol holds clk_scan low for one scan period around each change
        of scan_en.
-     - controller simulation (tests/controller)
+     - tests/controller/run.sh
    * - R8
      - The controller's own flops stitched into a chain shift at the wrong
        rate, and clocked from the controller's output they stop their own
@@ -92,16 +94,17 @@ reference model's cases in tests/cases. The scripts named are in tests.
      - These five flops per controller are not scan flops, run on the raw
        fast clock and are cleared while scan_en is high. They are the only
        exception to full scan.
-     - floorplan check (scan flops and chains), scan shift simulation
-       through every chain (tests/scan_shift.sh)
+     - tests/floorplan_check.tcl (scan flops and chains),
+       tests/scan_shift.sh (every chain)
    * - R9
      - 702.8 + 100 + 416.6 + 40 + 416.6 = 1,676 um of north macro row
        against a 1,650 um die.
      - serious
-     - The two macros of a snapshot pair stand 10 um apart, which leaves
-       about 100 um for the 28 north pins. If the frozen outline cannot
-       hold the row, the pairs stand rotated in the east corners.
-     - floorplan check (macro positions, orientations, pin sides)
+     - The two macros of a snapshot pair stand 10 um apart, and the outline
+       is derived from the measured area. The 1737.60 um core leaves a
+       191 um channel in the north row, so the pairs lie flat.
+     - tests/floorplan_check.tcl (macro positions, orientations, channels,
+       pin sides)
    * - R10
      - In shift and capture the ring flops run on clk_scan (20 ns), where
        the 22 ns ring budget left about -1.9 ns of slack in and -4 ns out.
@@ -114,20 +117,23 @@ reference model's cases in tests/cases. The scripts named are in tests.
        corner, and a gate inside the tree adds 0.29 ns, for 2.75 to 2.89 ns
        against 2.7 ns.
      - serious
-     - The controller is budgeted at 0.55 ns, functional clock gates stand
-       at the leaves and drive at most eight flops, and insertion is
-       measured at every corner with the late derate.
-     - insertion-delay script (tests/clock_insertion.tcl), func and
-       capture
+     - clk_core runs on a trunk from its controller to an H of four taps,
+       with leaf trees below them. Every functional clock gate drives one
+       leaf buffer, because the kit's scan clock gate alone gives eight
+       flops an edge slower than the 150 ps clock slew limit. Insertion is measured at every corner
+       with the late derate: at most 2.15 ns on clk_core and 1.17 ns on
+       clk_adc.
+     - tests/clock_insertion.tcl in func and capture
    * - R12
      - In shift clk_scan reached flops through the clk_core tree (about
        2.3 ns), the ring mux (about 1.0 ns) and the clk_adc controller
        (about 1.7 ns), a spread of 1.3 to 1.5 ns against 0.6 ns.
      - serious
-     - The test-only clk_scan legs to the ring mux and to the clk_adc
-       controller carry matched delay.
-     - skew script in shift (tests/clock_insertion.tcl), sign-off timing
-       in shift and capture (clock check)
+     - The test-only clk_scan legs to the three muxes get delay cells up to
+       the latest tree, and the controllers' own flops get delay cells up to
+       their tree. The skew of clk_scan in shift is 0.455 ns.
+     - tests/clock_insertion.tcl in shift, sign-off timing in shift and
+       capture
    * - C1
      - A gap in adc_div_valid alone. With a write count per branch, the
        diversity count fell behind the main count, and the reader paired
@@ -147,8 +153,8 @@ reference model's cases in tests/cases. The scripts named are in tests.
        synchronous clear. The Gray count passes four flops, two more than
        the reset, so the reader is cleared before a restarted count
        arrives.
-     - testbench runs resets, resets_sweep (reset edges swept over a transfer)
-       and resets_together
+     - testbench runs resets, resets_sweep (reset edges swept over a
+       transfer) and resets_together
    * - C3
      - The sign of the slicer error was not stated. A demodulator that
        returns received minus decision drives the weight away from its
@@ -166,10 +172,15 @@ reference model's cases in tests/cases. The scripts named are in tests.
      - serious
      - When acquisition starts, Dd is set equal to Dm and mu to 0, older
        snapshots are discarded, and snapshots are taken ahead of the
-       Farrow filter.
+       Farrow filter. The move of Dd is a tap reload, so the combined
+       stream goes on.
      - testbench run acquire (reacquire in TRACK, DELAY_DIV equal to
-       DELAY_MAIN)
+       DELAY_MAIN), testbench run track (main stream checked across the
+       restart when Dd leaves its range)
 
 The second review gave no severities. Those of C1 to C4 are the project's
 own reading, since each gives a wrong output or a wrong lock in normal
 operation.
+
+The measured figures of R9, R11 and R12 are those of the specification,
+under Floorplan and budgets.
