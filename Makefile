@@ -46,13 +46,17 @@ $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# Feed points of the supplies where the chip's straps cross the block's
+signoff/$(TOP).power.toml: $(FLOW_DIR)/final.def flow/feed_points.py
+	python3 flow/feed_points.py $< $@
+
 # Testbench against the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff_bench
 
 # Whole sign-off from a rebuilt layout, then the project's own checks,
 # each of which runs even when an earlier one fails
-signoff: gds views
+signoff: gds views signoff/$(TOP).power.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \

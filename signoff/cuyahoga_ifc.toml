@@ -1,5 +1,5 @@
 # cuyahoga_ifc sign-off configuration
-include = "signoff/cuyahoga_ifc.limits.toml"
+include = ["signoff/cuyahoga_ifc.limits.toml", "signoff/cuyahoga_ifc.power.toml"]
 design = "design.json"
 
 [files]
