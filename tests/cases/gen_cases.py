@@ -18,8 +18,14 @@ ACQ_PERIOD = 256
 ACQ_PEAK = -53
 STREAM_UNIFORM = 0
 STREAM_GAP = 1
+STREAM_LONG = 3
 DIV_GAP_INDEX = 100
 MAIN_GAP_INDEX = 300
+
+LONG_SEED = 1
+LONG_GAIN = 1.2
+LONG_DEGREES = 15
+LONG_MAIN_Q_LOW = 1000
 
 WEIGHT_ONE = (11000, -6500)
 WEIGHT_TWO = (-9000, 14000)
@@ -58,7 +64,8 @@ def make_streams():
     garbage = random_stream(generator, 2)
     gap[DIV_GAP_INDEX] = (True, False, uniform[DIV_GAP_INDEX][2], garbage[0][1])
     gap[MAIN_GAP_INDEX] = (False, True, garbage[1][0], uniform[MAIN_GAP_INDEX][3])
-    return [uniform, gap]
+    long_stream, long_table = make_long_acquisition()
+    return [uniform, gap, None, long_stream], long_table
 
 
 # List the settings the bench applies
@@ -143,6 +150,39 @@ def make_acquisition():
     return stream, expect
 
 
+# Stream of a full period 512 for an acquisition whose snapshot start counts.
+# Main Q stays high and the diversity copy clips, so many diversity Q samples
+# saturate the 8-bit rounding and every lag carries a large offset term.
+
+def make_long_acquisition():
+    generator = np.random.default_rng(LONG_SEED)
+    main_i = generator.integers(-2048, 2048, size=PERIOD)
+    main_q = generator.integers(LONG_MAIN_Q_LOW, 2048, size=PERIOD)
+    main = [(int(i), int(q)) for i, q in zip(main_i, main_q)]
+    stream = []
+    for slot in range(PERIOD):
+        div = rotate(main[(slot - ACQ_PEAK) % PERIOD], LONG_GAIN, math.radians(LONG_DEGREES))
+        div = (model.saturate(div[0], 12), model.saturate(div[1], 12))
+        stream.append((True, True, main[slot], div))
+    saturated = sum(1 for sample in stream if sample[3][1] >= 2040)
+    assert saturated >= PERIOD // 8
+
+    # Sweep results for every snapshot start in the period
+    main_slots, div_slots = model.written_slots(stream)
+    table = []
+    for start in range(PERIOD):
+        main8 = [tuple(model.round8(v) for v in main_slots[(start + n) % PERIOD])
+                 for n in range(model.SNAPSHOT_LENGTH)]
+        div8 = [tuple(model.round8(v) for v in div_slots[(start + n) % PERIOD])
+                for n in range(model.SNAPSHOT_LENGTH)]
+        peak, mag, previous, following = model.peak_search(model.sweep(main8, div8))
+        assert peak == ACQ_PEAK
+        table.append("%04x%04x%04x%04x" % (peak & 0x1FF, model.status_magnitude(mag),
+                                           model.status_magnitude(previous),
+                                           model.status_magnitude(following)))
+    return stream, table
+
+
 # Single weight steps on a constant input
 
 def make_weight_steps():
@@ -178,13 +218,16 @@ def make_weight_steps():
 
 
 def main():
-    streams = make_streams()
+    streams, long_table = make_streams()
     settings, add = make_settings()
     ramp_first, ramp_writes = make_ramp(settings, add)
+    add("acq_long", 8, 8, 0, (0, 0), STREAM_LONG)
 
-    for index, stream in enumerate(streams):
-        name = ["stream_uniform.hex", "stream_gap.hex"][index]
-        write_lines(name, ["%013x" % model.pack_sample(*s) for s in stream])
+    names = {STREAM_UNIFORM: "stream_uniform.hex", STREAM_GAP: "stream_gap.hex",
+             STREAM_LONG: "acq_long_stream.hex"}
+    for index, name in names.items():
+        write_lines(name, ["%013x" % model.pack_sample(*s) for s in streams[index]])
+    write_lines("acq_long_expect.hex", long_table)
 
     setting_lines = []
     expect_lines = []
