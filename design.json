@@ -88,7 +88,8 @@
       "+test=weight",
       "+test=resets",
       "+test=resets_sweep",
-      "+test=resets_together +seed=7"
+      "+test=resets_together +seed=7",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",
