@@ -1,7 +1,7 @@
 # Layout rules
 
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
-LAYOUT_THREADS := 4
+LAYOUT_THREADS := 8
 FLOW_DIR := $(BUILD)/flow
 LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl
 PLACED_DEF := $(FLOW_DIR)/placed.def
