@@ -32,7 +32,7 @@ puts [format "netlist cells %.0f um2, scan flops add %.0f um2, macros %.0f um2" 
 # Size the die for the target utilization and aspect
 # The die height solves (aspect * height - 2 * margin_x) *
 # (height - 2 * margin_y) = core area, then snaps to rows and sites.
-set placed_area [expr {($cell_area + $scan_growth) * $repair_allowance + $macro_area}]
+set placed_area [expr {($cell_area + $scan_growth) * $repair_allowance * $final_growth + $macro_area}]
 set core_area [expr {$placed_area / $core_utilization}]
 set linear [expr {2 * $die_aspect * $core_margin_y + 2 * $core_margin_x}]
 set constant [expr {4 * $core_margin_x * $core_margin_y - $core_area}]

@@ -82,11 +82,17 @@ set track_pitch_y 0.42
 # scan flops, grows it by the allowance for the ties, buffers and resizing
 # of placement, and divides by the utilization. The allowance is the growth
 # measured from the scan netlist to the placed layout (639,700 to
-# 667,200 um2 on the first full netlist, 4.3%).
+# 667,200 um2 on the first full netlist, 4.3%). The plan counts the cells
+# after scan, clock tree and repair, so the 53% holds for the final layout:
+# the floorplan also grows the placed cells by the growth measured from the
+# placed to the routed layout of the first full sign-off (666,759 to
+# 726,736 um2, 9.0%), and the floorplan check holds the placed layout,
+# grown the same way, to 53%.
 # The margins keep the rows and tracks on the die's own grid.
 set core_utilization 0.53
 set die_aspect 1.5
 set repair_allowance 1.043
+set final_growth 1.090
 set core_margin_x 10.08
 set core_margin_y 11.34
 

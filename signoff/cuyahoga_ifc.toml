@@ -82,3 +82,9 @@ reason = "in test mode the reset pins drive the flops directly, and the tester c
 scheme = "static"
 from = ["test_capture_adc"]
 reason = "set before a capture sequence and held through it; it only chooses which clock controller passes its pulses"
+
+# Utilization of the final layout, the floorplan's target of 53% within a point
+[[goal]]
+figure = "utilisation_pct"
+min = 52.0
+max = 54.0

@@ -76,10 +76,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The placed cells are grown by the measured growth to the final layout
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-check utilization [expr {abs($utilization - 100.0 * $core_utilization) <= 1.0}] \
-  [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), target %.0f%%" \
-    $utilization $cell_area $macro_area $core_width $core_height [expr {100.0 * $core_utilization}]]
+set final_utilization [expr {100.0 * ($cell_area * $final_growth + $macro_area) / ($core_width * $core_height)}]
+check utilization [expr {abs($final_utilization - 100.0 * $core_utilization) <= 1.0}] \
+  [format "%.2f%% expected after the tree and repair, %.2f%% placed (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), target %.0f%%" \
+    $final_utilization $utilization $cell_area $macro_area $core_width $core_height [expr {100.0 * $core_utilization}]]
 
 # Check the aspect of the die
 set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
