@@ -97,7 +97,7 @@ CI_CHECKS := ci-bench synth equiv place equiv-layout ci-early floorplan-check ci
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 ci-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
