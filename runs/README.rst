@@ -1,0 +1,71 @@
+Runs
+====
+
+One line for each run that decided something. WNS and hold are the worst
+setup and hold slack at sign-off's corners where sign-off ran, else the
+flow's own report at the slow corner. Area is the cell area without macros,
+fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Lane count 3
+     - c1a8e7a
+     - detailed placement
+     - -8.74
+     - -67.88
+     - -0.60 (ideal clocks)
+     - not run
+     - not run
+     - 697,490
+     - lane_count.rst
+   * - Lane count 2
+     - c1a8e7a, L = 2
+     - detailed placement
+     - -8.74
+     - -67.96
+     - -0.61 (ideal clocks)
+     - not run
+     - not run
+     - 667,230
+     - lane_count.rst
+   * - First whole sign-off
+     - dbceacb
+     - GDS, sign-off FAIL
+     - 0.586
+     - 0
+     - 0.076
+     - 0
+     - 0
+     - 726,736
+     - signoff_1.rst
+   * - Clean rebuild
+     - 066d1d3
+     - GDS, SIGNOFF PASS
+     - 0.635
+     - 0
+     - 0.057
+     - 0
+     - 0
+     - 726,417
+     - signoff_2.rst
+
+The WNS of both lane trials comes from scan_in timed into the first flop
+of each chain against a functional clock, which the constraints then did
+not bound; ``sdc/crossings.tcl`` now bounds it by one scan period, and the
+functional endpoints of those trials had no negative slack. Their area is
+the flow's design area less the 390,487 um2 of the six macros.
+
+Other records: ``controller_sim.txt`` (clock controller simulation),
+``clock_insertion.txt`` (insertion and skew of the final layout in each
+mode), ``signoff.csv`` (the figures that sign-off's record check compares).
