@@ -101,8 +101,8 @@ are in tests/ and run on the routed layout in make layout-checks.
        against a 1,650 um die.
      - serious
      - The two macros of a snapshot pair stand 10 um apart, and the outline
-       is derived from the measured area. The 1737.60 um core leaves a
-       191 um channel in the north row, so the pairs lie flat.
+       is derived from the measured area. The 1788.48 um core leaves a
+       242 um channel in the north row, so the pairs lie flat.
      - tests/floorplan_check.tcl (macro positions, orientations, channels,
        pin sides)
    * - R10
@@ -121,7 +121,7 @@ are in tests/ and run on the routed layout in make layout-checks.
        with leaf trees below them. Every functional clock gate drives one
        leaf buffer, because the kit's scan clock gate alone gives eight
        flops an edge slower than the 150 ps clock slew limit. Insertion is measured at every corner
-       with the late derate: at most 2.15 ns on clk_core and 1.17 ns on
+       with the late derate: at most 2.15 ns on clk_core and 1.39 ns on
        clk_adc.
      - tests/clock_insertion.tcl in func and capture
    * - R12
@@ -131,7 +131,7 @@ are in tests/ and run on the routed layout in make layout-checks.
      - serious
      - The test-only clk_scan legs to the three muxes get delay cells up to
        the latest tree, and the controllers' own flops get delay cells up to
-       their tree. The skew of clk_scan in shift is 0.455 ns.
+       their tree. The skew of clk_scan in shift is 0.443 ns.
      - tests/clock_insertion.tcl in shift, sign-off timing in shift and
        capture
    * - C1

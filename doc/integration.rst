@@ -38,8 +38,8 @@ Pins and edges
      - None
      - 0
 
-The die is 1757.76 x 1171.80 um. The north pins sit at a 2.4 um pitch in
-the middle of the 191 um channel between u_bulk_div and the north snapshot
+The die is 1808.64 x 1205.82 um. The north pins sit at a 2.4 um pitch in
+the middle of the 242 um channel between u_bulk_div and the north snapshot
 pair. The floorplan check (tests/floorplan_check.tcl) finds every pin on
 its edge. The block routes signals on Metal1 to Metal5 and TopMetal1, and
 uses no TopMetal2.
@@ -94,14 +94,15 @@ late arrivals, in func and capture alike.
      - Slow corner
      - Fast corner
    * - clk_core
-     - 1.70 to 2.15 ns
-     - 0.71 to 0.90 ns
+     - 1.71 to 2.15 ns
+     - 0.72 to 0.90 ns
    * - clk_adc
-     - 0.90 to 1.17 ns
-     - 0.35 to 0.50 ns
+     - 1.13 to 1.39 ns
+     - 0.46 to 0.58 ns
 
 These figures change with every layout, so you must take them from the
-record of the layout that you receive.
+record of the layout that you receive (runs/clock_insertion.txt; the
+figures above are those of runs/signoff_2.rst).
 
 The three functional clocks are asynchronous to each other. The block
 handles every crossing between them, so you need no relation between
@@ -282,8 +283,9 @@ The figure assumes chip TopMetal2 straps of each rail every 200 um in each
 direction, unless the flow's power grid settings state another pitch. Only
 the east-west straps cross the block's TopMetal1 straps, so each TopMetal1
 strap is fed every 200 um along its length, at five or six points over the
-core height of 1149 um. With about 23 straps of each rail across the
-1738 um core, that gives some 115 to 140 feed points per rail.
+core height of 1183 um. With 23 straps of VDD and 20 of VSS across the
+1788 um core, that gives 138 feed points on VDD and 120 on VSS
+(flow/feed_points.py writes them into the sign-off configuration).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +296,7 @@ core height of 1149 um. With about 23 straps of each rail across the
    * - Chip TopMetal2 strap pitch over the block, each rail
      - 200 um (assumed)
    * - Static IR drop from the feed points, each rail
-     - not yet measured
+     - 0.079% on VDD, 0.088% on VSS (measured, runs/signoff_2.rst)
 
 If your grid has a coarser pitch, the drop inside the block rises and the
 figure must be measured again with your feed points.

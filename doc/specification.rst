@@ -733,9 +733,13 @@ Utilization is the cell and macro area over the core area. The floorplan
 stage (flow/floorplan.tcl, with its figures in flow/settings.tcl) derives
 the outline from the synthesized netlist. It adds the area that the scan
 flops will add, grows the cells by the allowance for the ties, buffers and
-resizing of placement, and divides by the target utilization. The
-allowance of 4.3% is the growth measured from the scan netlist to the
-placed layout on the first full netlist (639,700 to 667,200 um2).
+resizing of placement, grows them again by the growth from the placed to
+the routed layout, and divides by the target utilization, since the 53%
+counts the cells after scan, the clock tree and repair. The allowance of
+4.3% is the growth measured from the scan netlist to the placed layout on
+the first full netlist (639,700 to 667,200 um2), and the growth of 9.0% the
+one measured from the placed to the routed layout of the first whole
+sign-off (666,759 to 726,736 um2, runs/signoff_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -749,18 +753,20 @@ placed layout on the first full netlist (639,700 to 667,200 um2).
      - 85,538 um2
    * - Placement allowance, 4.3%
      - 27,530 um2
+   * - Tree and repair growth, 9.0%
+     - 60,099 um2
    * - Two 2P macros (702.83 x 136.97 um) and four 1P macros
        (416.64 x 118.78 um)
      - 390,487 um2
    * - Total
-     - 1,058,257 um2
+     - 1,118,356 um2
    * - Core at 53% utilization
-     - 1,996,711 um2
+     - 2,110,106 um2
 
 The die, not the core, is 1.5:1. The core is the die less a margin of
 10.08 um east and west and 11.34 um north and south, which keeps the rows
 and tracks on the die's grid. The die height h therefore solves
-(1.5 h - 2 x 10.08) x (h - 2 x 11.34) = 1,996,711 um2, and the core is then
+(1.5 h - 2 x 10.08) x (h - 2 x 11.34) = 2,110,106 um2, and the core is then
 snapped to whole rows (3.78 um) and sites (0.48 um).
 
 .. list-table::
@@ -770,15 +776,19 @@ snapped to whole rows (3.78 um) and sites (0.48 um).
    * - Outline
      - Size
    * - Die, 1.5:1
-     - 1757.76 x 1171.80 um
-   * - Core, 304 rows of 3620 sites
-     - 1737.60 x 1149.12 um
-   * - Utilization of the placed layout, 666,759 um2 of cells
-     - 52.95%
+     - 1808.64 x 1205.82 um
+   * - Core, 313 rows of 3726 sites
+     - 1788.48 x 1183.14 um
+   * - Utilization of the placed layout, 667,556 um2 of cells
+     - 50.00%
+   * - Utilization of the routed layout, 726,417 um2 of cells
+     - 52.78%
 
 The floorplan stage prints the netlist areas and the outline, and the
-floorplan check (tests/floorplan_check.tcl) prints the placed utilization
-and the aspect ratio.
+floorplan check (tests/floorplan_check.tcl) prints the placed utilization,
+that utilization grown by 9.0%, which it holds to 53% within a point, and
+the aspect ratio. Sign-off holds the routed layout's utilization to 53%
+within a point as a goal. The routed figures come from runs/signoff_2.rst.
 
 Macro placement
 ---------------
@@ -801,8 +811,8 @@ North macro row
 
 Along the north edge, u_bulk_div stands in the west corner (702.83 um) and
 the u_snap_div pair in the east corner (416.64 + 10 + 416.64 = 843.28 um).
-In the 1737.60 um core this leaves a channel of 191.49 um between them,
-which the floorplan check reports as 191.4 um. The 28 north pins are placed
+In the 1788.48 um core this leaves a channel of 242.37 um between them,
+which the floorplan check reports. The 28 north pins are placed
 at a 2.4 um pitch over 67.2 um in the middle of the channel, clear of the
 10 um side halos. The row needs a core of at least
 702.83 + 40 + 843.28 = 1586.11 um, so both snapshot pairs lie flat along
@@ -858,19 +868,20 @@ records its table in runs/.
      - Skew, slow corner
    * - clk_core
      - func, capture
-     - 1.70 to 2.15 ns
-     - 0.455 ns
+     - 1.71 to 2.15 ns
+     - 0.443 ns
    * - clk_adc
      - func, capture
-     - 0.90 to 1.17 ns
-     - 0.269 ns
+     - 1.13 to 1.39 ns
+     - 0.256 ns
    * - clk_scan
      - shift
-     - 1.70 to 2.15 ns
-     - 0.455 ns
+     - 1.71 to 2.15 ns
+     - 0.443 ns
 
 The largest insertion, 2.15 ns on clk_core, leaves 0.55 ns of the 2.7 ns
-limit. The fast corner gives smaller figures in every mode.
+limit. The fast corner gives smaller figures in every mode. The figures
+come from runs/clock_insertion.txt, for the layout of runs/signoff_2.rst.
 
 Skew
 ----
@@ -880,7 +891,7 @@ insertion-delay script above, which compares the late arrivals of one
 clock at one corner. Both trees reach both 2P macros, whose A_CLK and B_CLK
 pins lie 29.4 um apart. In shift, clk_scan reaches the flops through the
 clk_core controller, the ring mux and the clk_adc controller, and the
-matched legs hold the spread to the 0.455 ns of the table.
+matched legs hold the spread to the 0.443 ns of the table.
 
 Power grid and IR drop
 ----------------------
@@ -895,6 +906,11 @@ from the feed points where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps. The drop in the chip's grid up to those points adds to
 the block's, so the chip's own share of its limit must allow for it. The
 feed-point assumption is stated in the integration notes.
+
+Measured at the workload's power (57.8 mW at the typical corner) from 138
+feed points on VDD and 120 on VSS, the block's drop is 0.079% on VDD and
+0.088% on VSS (runs/signoff_2.rst), which leaves nearly all of the 2% to
+the chip's levels.
 
 SRAM read path
 --------------
