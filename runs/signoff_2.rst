@@ -5,8 +5,8 @@ A fresh clone of commit 066d1d3 was built from nothing (``make gds views``
 and the feed points, 8 layout threads, about 2 minutes), signed off with
 ``signoff run signoff/cuyahoga_ifc.toml --record`` (about 32 minutes, most
 of it the DRC deck), and then checked with ``make layout-checks``. The
-clone had no ``../shared/lock`` beside it, so the lock check did not apply
-there; in the working checkout it passes (2 of 2).
+clone had no copy of the locked limits beside it, so the lock check did
+not apply there; in the working checkout it passes (2 of 2).
 
 Result
 ------
@@ -17,7 +17,7 @@ Result
          crossings, macros, parasitics, electrical, slack, corners,
          coverage, constrained, clocks, exceptions, sdc, power, gatesim,
          routing, lvs, ir, rtl, mutants, drc, goals
-   N/A   lock (no ../shared beside the clone), frozen, rebuilt, levels,
+   N/A   lock (no locked copy beside the clone), frozen, rebuilt, levels,
          faults, record (figures written to runs/signoff.csv)
    SIGNOFF PASS cuyahoga_ifc: 28 passed
 
