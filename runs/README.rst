@@ -68,4 +68,6 @@ the flow's design area less the 390,487 um2 of the six macros.
 
 Other records: ``controller_sim.txt`` (clock controller simulation),
 ``clock_insertion.txt`` (insertion and skew of the final layout in each
-mode), ``signoff.csv`` (the figures that sign-off's record check compares).
+mode), ``signoff.csv`` (the figures that sign-off's record check compares),
+``own_checks.rst`` (each of the project's own checks failing on a damaged
+copy).
