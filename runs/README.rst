@@ -66,6 +66,11 @@ not bound; ``sdc/crossings.tcl`` now bounds it by one scan period, and the
 functional endpoints of those trials had no negative slack. Their area is
 the flow's design area less the 390,487 um2 of the six macros.
 
+RTL freeze is declared at commit 6802f96, the last change to ``rtl/``. The
+outline derived from the measured area at that point (die 1808.64 x
+1205.82 um, core 1788.48 x 1183.14 um) is held by goals in the sign-off
+configuration.
+
 Other records: ``controller_sim.txt`` (clock controller simulation),
 ``clock_insertion.txt`` (insertion and skew of the final layout in each
 mode), ``signoff.csv`` (the figures that sign-off's record check compares),
