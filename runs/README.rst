@@ -59,6 +59,16 @@ fill and taps.
      - 0
      - 726,417
      - signoff_2.rst
+   * - make signoff, clean clone
+     - ff8c791
+     - GDS, SIGNOFF PASS (30 checks)
+     - 0.635
+     - 0
+     - 0.057
+     - 0
+     - 0
+     - 726,417
+     - signoff_3.rst
 
 The WNS of both lane trials comes from scan_in timed into the first flop
 of each chain against a functional clock, which the constraints then did

@@ -18,8 +18,11 @@ three modes (func, shift, capture).
 ## Targets and results
 
 All figures below come from the clean rebuild of commit 066d1d3 and its
-sign-off run (`runs/signoff_2.rst`), which gave **SIGNOFF PASS** with every
-check that applies, and from `make layout-checks` on the same layout. The
+sign-off run (`runs/signoff_2.rst`), and from `make layout-checks` on the
+same layout. `make signoff` in a fresh clone of commit ff8c791 rebuilt the
+identical layout and gave **SIGNOFF PASS** with all 30 checks that apply,
+lock and record included, and every project check passed
+(`runs/signoff_3.rst`). The
 slow corner is 1.08 V, 125 C; the fast corner 1.32 V, -40 C; 5% OCV.
 
 | Target | Limit | Measured |
@@ -47,8 +50,9 @@ slow corner is 1.08 V, 125 C; the fast corner 1.32 V, -40 C; 5% OCV.
 
 ## Status
 
-Signed off: the clean rebuild of commit 066d1d3 gave SIGNOFF PASS, and the
-project's own checks on its final layout passed. RTL freeze is declared at
+Signed off: `make signoff` on a clean clone of commit ff8c791 gave SIGNOFF
+PASS, and the project's own checks on its final layout passed. The outline
+derived at RTL freeze and the 53% utilization are held by sign-off goals. RTL freeze is declared at
 commit 6802f96, the last change to `rtl/`; any later functional change
 goes in as an ECO.
 
