@@ -13,7 +13,7 @@ fade. Settings and status are reached over a serial register ring. The block
 is one flat level, `cuyahoga_ifc`, with six SRAM macros, four clocks and
 three modes (func, shift, capture).
 
-![Placed and routed layout](doc/layout.png)
+![Placed layout: bulk-delay macros in the west corners, snapshot pairs in the east corners, pins by edge](doc/layout.png)
 
 ## Targets and results
 
