@@ -14,14 +14,9 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 check_antennas
 
-# Write the routed layout before extraction
 save_stage detail_route
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
 
 # Report timing on extracted wires
-# The database is written first, since extraction drops the router's
-# patches.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min

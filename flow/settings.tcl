@@ -2,6 +2,10 @@
 
 set design_name cuyahoga_ifc
 
+# Threads of every layout session
+# Placement and routing repeat exactly only at a fixed thread count.
+set threads 4
+
 # Kit and platform
 if {[info exists ::env(PDK_ROOT)]} {
   set pdk_root $::env(PDK_ROOT)
@@ -167,12 +171,11 @@ set scan_out_prefix scan_out
 
 # Placement
 set place_density 0.60
-set threads 4
 
 # Clock tree
 # The kit's fanout limit of 8 holds inside the trees too, so a leaf cluster
 # takes eight sinks at most.
-set tree_stages {clock_tree global_route fill detail_route}
+set tree_stages {clock_tree global_route fill detail_route eco}
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8

@@ -14,7 +14,7 @@ set capacitance_scale(typ) 1.0
 set capacitance_scale(fast) 0.88
 
 if {![info exists ::env(VIEW_CORNER)]} {
-  open_stage detail_route $project_dir/sdc/func.sdc slow
+  open_stage eco $project_dir/sdc/func.sdc slow
 
   # Write the abstract and the netlist
   write_abstract_lef $views_dir/$design_name.lef
@@ -58,7 +58,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
   # With several corners loaded, a fast view would take the slow corner's
   # clock-to-output, so each corner has a session of its own.
   set corner $::env(VIEW_CORNER)
-  open_stage detail_route $view_sdc $corner
+  open_stage eco $view_sdc $corner
   read_spef $views_dir/${design_name}_$corner.spef
   report_worst_slack -max
   report_worst_slack -min
