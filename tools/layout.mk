@@ -1,7 +1,6 @@
 # Layout rules
 
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
-LAYOUT_THREADS := 8
 FLOW_DIR := $(BUILD)/flow
 LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl
 PLACED_DEF := $(FLOW_DIR)/placed.def
@@ -11,7 +10,7 @@ LAYOUT_NETLIST := $(FLOW_DIR)/placed.v
 define layout_run
 @test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
 FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_DIR) \
-  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $1 2>&1 | tee $(FLOW_DIR)/$2.log
+  laypnr -no_splash -exit $1 2>&1 | tee $(FLOW_DIR)/$2.log
 endef
 
 # Stage NAME after stage PREVIOUS: a signature of its script, the settings
@@ -38,15 +37,16 @@ $(eval $(call layout_stage,clock_tree,detail_place))
 $(eval $(call layout_stage,global_route,clock_tree))
 $(eval $(call layout_stage,fill,global_route))
 $(eval $(call layout_stage,detail_route,fill))
+$(eval $(call layout_stage,eco,detail_route))
 
 floorplan: $(FLOW_DIR)/power_grid.odb
 place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/placed_func.rpt
 cts: $(FLOW_DIR)/clock_tree.odb
 route: $(FLOW_DIR)/global_route.odb
-final: $(FLOW_DIR)/detail_route.odb
+final: $(FLOW_DIR)/eco.odb
 
-# The routed DEF and netlist come with the detailed routing
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/detail_route.odb
+# The final DEF and netlist come with the ECO round on the routed layout
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/eco.odb
 
 # Write the abstract, netlist, parasitics and constraints of the views,
 # then each corner's timing view in a session of its own
@@ -54,11 +54,11 @@ VIEW_CORNERS := slow typ fast
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib)
 
-$(VIEWS_DIR)/$(TOP).sdc: $(FLOW_DIR)/detail_route.odb flow/views.tcl $(LAYOUT_SETTINGS)
+$(VIEWS_DIR)/$(TOP).sdc: $(FLOW_DIR)/eco.odb flow/views.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
-	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log
+	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log
 	@test -f $@
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef): \
@@ -66,7 +66,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).sdc
 	VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) VIEW_CORNER=$* \
-	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
+	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
 	@test -f $@
 
 # The placed DEF and netlist come with the detailed placement
@@ -78,7 +78,7 @@ $(FLOW_DIR)/reports/placed_func.sig: $(FLOW_DIR)/detail_place.sig FORCE
 
 $(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/reports/placed_func.sig | $(FLOW_DIR)/detail_place.odb
 	REPORT_STAGE=detail_place REPORT_SDC=sdc/func.sdc FLOW_RESULTS=$(FLOW_DIR) \
-	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/report_timing.tcl > $@.new 2>&1
+	  laypnr -no_splash -exit flow/report_timing.tcl > $@.new 2>&1
 	mv $@.new $@
 	@grep -E '^(worst slack|tns)' $@
 
