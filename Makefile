@@ -55,12 +55,18 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff_bench
 
 # Whole sign-off from a rebuilt layout, then the project's own checks,
-# each of which runs even when an earlier one fails
+# each of which runs even when an earlier one fails, and the table of the
+# layout's cells by class
 signoff: gds views signoff/$(TOP).power.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \
+	$(MAKE) cell-classes || status=1; \
 	exit $$status
+
+# Cells of the synthesized netlist and the final layout by class
+cell-classes: $(SYNTH_NETLIST) $(FLOW_DIR)/final.def
+	python3 flow/cell_classes.py $(SYNTH_NETLIST) $(FLOW_DIR)/final.def runs/cell_classes.txt
 
 # Project checks on the final layout: floorplan and chains of the placed
 # layout, scan shift, four-state and weight-loop depth on the routed
@@ -116,7 +122,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-bench ci-early ci-four-state
+.PHONY: ci-bench ci-early ci-four-state cell-classes
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_ci $(BUILD)/signoff_early

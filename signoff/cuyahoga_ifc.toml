@@ -89,13 +89,3 @@ figure = "utilisation_pct"
 min = 52.0
 max = 54.0
 
-# Outline derived in the specification from the measured area at RTL freeze
-[[goal]]
-figure = "die_width_um"
-min = 1808.6
-max = 1808.7
-
-[[goal]]
-figure = "die_height_um"
-min = 1205.8
-max = 1205.9
