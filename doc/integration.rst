@@ -3,13 +3,70 @@ cuyahoga-ifc integration notes
 ==============================
 
 cuyahoga-ifc sits in the modem chip between the converter interface and the
-demodulator. It takes both branches on clk_adc from the west edge, hands
-the combined samples to the demodulator on clk_core at the east edge, and
-takes the slicer error back on the same edge. Settings and status travel on
-the register ring, and the test pins enter at the north edge. The chip
-carries one instance. This document gives what you need to place it, clock
-it, reset it, test it and feed its supplies. The ports and registers are in
-the interface document, and the derivations in the specification.
+demodulator. It takes both branches on clk_adc at the west edge, hands the
+combined samples to the demodulator on clk_core at the east edge, and takes
+the slicer error back on the same edge. Settings and status travel on the
+register ring, and the test pins enter at the north edge. The chip carries
+one instance. The ports and registers are described in the interface
+document, and the derivations of the figures below in the specification.
+
+Hand-off views
+==============
+
+You build the views with ``make views``, which writes them into
+build/views/ from the routed layout. Nothing in build/ is committed, so you
+take the views from a build of the commit that you receive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - File
+     - View
+     - How you read it
+   * - cuyahoga_ifc.gds
+     - Merged GDS
+     - Top cell cuyahoga_ifc, with the kit's standard cell and SRAM layouts
+       merged in. Pin shapes are on datatype 2 and their labels on
+       datatype 25.
+   * - cuyahoga_ifc.lef
+     - Abstract
+     - CLASS BLOCK, 1808.64 x 1205.82 um. Obstructions cover Metal1 to
+       TopMetal1. VDD and VSS are the TopMetal1 straps.
+   * - cuyahoga_ifc_slow.lib, cuyahoga_ifc_typ.lib, cuyahoga_ifc_fast.lib
+     - Timing model per corner
+     - One library per corner (cuyahoga_ifc_slow and so on), each with the
+       one cell cuyahoga_ifc, for the functional mode
+   * - cuyahoga_ifc.v
+     - Final netlist
+     - Flat, with kit cells, the six SRAM macros and the stitched scan
+       chains
+   * - cuyahoga_ifc_slow.spef, cuyahoga_ifc_typ.spef, cuyahoga_ifc_fast.spef
+     - Parasitics per corner
+     - Read with the netlist under your instance path, with the libraries
+       of the same corner
+   * - cuyahoga_ifc_func.sdc, cuyahoga_ifc_shift.sdc,
+       cuyahoga_ifc_capture.sdc
+     - Constraints per mode
+     - The constraints that the block was signed off with, one file per
+       mode, written out as plain SDC that needs none of the block's
+       scripts
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The SRAM macros' fast Liberty is characterized at -55 C.
+
+Each Liberty view is written in a session of its own, because with several
+corners loaded a fast view would take the slow corner's clock-to-output.
+The Liberty views are timed from the functional constraints without their
+driving cells, since a driving cell from one corner's library would be
+counted into every arc. Their input arcs therefore take your drivers'
+slews from the tables. They model the functional mode only, so you time
+shift and capture from the netlist, the SPEF and the mode's SDC.
+
+The block is extracted once with the kit's nominal rules. The slow and fast
+SPEF scale every capacitance by 1.12 and 0.88, because the kit's other rule
+sets spread about 12% either way. If your flow extracts each corner with
+its own rules, extract the block with them too.
 
 Pins and edges
 ==============
@@ -38,11 +95,11 @@ Pins and edges
      - None
      - 0
 
-The die is 1808.64 x 1205.82 um. The north pins sit at a 2.4 um pitch in
-the middle of the 242 um channel between u_bulk_div and the north snapshot
-pair. The floorplan check (tests/floorplan_check.tcl) finds every pin on
-its edge. The block routes signals on Metal1 to Metal5 and TopMetal1, and
-uses no TopMetal2.
+The north pins sit at a 2.4 um pitch in the middle of the 242 um channel
+between u_bulk_div and the north snapshot pair. The floorplan check
+(tests/floorplan_check.tcl) finds every pin on its edge. The block routes
+signals on Metal1 to Metal5 and TopMetal1 and uses no TopMetal2, which is
+left to the chip.
 
 Clocks
 ======
@@ -74,17 +131,17 @@ Clocks
 
 The insertion delay counts from the clock port to any flop or SRAM clock
 pin, the clock controller included, and is measured at every corner with
-the late derate. The port budgets below count from the mean clock arrival
-at the block's registers, not from the clock port. Your tree must
-therefore deliver clk_core to the demodulator's registers on the east
-edge, and clk_adc to the converter interface's registers on the west edge,
-at the block's mean insertion delay for each corner. Skew inside the block
-is at most 0.6 ns.
+the late derate. The port budgets count from the mean clock arrival at the
+block's registers, not from the clock port. Your tree must therefore
+deliver clk_core to the demodulator's registers on the east edge, and
+clk_adc to the converter interface's registers on the west edge, at the
+block's mean insertion delay for each corner. Skew inside the block is at
+most 0.6 ns.
 
 The insertion-delay script (tests/clock_insertion.tcl) measures every sink
 of the routed layout with extracted parasitics, and make layout-checks
-records its table in runs/. The mean arrival lies within these ranges of
-late arrivals, in func and capture alike.
+records its table in runs/clock_insertion.txt. The mean arrival lies within
+these ranges of late arrivals, in func and capture alike.
 
 .. list-table::
    :header-rows: 1
@@ -101,52 +158,74 @@ late arrivals, in func and capture alike.
      - 0.46 to 0.58 ns
 
 These figures change with every layout, so you must take them from the
-record of the layout that you receive (runs/clock_insertion.txt; the
-figures above are those of runs/signoff_2.rst).
+runs/clock_insertion.txt of the layout that you receive. The figures above
+are those of the layout of runs/signoff_2.rst.
 
 The three functional clocks are asynchronous to each other. The block
-handles every crossing between them, so you need no relation between
-their phases.
+handles every crossing between them, so you need no relation between their
+phases. clk_scan shares the trees with the functional clocks behind the
+clock muxes, and only one of them drives a tree at a time.
 
-Resets
-======
+Constraints by mode
+===================
 
-Each domain has its own active-low reset pin. You can assert each one
-asynchronously, alone or with the others, and release them in any order.
+The per-mode SDC views describe the block alone. Each creates the mode's
+clocks on the block's clock ports, holds test_mode and scan_en by case
+analysis, and gives each port its budget relative to the mean clock arrival
+(written as a delay at the clock pin of a register at that arrival). Each
+crossing between clocks is bounded by one clk_core period (7.142 ns) and
+has no hold check. No crossing is a false path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 14 12 12 30 32
 
-   * - Reset
-     - Minimum length
-     - Release
-   * - rst_adc_n
-     - 8 clk_adc cycles (80 ns)
-     - Samples are accepted from the fourth clk_adc edge after the pin
-       rises
-   * - rst_core_n
-     - 4 clk_ring cycles (160 ns)
-     - The core waits for its settings bank from the ring, then resumes
-   * - rst_ring_n
-     - 4 clk_ring cycles (160 ns)
-     - A frame is decoded if its first bit comes at the fifth clk_ring
-       edge after the pin rises, or later
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+     - Also held
+   * - func
+     - 0
+     - 0
+     - clk_core, clk_adc, clk_ring, clk_scan
+     -
+   * - shift
+     - 1
+     - 1
+     - clk_scan
+     - clk_core and clk_adc at 0
+   * - capture
+     - 1
+     - 0
+     - clk_core, clk_adc, clk_scan
+     - test_capture_adc left free, so both fast trees are timed at full rate
 
-The clocks must run during a reset of the minimum length, since the other
-domains see each reset through synchronizers. rst_ring_n alone
-returns the settings to their defaults, which enable acquisition, so the
-block works without ring access. In both test modes the reset pins drive
-the flops' asynchronous clears directly, without the synchronizers.
+Around these files the chip adds the following:
 
-Port timing
-===========
-
-The budgets below are the external delays at the ports, counted from the
-mean clock arrival at the block's registers. Every port is timed with an
-sg13g2_buf_4 driver and a 20 fF load. The last column is what is left
-inside the block for the path between the pin and its register at the
-slow corner, after the setup uncertainty.
+- The clock sources. Create clk_core at its top-level source, which it
+  shares with the demodulator, clk_adc at the converter interface,
+  clk_ring at its source and clk_scan at the test clock pin, and propagate
+  them, so that the block's clock ports see their real arrivals. The three
+  functional clocks are asynchronous, and clk_scan is exclusive with them
+  on the block's trees. If you time the block flat, keep its crossing bounds,
+  because a set_clock_groups -asynchronous between the functional clocks
+  would turn them into false paths.
+- The real neighbours. Every port of the block is timed with an
+  sg13g2_buf_4 driver and a 20 fF load. Replace them with the converter
+  interface's, the demodulator's, the ring neighbours' and the tester's own
+  cells and wires. At chip level the ports are hierarchical pins, so the
+  port budgets below no longer apply as constraints. They are what your
+  neighbours must meet.
+- The case analysis of each mode. Drive test_mode and scan_en to the values
+  of the table above in each chip mode, and hold test_capture_adc static
+  through a capture.
+- The chip's own uncertainty and derates. The block was signed off with a
+  setup uncertainty of 3% of each period (0.215, 0.30, 1.20 and 0.60 ns
+  on clk_core, clk_adc, clk_ring and clk_scan), 50 ps for hold, and a 5%
+  derate on cell and net delays. Larger chip figures take from the slack
+  left at sign-off, 0.635 ns for setup and 0.057 ns for hold at worst
+  (runs/signoff_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +277,42 @@ slow corner, after the setup uncertainty.
      - 40% of the period, 8 ns
      - 11.4 ns
 
-test_mode and test_capture_adc are static in every mode and are not timed.
-In shift and capture the ring domain runs on clk_scan, so its ports take
-the test ports' budget.
+The last column is what is left inside the block for the path between the
+pin and its register at the slow corner, after the setup uncertainty.
+The resets and test_capture_adc have no clock and are bounded by the same
+7.142 ns as the crossings. test_mode is held by case analysis.
+
+Resets
+======
+
+Each domain has its own active-low reset pin. You can assert each one
+asynchronously, alone or with the others, and release them in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - rst_adc_n
+     - 8 clk_adc cycles (80 ns)
+     - Samples are accepted from the fourth clk_adc edge after the pin
+       rises
+   * - rst_core_n
+     - 4 clk_ring cycles (160 ns)
+     - The core sends nothing until its settings bank arrives from the
+       ring, then resumes
+   * - rst_ring_n
+     - 4 clk_ring cycles (160 ns)
+     - A frame is decoded if its first bit comes at the fifth clk_ring
+       edge after the pin rises, or later
+
+The clocks must run during a reset of the minimum length, since the other
+domains see each reset through synchronizers. rst_ring_n alone returns the
+settings to their defaults, which enable acquisition, so the block works
+without ring access. The derivations are in the specification, section
+Resets.
 
 Test
 ====
@@ -208,7 +320,7 @@ Test
 Every flop is a scan flop except the ten flops of the two clock
 controllers (instance names contain ``u_occ_``). The flow stitches the
 5,893 scan flops into eight chains, from scan_in[i] to scan_out[i], after
-placement. Chains follow clock domains where they can, and a lockup latch
+placement. Chains follow clock trees where they can, and a lockup latch
 joins segments of different trees.
 
 .. list-table::
@@ -224,16 +336,14 @@ joins segments of different trees.
    * - Inverting chains
      - None
 
-No chain ends on the first stage of a synchronizer. Each chain ends on a
-flop whose data depends only on flops that a reset clears, ports and
-constants, so scan_out is known after reset in func. Each scan input is
-repeated every 300 um on its way to the first flop of its chain.
-Functional clock gates are open in shift, because their test enable is
-scan_en. The figures come from the floorplan check and the scan shift
-simulation (tests/scan_shift.sh), which shifts patterns through every chain
-of the routed netlist. The four-state simulation (tests/four_state.sh)
-finds no unknown value on dem_out_valid, ring_out_* or scan_out after
-reset.
+runs/signoff_2.rst records eight chains of 736 and 737 flops. The split by
+chain is what tests/scan_chain_lengths.py prints for the routed netlist, in
+the log of the scan shift check (build/checks/scan_shift/chains.log).
+No chain ends on the first stage of a synchronizer, and each chain ends on
+a flop that is known once its reset is released, so scan_out is known after
+reset in func. Each scan input is repeated every 300 um on its way to the
+first flop of its chain. Functional clock gates are open in shift, because
+their test enable is scan_en.
 
 .. list-table::
    :header-rows: 1
@@ -250,22 +360,30 @@ reset.
    * - capture
      - 1
      - 0
-     - Runs clk_core and clk_adc at full rate. Sets test_capture_adc
-       before the capture (1 for the clk_adc domain, 0 for the clk_core
-       domain). Gives clk_scan pulses for the ring domain.
+     - Runs clk_core and clk_adc at full rate, and gives clk_scan pulses
+       for the ring domain
 
-The protocol holds clk_scan low for one scan period (20 ns) before and
-after each change of scan_en. Within the capture, the controller that
-test_capture_adc selects synchronizes the fall of scan_en on its own fast
-clock and then passes exactly two full-rate pulses. The other controller
-passes none, so the two fast domains never capture together. scan_en must
-stay low until both pulses have passed. The controller simulation
-(tests/controller/run.sh) records the pulse count and spacing and shows no pulse
-shorter than half the fast period when scan_en changes at the limits of
-this protocol. It holds scan_en low for 80 ns, and in its record
-(runs/controller_sim.txt) the second pulse ends at most 39.3 ns after the
-fall of scan_en on clk_core and 55.0 ns on clk_adc. Keep scan_en low for at
-least the 80 ns that it verifies.
+test_mode is static in both test modes. You set test_capture_adc before
+scan_en falls and hold it until scan_en rises again (1 for the clk_adc
+domain, 0 for the clk_core domain). Hold clk_scan low for one scan period
+(20 ns) before and after each change of scan_en, so that no pulse is cut
+short.
+
+Within a capture, the controller that test_capture_adc selects
+synchronizes the fall of scan_en on its own fast clock and then passes
+exactly two full-rate pulses. The other controller passes none, so the two
+fast domains never capture together. The ring domain captures on
+clk_scan through its own clock mux. While scan_en is high both controllers
+keep their gates closed, so the fast clocks may run through shift. In the
+test modes the reset pins drive the flops' clears directly, so you change
+them only while the clocks are stopped.
+
+The controller simulation (tests/controller/run.sh) records the pulse count
+and spacing, and shows no pulse shorter than half the fast period when
+scan_en changes at the limits of this protocol. It holds scan_en low for
+80 ns, and in its record (runs/controller_sim.txt) the second pulse ends at
+most 39.3 ns after the fall of scan_en on clk_core and 55.0 ns on clk_adc.
+Keep scan_en low for at least the 80 ns that it verifies.
 
 Supplies and IR drop
 ====================
@@ -273,30 +391,61 @@ Supplies and IR drop
 The supply nets are VDD and VSS, and the SRAMs' array supply joins VDD
 inside the block. The block's supply pins are its TopMetal1 vertical
 straps, 2.2 um wide, with the straps of each rail at a 75.6 um pitch. The
-chip's grid on TopMetal2 connects to them with vias where its straps cross them, and
-those crossings are the feed points. The block holds its static IR drop to
-2% of the supply on each rail (24 mV at 1.2 V) from these feed points. The
-drop in the chip's grid up to the feed points comes on top of the block's,
-so the chip must hold its own grid to its share of the chip's limit.
+chip's TopMetal2 grid connects to them with vias where its straps cross
+them, and those crossings are the feed points.
 
-The figure assumes chip TopMetal2 straps of each rail every 200 um in each
-direction, unless the flow's power grid settings state another pitch. Only
-the east-west straps cross the block's TopMetal1 straps, so each TopMetal1
-strap is fed every 200 um along its length, at five or six points over the
-core height of 1183 um. With 23 straps of VDD and 20 of VSS across the
-1788 um core, that gives 138 feed points on VDD and 120 on VSS
-(flow/feed_points.py writes them into the sign-off configuration).
+The block holds its static IR drop to 2% of the supply on each rail (24 mV
+at 1.2 V) from these feed points. That figure rests on chip TopMetal2
+straps of each rail every 200 um, running east-west, with the first VDD
+strap at y = 100 um and the first VSS strap at y = 200 um of the block
+(flow/feed_points.py). Each TopMetal1 strap is then fed every 200 um along
+its length, six times on VDD and five times on VSS over the core height of
+1183 um. The 23 VDD and 24 VSS straps give 138 feed points on VDD and 120
+on VSS, which flow/feed_points.py writes into the sign-off configuration
+(signoff/cuyahoga_ifc.power.toml). You must confirm the pitch and position
+of your straps over the block.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Assumption to confirm
+   * - Assumption and result
      - Value
    * - Chip TopMetal2 strap pitch over the block, each rail
-     - 200 um (assumed)
-   * - Static IR drop from the feed points, each rail
-     - 0.079% on VDD, 0.088% on VSS (measured, runs/signoff_2.rst)
+     - 200 um (assumed, to be confirmed)
+   * - Static IR drop from the feed points, worse rail
+     - 0.088% (runs/signoff_2.rst)
+   * - Power of the workload, typical corner
+     - 57.8 mW (runs/signoff_2.rst)
 
-If your grid has a coarser pitch, the drop inside the block rises and the
-figure must be measured again with your feed points.
+The drop in the chip's grid up to the feed points comes on top of the
+block's, so the chip must hold its own grid to its share of the limit. If
+your straps lie at a coarser pitch, the drop inside the block rises and
+must be measured again with your feed points.
+
+Fill and density
+================
+
+The block carries no metal fill. Its GDS holds no fill shapes and no
+no-fill marker, and neither do the kit's SRAM layouts, so the block asks
+for no keep-out. The block's DRC ran without the density rules.
+
+The chip's fill must therefore cover the block's area on every layer with
+a density rule, and the chip's density check must run over the whole die,
+with windows that span the block's edge as well as those inside it.
+Fill adds capacitance that the block's SPEF does not hold, so extract the
+block again with your fill for chip timing.
+
+Not run at block level
+======================
+
+Besides the density rules and fill above, the following were not run on
+the block and are left to the chip:
+
+- The SRAM macros are black boxes to DRC and LVS.
+- The IR drop is static, from ideal supplies at the assumed feed points.
+  It was not analysed with the chip's grid and bumps.
+- The power comes from a zero-delay simulation of the workload, so it
+  leaves out glitch power.
+- No timing was run with the chip's clock sources, neighbours, uncertainty
+  and derates.
