@@ -31,9 +31,10 @@ FORCE:
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/reports.mk
 
 # Layout stages, whose rules come with the layout flow
-floorplan place cts route gds views: | tools/layout.mk
+floorplan place cts route gds views timing-reports: | tools/layout.mk
 
 # Merge the routed layout with the kit's cell and SRAM layouts
 gds: $(FLOW_DIR)/final.gds
@@ -57,7 +58,7 @@ bench:
 # Whole sign-off from a rebuilt layout, then the project's own checks,
 # each of which runs even when an earlier one fails, and the table of the
 # layout's cells by class
-signoff: gds views signoff/$(TOP).power.toml
+signoff: gds views timing-reports signoff/$(TOP).power.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \
