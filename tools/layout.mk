@@ -49,24 +49,51 @@ final: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/eco.odb
 
 # Write the abstract, netlist, parasitics and constraints of the views,
-# then each corner's timing view in a session of its own
+# then each corner's timing view in a session of its own. The constraints
+# of each mode go to the integrator and time the block's own reports; the
+# functional ones also time the Liberty views. The driving cells of the
+# ports stand apart in $(TOP)_drive.sdc, which only the block's own
+# reports read.
 VIEW_CORNERS := slow typ fast
-VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_MODES := func shift capture
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEF) $(VIEW_SDC) \
+  $(VIEWS_DIR)/$(TOP)_drive.sdc $(VIEW_LIB)
 
-$(VIEWS_DIR)/$(TOP).sdc: $(FLOW_DIR)/eco.odb flow/views.tcl $(LAYOUT_SETTINGS)
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(FLOW_DIR)/eco.odb flow/views.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
-	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log
+	VIEW_STEP=abstract VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
+	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+	@test -f $(VIEWS_DIR)/$(TOP).lef && test -f $(VIEWS_DIR)/$(TOP).v
+
+# OpenROAD extracts the parasitics of the views from the final DEF, with
+# the engine that sign-off runs. laypnr's own extraction of the same layout
+# read 71 ps less setup slack at the slow corner and up to 23 ps more hold
+# slack at the fast one than sign-off.
+$(VIEW_SPEF) &: $(FLOW_DIR)/final.def flow/views.tcl $(LAYOUT_SETTINGS)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=parasitics VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
+	  openroad -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/parasitics.log
+	@for file in $(VIEW_SPEF); do test -f $$file; done
+
+# Read each mode on the final layout and write it out whole
+$(VIEW_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: sdc/%.sdc $(SDC_PARTS) $(FLOW_DIR)/eco.odb $(VIEW_SPEF) \
+  flow/views.tcl $(LAYOUT_SETTINGS)
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	VIEW_STEP=constraints VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
+	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/constraints_$*.log
 	@test -f $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef): \
-  $(VIEWS_DIR)/$(TOP).sdc
+# The driving cells come with the functional constraints
+$(VIEWS_DIR)/$(TOP)_drive.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	@test -f $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).sdc
-	VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) VIEW_CORNER=$* \
-	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
+$(VIEW_LIB): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
+	VIEW_STEP=timing_model VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
+	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/timing_model_$*.log
 	@test -f $@
 
 # The placed DEF and netlist come with the detailed placement
