@@ -82,10 +82,10 @@
       "+test=registers",
       "+test=datapath",
       "+test=ramp",
-      "+test=acquire_edges",
+      "+test=edges_weight",
       "+test=acquire",
       "+test=track",
-      "+test=weight",
+      "+test=cancel_sweep",
       "+test=resets",
       "+test=resets_sweep",
       "+test=resets_together +seed=7",
