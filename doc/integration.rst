@@ -176,6 +176,15 @@ analysis, and gives each port its budget relative to the mean clock arrival
 crossing between clocks is bounded by one clk_core period (7.142 ns) and
 has no hold check. No crossing is a false path.
 
+The files carry no driving cells, so that you give each port its real
+driver. The block's own reports read the buf_4 drivers of sign-off from a
+separate file, cuyahoga_ifc_drive.sdc, which you do not need. Each file
+names one reference register for each clock's port budgets, chosen on the
+slow and fast parasitics together, where sign-off chooses one for each
+corner. The worst slacks of each mode from these files agree with
+sign-off's within 2 ps (runs/timing_func.txt, runs/timing_shift.txt and
+runs/timing_capture.txt).
+
 .. list-table::
    :header-rows: 1
    :widths: 14 12 12 30 32

@@ -32,11 +32,10 @@ the tracking loop while the LMS loop cophases the branches. A fade freezes
 both loops, and recovery resumes them.
 
 The block is implemented flat, as one level named ``cuyahoga_ifc``, in IHP
-SG13G2 with six of the kit's SRAM macros. Synthesis gives 32,927 cells, and
-the placed layout holds 36,955 instances before the clock tree, counting the
-macros and the scan ties (Lane count of the correlator bank, in runs/). A
-partition would add port budgets and a second share of the IR-drop limit
-and would not shorten the layout run.
+SG13G2 with six of the kit's SRAM macros. Its planned size is the measured
+one, 39,368 cells in the routed layout (section Size). A partition would
+add port budgets and a second share of the IR-drop limit and would not
+shorten the layout run.
 
 Units and pipeline
 ==================
@@ -383,9 +382,9 @@ restarts.
 Acquisition time
 ----------------
 
-L is 2 (``LANES`` in rtl/ifc_pkg.sv), the lane count whose placed size came
-nearest the planned 32,000 cells (Lane count of the correlator bank, in
-runs/). A sweep takes ceil(257/2) = 129 passes of at most 256 + 16 core
+L is 2 (``LANES`` in rtl/ifc_pkg.sv), the smallest lane count that the
+plan accepts, chosen because the first estimate of 32,000 cells was already
+exceeded at L = 2 (runs/lane_count.rst). A sweep takes ceil(257/2) = 129 passes of at most 256 + 16 core
 cycles. Confirmation needs the first snapshot (520 samples from the start,
 about 5.2 us) and at least two sweeps, since the second snapshot is
 captured while the first is swept.
@@ -788,7 +787,87 @@ The floorplan stage prints the netlist areas and the outline, and the
 floorplan check (tests/floorplan_check.tcl) prints the placed utilization,
 that utilization grown by 9.0%, which it holds to 53% within a point, and
 the aspect ratio. Sign-off holds the routed layout's utilization to 53%
-within a point as a goal. The routed figures come from runs/signoff_2.rst.
+within a point as a goal. The routed figures come from runs/signoff_4.rst.
+
+Size
+----
+
+The planned size is 39,368 cells in the routed layout, without the six
+macros and the fill cells, from 32,982 cells in the synthesized netlist.
+The first estimate of about 32,000 placed cells did not count the ties,
+the clock trees and the repair buffers that the kit needs. The table gives
+the cells of both by class, as flow/cell_classes.py writes it at every make
+signoff (runs/cell_classes.txt, layout of runs/signoff_4.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Class
+     - Synthesized
+     - Routed
+     - Added
+   * - Flops
+     - 5,903
+     - 5,903
+     - 0
+   * - Clock gates
+     - 412
+     - 412
+     - 0
+   * - Logic
+     - 26,665
+     - 25,034
+     - -1,631
+   * - Ties
+     - 2
+     - 1,472
+     - 1,470
+   * - Clock-tree buffers and delay cells
+     - 0
+     - 1,796
+     - 1,796
+   * - Setup repair buffers and remapped logic
+     - 0
+     - 3,676
+     - 3,676
+   * - Hold repair buffers
+     - 0
+     - 498
+     - 498
+   * - Slew, capacitance and fanout repair buffers
+     - 0
+     - 417
+     - 417
+   * - Port buffers
+     - 0
+     - 119
+     - 119
+   * - Scan repeaters and lockup latches
+     - 0
+     - 41
+     - 41
+   * - Antenna diodes
+     - 0
+     - 0
+     - 0
+   * - Total
+     - 32,982
+     - 39,368
+     - 6,386
+
+Logic falls by 1,631 cells. None of the synthesized netlist's 862 buffers
+is left in the layout, and the setup repair remaps gates, whose new cells
+count as repair. Each of the
+5,903 flops keeps its class, since scan swaps it for its scan twin in
+place.
+
+The ties are larger than their cause needs. They drive 4,874 pins, which
+610 cells would serve at the kit's fanout of 8, but 862 of them sit one a
+pin at the SRAMs' constant inputs, and 107 more drive a single pin each;
+471 drive the full eight. The setup repair's 3,342 buffers and inverters
+and 334 remapped gates were not examined path by path, so how many of them
+timing needs is not known. Recovering that area is left for later work.
 
 Macro placement
 ---------------
