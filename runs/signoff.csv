@@ -3,6 +3,7 @@ cuyahoga_ifc,bench_output_msps,99.998
 cuyahoga_ifc,cell_area_um2,726417
 cuyahoga_ifc,core_area_um2,2.11602e+06
 cuyahoga_ifc,die_area_um2,2.18089e+06
+cuyahoga_ifc,die_aspect,1.49993
 cuyahoga_ifc,excepted_endpoints,9518
 cuyahoga_ifc,exceptions,27
 cuyahoga_ifc,hold_slack_ns,0.057247
