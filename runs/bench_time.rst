@@ -144,4 +144,94 @@ phase of its own converter reset. With the reset moved by 5 to 40 ns, and
 at several larger offsets, the snapshot started one sample later than the
 specification gives, because the reader was still catching up after its
 first reload. The cancel run therefore accepts a start 8 or 9 samples
-after the first output. This difference is open.
+after the first output. The next section gives the cause and how the
+specification and the bench settle it.
+
+First snapshot start and a manual delay at a reload
+---------------------------------------------------
+
+The start left open above comes from the supervisor. It counts eight
+outputs after acquisition starts and arms the capture in the following
+clk_core cycle, so an output that leaves in that cycle is missed. Where
+output 9 follows output 8 in the next cycle, the snapshot starts with
+output 10 instead of output 9. After a converter reset the reader is
+catching up after its first tap reload at that point, and the two outputs
+come back to back at most reset phases. The specification now gives both
+starts and the condition, which can be seen at dem_out_valid. The wait for
+a write reply in the acquire run only kept a phase with the outputs two
+cycles apart, and is removed.
+
+The acquire run now moves its converter reset in 0.8 ns steps until the
+outputs show the start that it wants. It checks the first sweep after a
+late start, then after an on-time start, and locks on the second. The
+cancel run takes the start from the same two outputs and accepts only the
+sweep of that snapshot::
+
+    converter reset shifted by 0.0 ns: outputs 8 and 9 1 core cycles apart
+    first sweep: lag -53 mag 08ab prev 058f next 0583, snapshot from position 438
+    converter reset shifted by 1.6 ns: outputs 8 and 9 2 core cycles apart
+    first sweep: lag -53 mag 08c6 prev 0580 next 055c, snapshot from position 128
+    reacquire aimed 3 cycles from the end of the sweep (write lands at 3):
+      cancelled sweep published, snapshot from position 110 (output 10)
+
+The survivor in which the last cycle of a tap reload reads the main sample
+at the main delay of that cycle, not at the one taken when the output
+started (``ifc_bulk_read.sv``, ``select_main``), leaves every combined
+sample unchanged, because the combiner takes its main sample from the
+reload's preload. Only the pair that feeds the power average and the
+snapshot changes, and only when a new main delay arrives within three
+cycles of the reload's start. The data path run now ends with eight
+converter restarts in manual mode with Dm = 40 and Dd = 8. A write of
+Dm = 8 is sent during each, each restart is 10 ns later against the write
+than the one before, and a main pulse lies where only that pair can take
+it. The outputs show which delay each output
+used, and POWER_MAIN must stay 0 unless output 41 used the new one::
+
+    source -360 ns after the last bit of Dm = 8: Dm = 8 from output 43 on, POWER_MAIN 0
+    source -340 ns after the last bit of Dm = 8: Dm = 8 from output    42, POWER_MAIN 0
+    source -310 ns after the last bit of Dm = 8: Dm = 8 from output    41, POWER_MAIN 7
+
+With the mutant the two trials with Dm = 8 from output 42 fail::
+
+    ERROR at 312.305 us: POWER_MAIN 7 although output 41 used Dm = 40, so its pair took the pulse at slot 33
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - acquire, simulated (us)
+     - 922
+     - 1,193
+   * - datapath, simulated (us)
+     - 251
+     - 349
+   * - Twelve runs, simulated (us)
+     - 7,331
+     - 7,700
+   * - acquire, run alone on one core (s)
+     - 1.65 and 1.90
+     - 1.90 and 1.94
+   * - datapath, run alone on one core (s)
+     - 0.41 and 0.52
+     - 0.59 and 0.60
+   * - Bench check of sign-off (s)
+     - 27
+     - 36
+   * - Coverage, lines and branches (%)
+     - 99.0 and 96.6
+     - 99.0 and 96.6
+   * - Mutants caught, general and control draws
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The two bench checks ran one after the other, before on a clean clone of
+commit 83a6353, at a load average of 6 to 7. Runs whose simulated time
+did not change took up to 40% longer in the second, so most of the 9 s is
+load. At the
+210 to 330 us per second noted above, the added 369 us cost 1.1 to 1.8 s.
+The mutants left are the three general ones named in the mutant report
+(the cancel of the last magnitude, a clock gate of the history bank and
+the reader's clear of div_push) and one control mutant in which
+taps_reload is not reset.
