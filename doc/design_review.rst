@@ -121,8 +121,8 @@ are in tests/ and run on the routed layout in make layout-checks.
        with leaf trees below them. Every functional clock gate drives one
        leaf buffer, because the kit's scan clock gate alone gives eight
        flops an edge slower than the 150 ps clock slew limit. Insertion is measured at every corner
-       with the late derate: at most 2.15 ns on clk_core and 1.39 ns on
-       clk_adc.
+       with the late derate: at most 2.21 ns on clk_core and 1.41 ns on
+       clk_adc (runs/signoff_4.rst).
      - tests/clock_insertion.tcl in func and capture
    * - R12
      - In shift clk_scan reached flops through the clk_core tree (about
@@ -131,7 +131,8 @@ are in tests/ and run on the routed layout in make layout-checks.
      - serious
      - The test-only clk_scan legs to the three muxes get delay cells up to
        the latest tree, and the controllers' own flops get delay cells up to
-       their tree. The skew of clk_scan in shift is 0.443 ns.
+       their tree. The skew of clk_scan in shift is 0.435 ns
+       (runs/signoff_4.rst).
      - tests/clock_insertion.tcl in shift, sign-off timing in shift and
        capture
    * - C1

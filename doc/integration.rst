@@ -151,15 +151,15 @@ these ranges of late arrivals, in func and capture alike.
      - Slow corner
      - Fast corner
    * - clk_core
-     - 1.71 to 2.15 ns
-     - 0.72 to 0.90 ns
+     - 1.77 to 2.21 ns
+     - 0.79 to 0.97 ns
    * - clk_adc
-     - 1.13 to 1.39 ns
-     - 0.46 to 0.58 ns
+     - 1.15 to 1.41 ns
+     - 0.47 to 0.58 ns
 
 These figures change with every layout, so you must take them from the
 runs/clock_insertion.txt of the layout that you receive. The figures above
-are those of the layout of runs/signoff_2.rst.
+are those of the layout of runs/signoff_4.rst.
 
 The three functional clocks are asynchronous to each other. The block
 handles every crossing between them, so you need no relation between their
@@ -234,7 +234,7 @@ Around these files the chip adds the following:
   on clk_core, clk_adc, clk_ring and clk_scan), 50 ps for hold, and a 5%
   derate on cell and net delays. Larger chip figures take from the slack
   left at sign-off, 0.635 ns for setup and 0.057 ns for hold at worst
-  (runs/signoff_2.rst).
+  (runs/signoff_4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ joins segments of different trees.
    * - Inverting chains
      - None
 
-runs/signoff_2.rst records eight chains of 736 and 737 flops. The split by
+runs/signoff_4.rst records eight chains of 736 and 737 flops. The split by
 chain is what tests/scan_chain_lengths.py prints for the routed netlist, in
 the log of the scan shift check (build/checks/scan_shift/chains.log).
 No chain ends on the first stage of a synchronizer, and each chain ends on
@@ -423,9 +423,9 @@ of your straps over the block.
    * - Chip TopMetal2 strap pitch over the block, each rail
      - 200 um (assumed, to be confirmed)
    * - Static IR drop from the feed points, worse rail
-     - 0.088% (runs/signoff_2.rst)
+     - 0.088% (runs/signoff_4.rst)
    * - Power of the workload, typical corner
-     - 57.8 mW (runs/signoff_2.rst)
+     - 57.8 mW (runs/signoff_4.rst)
 
 The drop in the chip's grid up to the feed points comes on top of the
 block's, so the chip must hold its own grid to its share of the limit. If

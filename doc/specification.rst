@@ -329,7 +329,16 @@ keeps its value, which is 8 after a reset. The reader takes the move of Dd
 to Dm as a tap reload (see `Integer step`_), not as a restart, so the
 combined stream goes on without a gap. Snapshots are taken at the reader's
 output, ahead of the Farrow filter, from the pairs (m[k-Dm], d[k-Dd])
-rounded to 8 bits, starting 8 samples after the delays are applied.
+rounded to 8 bits.
+
+The first snapshot starts with the ninth output counted from the start of
+acquisition, or with the tenth where the ninth leaves in the clk_core cycle
+right after the eighth. The capture is armed in the cycle after the eighth
+output, so an output in that cycle is not captured. Back-to-back outputs
+come while the reader catches up after a tap reload, and also in steady
+flow, because clk_core is faster than the sample rate. After a converter
+reset the count starts with the first output after the reset, and the two
+cases can be told apart at dem_out_valid.
 
 A snapshot is 512 consecutive pairs, written into the idle buffer of each
 ping-pong pair while the other buffer is swept. A sweep computes, for lags
@@ -385,7 +394,7 @@ Acquisition time
 L is 2 (``LANES`` in rtl/ifc_pkg.sv), the smallest lane count that the
 plan accepts, chosen because the first estimate of 32,000 cells was already
 exceeded at L = 2 (runs/lane_count.rst). A sweep takes ceil(257/2) = 129 passes of at most 256 + 16 core
-cycles. Confirmation needs the first snapshot (520 samples from the start,
+cycles. Confirmation needs the first snapshot (520 or 521 samples from the start,
 about 5.2 us) and at least two sweeps, since the second snapshot is
 captured while the first is swept.
 
@@ -947,20 +956,20 @@ records its table in runs/.
      - Skew, slow corner
    * - clk_core
      - func, capture
-     - 1.71 to 2.15 ns
-     - 0.443 ns
+     - 1.77 to 2.21 ns
+     - 0.435 ns
    * - clk_adc
      - func, capture
-     - 1.13 to 1.39 ns
-     - 0.256 ns
+     - 1.15 to 1.41 ns
+     - 0.262 ns
    * - clk_scan
      - shift
-     - 1.71 to 2.15 ns
-     - 0.443 ns
+     - 1.77 to 2.21 ns
+     - 0.435 ns
 
-The largest insertion, 2.15 ns on clk_core, leaves 0.55 ns of the 2.7 ns
+The largest insertion, 2.21 ns on clk_core, leaves 0.49 ns of the 2.7 ns
 limit. The fast corner gives smaller figures in every mode. The figures
-come from runs/clock_insertion.txt, for the layout of runs/signoff_2.rst.
+come from runs/clock_insertion.txt, for the layout of runs/signoff_4.rst.
 
 Skew
 ----
@@ -970,7 +979,7 @@ insertion-delay script above, which compares the late arrivals of one
 clock at one corner. Both trees reach both 2P macros, whose A_CLK and B_CLK
 pins lie 29.4 um apart. In shift, clk_scan reaches the flops through the
 clk_core controller, the ring mux and the clk_adc controller, and the
-matched legs hold the spread to the 0.443 ns of the table.
+matched legs hold the spread to the 0.435 ns of the table.
 
 Power grid and IR drop
 ----------------------
@@ -988,7 +997,7 @@ feed-point assumption is stated in the integration notes.
 
 Measured at the workload's power (57.8 mW at the typical corner) from 138
 feed points on VDD and 120 on VSS, the block's drop is 0.079% on VDD and
-0.088% on VSS (runs/signoff_2.rst), which leaves nearly all of the 2% to
+0.088% on VSS (runs/signoff_4.rst), which leaves nearly all of the 2% to
 the chip's levels.
 
 SRAM read path
