@@ -69,6 +69,36 @@ fill and taps.
      - 0
      - 726,417
      - signoff_3.rst
+   * - ECO stage, first run
+     - 846c19e
+     - ECO, nothing to repair
+     - 0.778 (flow)
+     - 0
+     - 0.102 (flow)
+     - 0
+     - 0
+     - 726,417
+     - eco_stage.rst
+   * - make signoff, clean clone
+     - 83a6353
+     - GDS, sign-off FAIL (record)
+     - 0.635
+     - 0
+     - 0.057
+     - 0
+     - 0
+     - 726,417
+     - signoff_4.rst
+   * - Release 1.0, clean clone
+     - 744abd3
+     - GDS, SIGNOFF PASS, make signoff and --release
+     - 0.635
+     - 0
+     - 0.057
+     - 0
+     - 0
+     - 726,417
+     - signoff_4.rst
 
 The WNS of both lane trials comes from scan_in timed into the first flop
 of each chain against a functional clock, which the constraints then did
@@ -78,11 +108,15 @@ the flow's design area less the 390,487 um2 of the six macros.
 
 RTL freeze is declared at commit 6802f96, the last change to ``rtl/``. The
 outline derived from the measured area at that point (die 1808.64 x
-1205.82 um, core 1788.48 x 1183.14 um) is held by goals in the sign-off
-configuration.
+1205.82 um, core 1788.48 x 1183.14 um) is held by the locked limits' goals
+on die area and aspect.
 
 Other records: ``controller_sim.txt`` (clock controller simulation),
 ``clock_insertion.txt`` (insertion and skew of the final layout in each
 mode), ``signoff.csv`` (the figures that sign-off's record check compares),
 ``own_checks.rst`` (each of the project's own checks failing on a damaged
-copy).
+copy), ``bench_time.rst`` (bench run times and the checks added to the
+bench), ``cell_classes.txt`` (cells by class, written by make signoff),
+``timing_func.txt``, ``timing_shift.txt`` and ``timing_capture.txt``
+(excerpts of the per-mode timing reports, written by make
+timing-reports).

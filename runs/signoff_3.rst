@@ -2,7 +2,8 @@ Final sign-off by make signoff
 ==============================
 
 ``make signoff`` in a fresh clone of commit ff8c791, with the locked limits
-beside it, rebuilt the layout from nothing (8 layout threads), ran the whole
+beside it, rebuilt the layout from nothing (the layout rules asked for 8
+threads, and the settings' count of 4 overrode it in every stage), ran the whole
 sign-off and then the project's own checks on the final layout.
 
 ::
