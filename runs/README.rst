@@ -100,6 +100,11 @@ fill and taps.
      - 726,417
      - signoff_4.rst
 
+Overflow counts global-routing edges over their real track count. Every
+routed run so far leaves one Metal2 edge one track over the reduced
+capacity that the route adjustments set, with free tracks on it, which the
+column does not count.
+
 The WNS of both lane trials comes from scan_in timed into the first flop
 of each chain against a functional clock, which the constraints then did
 not bound; ``sdc/crossings.tcl`` now bounds it by one scan period, and the
