@@ -57,10 +57,10 @@ corner 1.32 V, -40 C; 5% OCV.
 Each port row gives the worst slack over both corners and the modes that
 it names, from the per-mode reports. In shift every data port is held to
 40% of the clk_scan period instead, and those slacks are in
-`runs/timing_shift.txt`. Their paths to output ports read up to 208 ps
-less slack than sign-off's, which times them from the other clock edge
-(`tools/README.rst`); the worst slack of each mode and corner agrees with
-sign-off's within 2 ps.
+`runs/timing_shift.txt`. The reports time a path to an output port from
+another clock arrival at its reference register than sign-off does, so
+those paths read up to 208 ps less slack there (`tools/README.rst`); the
+worst slack of each mode and corner agrees with sign-off's within 2 ps.
 
 ## Status
 
@@ -77,7 +77,7 @@ Open or weak points, each with its record:
   needed) and one of the control draw (19 of 20). They are the cancel of
   a sweep's last magnitude, which moves by one core cycle a boundary at
   which the specification allows either outcome, a clock gate of the
-  weight-history bank, and two changes to the reader's clear that show
+  weight-history bank, and two changes to the reader's clear and reset that show
   only on dem_out_i and dem_out_q while dem_out_valid is low. The reasons
   come from reading the RTL and from aimed runs, not from a proof
   (`runs/signoff_4.rst`).
@@ -90,7 +90,7 @@ Open or weak points, each with its record:
   about 25 s (`runs/bench_time.rst`).
 - The size is 39,368 routed cells against the first estimate of about
   32,000. The SRAMs' constant pins take one tie cell each, 862 in all,
-  where about 610 would serve the whole block (`doc/specification.rst`,
+  where about 610 would serve the whole block (the specification,
   section Size).
 - DRC ran without the density rules, since the block carries no metal
   fill, and the SRAM macros are black boxes to DRC and LVS. The IR drop
