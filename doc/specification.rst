@@ -796,7 +796,8 @@ The floorplan stage prints the netlist areas and the outline, and the
 floorplan check (tests/floorplan_check.tcl) prints the placed utilization,
 that utilization grown by 9.0%, which it holds to 53% within a point, and
 the aspect ratio. Sign-off holds the routed layout's utilization to 53%
-within a point as a goal. The routed figures come from runs/signoff_4.rst.
+within a point as a goal. The placed and routed figures come from the
+layout of runs/signoff_4.rst.
 
 Size
 ----
