@@ -31,6 +31,13 @@ Changes
   ``edges_weight`` an error on every output until all 64 weight-history
   entries have served one, checked exactly against the LMS update.
 
+Three checks that repeated others on a second lock went with those locks.
+The masked +129 case has no lock of its own, since its confirmation
+values equalled those of the +128 lock. The interior-peak case no longer
+checks the confirmation values that the -53 lock of the long stream
+already checks. The track run's second lock, and the lock-time check on
+it, are gone; the lock time is checked on its first lock.
+
 Results
 -------
 
