@@ -137,6 +137,7 @@ foreach {leg mux} [list core $core_mux adc $adc_mux ring $ring_mux] {
 
 # Legalize the trunk and leg cells
 detailed_placement
+record_cells clock_tree trunks
 
 # Buffer the functional clock gates
 # The kit's only scan clock gate is a drive-1 cell, whose edge at eight
@@ -150,6 +151,7 @@ foreach gate $functional_gates {
 clock_tree_synthesis -clk_nets $gate_nets -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter
+record_cells clock_tree gate_trees
 
 # Build the trees below the taps and the other two muxes
 set tree_nets [list [output_net $adc_mux] [output_net $ring_mux]]
@@ -162,6 +164,7 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_
   -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+record_cells clock_tree trees
 
 # Take the mean late arrival of some clock pins at the slow corner
 proc mean_arrival {pins} {
@@ -235,6 +238,7 @@ foreach {clock pattern} [list clk_core $occ_core_pattern clk_adc $occ_adc_patter
   match_delay ${clock}_controller $flops $flops [mean_arrival $tree_sinks($clock)]
 }
 release_mode
+record_cells clock_tree controller_delays
 
 # Match the clk_scan legs in shift to the latest tree
 select_mode 1 1
@@ -248,6 +252,7 @@ foreach {leg clock} {core clk_core adc clk_adc ring clk_ring} {
   match_delay clk_scan_$leg $scan_input($leg) $tree_sinks($clock) $latest
 }
 release_mode
+record_cells clock_tree scan_leg_delays
 
 # Keep the trunk, leg and delay cells from later repair
 set_dont_touch $clock_cells
@@ -262,7 +267,9 @@ estimate_parasitics -placement
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $setup_margin
+record_cells clock_tree setup_repair
 repair_timing -hold -hold_margin $hold_margin
+record_cells clock_tree hold_repair
 
 # Repair hold in shift as well
 # In shift every data port times against clk_scan with no hold margin
@@ -271,6 +278,7 @@ read_sdc $project_dir/sdc/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+record_cells clock_tree shift_hold_repair
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -279,6 +287,7 @@ estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 global_connect
+record_cells clock_tree legalization
 
 # Report the trees and timing
 puts "added [llength $clock_cells] trunk, leg and delay cells"

@@ -33,6 +33,38 @@ proc open_stage {stage {sdc ""} {corners ""}} {
   puts "opened $stage with [llength [[ord::get_db_block] getInsts]] instances"
 }
 
+# Record the cells after a step of a stage
+# The list of instances and their cells after each step traces every cell
+# of the layout to the step that made or changed it. A stage that runs
+# again first removes its earlier lists.
+set stage_order {setup floorplan scan_swap power_grid global_place scan_stitch detail_place
+  clock_tree global_route fill detail_route eco}
+proc record_cells {stage step} {
+  set directory $::results_dir/cells
+  set index [lsearch $::stage_order $stage]
+  if {$index < 0} {
+    error "record_cells: unknown stage $stage"
+  }
+  if {![info exists ::recorded_steps]} {
+    set ::recorded_steps 0
+    file mkdir $directory
+    file delete {*}[glob -nocomplain [format "%s/%02d??_*.txt" $directory $index]]
+  }
+  incr ::recorded_steps
+  set path [format "%s/%02d%02d_%s.txt" $directory $index $::recorded_steps $step]
+  set file [open $path w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_fill_* $master]} {
+      puts $file "[$inst getName] $master"
+      incr count
+    }
+  }
+  close $file
+  puts "recorded $count cells after $stage $step"
+}
+
 # Write the database of a stage
 proc save_stage {stage} {
   write_db $::results_dir/$stage.odb

@@ -9,6 +9,7 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
 # Every port that switches meets a buffer before any logic. Clock ports
 # lead to their controllers and muxes, and are left out.
 buffer_ports -inputs -outputs
+record_cells detail_place port_buffers
 
 # Keep each port's own buffer through later repair, which would otherwise
 # merge a reset port's buffer into the tree behind it
@@ -23,14 +24,17 @@ foreach port [get_ports -filter "direction != inout"] {
 # This also builds the buffer tree of scan_en, which reaches every flop.
 estimate_parasitics -placement
 repair_design
+record_cells detail_place design_repair
 
 # Repair setup on the placement
 repair_timing -setup -setup_margin $setup_margin
+record_cells detail_place setup_repair
 
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+record_cells detail_place legalization
 
 # Report area and timing
 report_design_area

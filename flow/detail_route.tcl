@@ -13,6 +13,7 @@ detailed_route -output_drc $results_dir/route_drc.rpt \
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 check_antennas
+record_cells detail_route routed_repair
 
 save_stage detail_route
 

@@ -54,6 +54,7 @@ if {[dict get $before slew_violations] + [dict get $before capacitance_violation
 if {$repair_kinds eq {}} {
   puts "eco: no endpoint below the setup margin ($setup_margin ns) or the hold margin ($hold_margin ns), and no slew, capacitance or fanout violation; the layout is unchanged"
   report_eco_status after $before
+  record_cells eco unchanged
   file copy -force $results_dir/detail_route.odb $results_dir/eco.odb
   puts "wrote $results_dir/eco.odb"
   write_def $results_dir/final.def
@@ -138,6 +139,7 @@ check_antennas
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
+record_cells eco repair
 
 save_stage eco
 write_def $results_dir/final.def

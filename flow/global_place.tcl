@@ -22,4 +22,5 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
   -clock ${min_clock_layer}-${max_clock_layer}
 global_placement -density $place_density -routability_driven -timing_driven
 
+record_cells global_place global_placement
 save_stage global_place

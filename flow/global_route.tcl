@@ -18,16 +18,20 @@ global_route -verbose -congestion_report_file $results_dir/congestion.rpt
 # input's net would stand as a timing endpoint of that input.
 repair_antennas $antenna_diode -ratio_margin 30 -jumper_only
 check_placement
+record_cells global_route antenna_repair
 
 # Repair timing on the routed estimate
 # The routes of the cells that repair touches are redone incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+record_cells global_route setup_repair
 repair_timing -hold -hold_margin $hold_margin
+record_cells global_route hold_repair
 detailed_placement
 global_route -end_incremental
 global_connect
+record_cells global_route legalization
 
 # Report timing
 estimate_parasitics -global_routing

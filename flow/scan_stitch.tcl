@@ -113,6 +113,7 @@ foreach tie $ties {
   odb::dbNet_destroy $net
 }
 puts "split constant nets over $split tie cells"
+record_cells scan_stitch tie_split
 
 # Collect the scan flops by clock tree
 set domains [dict create]
@@ -396,4 +397,5 @@ foreach members $chains {
 }
 puts "stitched $flop_count flops into $scan_chain_count chains of [lsort -unique -integer $lengths] flops with $lockups lockup latches"
 
+record_cells scan_stitch chains
 save_stage scan_stitch

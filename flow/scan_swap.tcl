@@ -64,4 +64,5 @@ foreach inst [$block getInsts] {
 puts "joined $joined more scan flops to $scan_enable_port"
 puts "kept [llength $kept] controller flops: [lsort $kept]"
 
+record_cells scan_swap scan_flops
 save_stage scan_swap

@@ -16,6 +16,7 @@ read_corners
 # Read and link the netlist
 read_verilog $netlist
 link_design $design_name
+record_cells setup synthesis
 
 # Check the constraints against the netlist
 read_sdc $flow_sdc
