@@ -57,17 +57,18 @@ bench:
 
 # Whole sign-off from a rebuilt layout, then the project's own checks,
 # each of which runs even when an earlier one fails, and the table of the
-# layout's cells by class
+# layout's cells by origin
 signoff: gds views timing-reports signoff/$(TOP).power.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \
-	$(MAKE) cell-classes || status=1; \
+	$(MAKE) cell-origins || status=1; \
 	exit $$status
 
-# Cells of the synthesized netlist and the final layout by class
-cell-classes: $(SYNTH_NETLIST) $(FLOW_DIR)/final.def
-	python3 flow/cell_classes.py $(SYNTH_NETLIST) $(FLOW_DIR)/final.def runs/cell_classes.txt
+# Cells of the final layout by the layout step that made them, from the
+# cell lists that each step records
+cell-origins: $(FLOW_DIR)/final.def
+	python3 flow/cell_origins.py $(FLOW_DIR)/cells $(FLOW_DIR)/final.def runs/cell_origins.txt
 
 # Project checks on the final layout: floorplan and chains of the placed
 # layout, scan shift, four-state and weight-loop depth on the routed
@@ -123,7 +124,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-bench ci-early ci-four-state cell-classes
+.PHONY: ci-bench ci-early ci-four-state cell-origins
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_ci $(BUILD)/signoff_early

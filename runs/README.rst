@@ -121,7 +121,8 @@ Other records: ``controller_sim.txt`` (clock controller simulation),
 mode), ``signoff.csv`` (the figures that sign-off's record check compares),
 ``own_checks.rst`` (each of the project's own checks failing on a damaged
 copy), ``bench_time.rst`` (bench run times and the checks added to the
-bench), ``cell_classes.txt`` (cells by class, written by make signoff),
+bench), ``cell_origins.txt`` (routed cells by the layout step that made
+them, written by make signoff),
 ``timing_func.txt``, ``timing_shift.txt`` and ``timing_capture.txt``
 (excerpts of the per-mode timing reports, written by make
 timing-reports).

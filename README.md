@@ -52,7 +52,7 @@ corner 1.32 V, -40 C; 5% OCV.
 | Scan | full scan, 8 balanced chains | 5,893 scan flops in 8 chains of 736 and 737; the clock controllers' 10 flops are the only plain flops |
 | Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) |
 | DRC; LVS; router | clean | 0 markers; clean; 0 violations |
-| Size | planned 39,368 routed cells at L = 2 | 32,982 synthesized, 39,368 routed (`runs/cell_classes.txt`) |
+| Size | planned 39,368 routed cells at L = 2 | 32,982 synthesized, 39,368 routed (`runs/cell_origins.txt`) |
 
 Each port row gives the worst slack over both corners and the modes that
 it names, from the per-mode reports. In shift every data port is held to
