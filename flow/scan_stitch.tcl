@@ -64,57 +64,6 @@ proc compare_keys {a b} {
   return [expr {$along_a < $along_b ? -1 : ($along_a > $along_b ? 1 : 0)}]
 }
 
-# Split the constant nets by location
-# Synthesis ties every constant pin, the resets of flops without one among
-# them, to a single tie cell, whose net would need a buffer tree across the
-# die. Each run of nearby pins gets a tie cell of its own instead.
-set split 0
-set ties {}
-foreach inst [$block getInsts] {
-  if {[dict exists $tie_cells [[$inst getMaster] getName]]} {
-    lappend ties $inst
-  }
-}
-foreach tie $ties {
-  set master_name [[$tie getMaster] getName]
-  set output [$tie findITerm [dict get $tie_cells $master_name]]
-  set net [$output getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] <= $tie_fanout + 1} {
-    continue
-  }
-  $net setDoNotTouch 0
-  set keyed {}
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      lassign [$iterm getAvgXY] found x y
-      lappend keyed [list [serpentine_key $x $y] $iterm $x $y]
-    }
-  }
-  set loads [lsort -command compare_keys -index 0 $keyed]
-  for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
-    set run [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $run {
-      incr sum_x [lindex $load 2]
-      incr sum_y [lindex $load 3]
-    }
-    set cell [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_split_$first"]
-    $cell setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
-    $cell setPlacementStatus PLACED
-    set run_net [odb::dbNet_create $block "[$net getName]_split_$first"]
-    [$cell findITerm [dict get $tie_cells $master_name]] connect $run_net
-    foreach load $run {
-      [lindex $load 1] connect $run_net
-    }
-    incr split
-  }
-  odb::dbInst_destroy $tie
-  odb::dbNet_destroy $net
-}
-puts "split constant nets over $split tie cells"
-record_cells scan_stitch tie_split
-
 # Collect the scan flops by clock tree
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -333,6 +282,18 @@ proc add_repeaters {net from to name} {
   return $net
 }
 
+# Release the constant nets held through global placement
+# The chains take scan outputs off them, and the ties are shared out below.
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[dict exists $tie_cells $master_name]} {
+    set net [[$inst findITerm [dict get $tie_cells $master_name]] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 # Wire each chain from its scan input to its scan output
 # A lockup latch, open while the launching clock is low, joins two flops
 # on different clock trees. Its reset is tied off.
@@ -387,9 +348,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $report
 
-# Connect the supplies of the new cells
-global_connect
-
 # Report the chains
 set lengths {}
 foreach members $chains {
@@ -398,4 +356,147 @@ foreach members $chains {
 puts "stitched $flop_count flops into $scan_chain_count chains of [lsort -unique -integer $lengths] flops with $lockups lockup latches"
 
 record_cells scan_stitch chains
+
+# Share tie cells among nearby constant pins
+# Every constant pin of a polarity is pooled, the SRAM pins and the lockup
+# latch resets among them, and grouped by location: at most tie_fanout pins
+# within tie_span, each group with a tie cell of its own. The router's
+# repair would give every SRAM pin a tie of its own, so the new nets are
+# held with dont_touch to the end of the flow.
+set pools [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $tie_cells $master_name]} {
+    continue
+  }
+  set output [$inst findITerm [dict get $tie_cells $master_name]]
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend pools $master_name [list $iterm $x $y]
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Find the place nearest a point that is in the core and clear of the
+# blockages of the macros and their halos
+set clear_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend clear_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc clear_location {x y width height} {
+  set x [expr {max([$::core xMin], min($x, [$::core xMax] - $width))}]
+  set y [expr {max([$::core yMin], min($y, [$::core yMax] - $height))}]
+  foreach box $::clear_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
+      continue
+    }
+    set best ""
+    foreach {to_x to_y} [list [expr {$x0 - $width}] $y $x1 $y $x [expr {$y0 - $height}] $x $y1] {
+      if {$to_x < [$::core xMin] || $to_x + $width > [$::core xMax]
+          || $to_y < [$::core yMin] || $to_y + $height > [$::core yMax]} {
+        continue
+      }
+      set move [expr {abs($to_x - $x) + abs($to_y - $y)}]
+      if {$best eq "" || $move < [lindex $best 0]} {
+        set best [list $move $to_x $to_y]
+      }
+    }
+    if {$best ne ""} {
+      lassign $best move x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Group each pool around seeds in serpentine order
+# A seed takes its nearest free pins from the buckets around it while the
+# group stays within the span.
+set span [expr {round($tie_span * $dbu)}]
+set ties_made 0
+dict for {master_name pins} $pools {
+  set master [$db findMaster $master_name]
+  set keyed {}
+  set buckets [dict create]
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    lassign [lindex $pins $index] iterm x y
+    lappend keyed [list [serpentine_key $x $y] $index]
+    dict lappend buckets [list [expr {$x / $span}] [expr {$y / $span}]] $index
+    set free($index) 1
+  }
+  foreach pair [lsort -command compare_keys -index 0 $keyed] {
+    set seed [lindex $pair 1]
+    if {!$free($seed)} {
+      continue
+    }
+    lassign [lindex $pins $seed] iterm seed_x seed_y
+    set nearby {}
+    foreach column [list -1 0 1] {
+      foreach row [list -1 0 1] {
+        set key [list [expr {$seed_x / $span + $column}] [expr {$seed_y / $span + $row}]]
+        if {![dict exists $buckets $key]} {
+          continue
+        }
+        foreach index [dict get $buckets $key] {
+          if {$free($index) && $index != $seed} {
+            lassign [lindex $pins $index] iterm x y
+            lappend nearby [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $index]
+          }
+        }
+      }
+    }
+    set group [list $seed]
+    lassign [list $seed_x $seed_y $seed_x $seed_y] x0 y0 x1 y1
+    foreach candidate [lsort -integer -index 0 $nearby] {
+      if {[llength $group] == $tie_fanout} {
+        break
+      }
+      set index [lindex $candidate 1]
+      lassign [lindex $pins $index] iterm x y
+      set grown [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      if {[lindex $grown 2] - [lindex $grown 0] + [lindex $grown 3] - [lindex $grown 1] <= $span} {
+        lappend group $index
+        lassign $grown x0 y0 x1 y1
+      }
+    }
+
+    # Place the tie at the middle of its group
+    set sum_x 0
+    set sum_y 0
+    foreach index $group {
+      set free($index) 0
+      incr sum_x [lindex $pins $index 1]
+      incr sum_y [lindex $pins $index 2]
+    }
+    set name "tie_${master_name}_$ties_made"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation {*}[clear_location [expr {$sum_x / [llength $group]}] \
+      [expr {$sum_y / [llength $group]}] [$master getWidth] [$master getHeight]]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$cell findITerm [dict get $tie_cells $master_name]] connect $net
+    foreach index $group {
+      [lindex $pins $index 0] connect $net
+    }
+    $net setDoNotTouch 1
+    incr ties_made
+  }
+  array unset free
+}
+puts "shared [llength [concat {*}[dict values $pools]]] constant pins among $ties_made tie cells"
+
+# Connect the supplies of the new cells
+global_connect
+
+record_cells scan_stitch ties
 save_stage scan_stitch

@@ -63,6 +63,11 @@ set tie_high_port L_HI
 set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set tie_fanout 8
 
+# Span of the pins of one tie cell, in um of half perimeter
+# Eight A_BM pins of an SRAM edge (11.24 um apart) span 79 um, as do the
+# eight nearest flop resets around nine pins in ten of the placed core.
+set tie_span 80.0
+
 # Routing layers
 # TopMetal2 belongs to the chip grid.
 set min_signal_layer Metal1
