@@ -26,6 +26,14 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 record_cells global_route setup_repair
+
+# Recover area and power on paths with slack
+# Cells are downsized until their paths reach the recovery margin. Hold is
+# repaired after this, because the resizing also moves the early paths.
+repair_timing -recover_power 100 -setup_margin [expr {$setup_margin + $recovery_margin}]
+record_cells global_route power_recovery
+
+# Repair hold
 repair_timing -hold -hold_margin $hold_margin
 record_cells global_route hold_repair
 detailed_placement

@@ -206,6 +206,10 @@ set clock_match_tolerance 0.05
 # The SRAMs' hold windows need the larger hold margin.
 set hold_margin 0.10
 set setup_margin 0.0
+# Power recovery on the global routes keeps this much setup slack above
+# the setup margin. Keep it at 0.2 ns or more, because the extracted
+# layout has read up to 0.25 ns less setup slack than the global routes.
+set recovery_margin 0.20
 
 # Global routing
 # Capacity is taken off the crowded lower layers, which shortens detailed
