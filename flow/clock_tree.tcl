@@ -83,20 +83,75 @@ set ring_mux [clock_cell $ring_mux_cell_pattern]
 set functional_gates [get_cells $functional_gate_pattern]
 puts "found [llength $functional_gates] functional clock gates"
 
-# Split the clk_core sinks into quadrants of the core
-set core_root_net [output_net $core_mux]
-set core_sinks [net_loads $core_root_net]
-foreach quadrant {south_west south_east north_west north_east} {
-  set sinks($quadrant) {}
-}
-foreach pin $core_sinks {
-  lassign [pin_location $pin] x y
-  set vertical [expr {$y < $core_middle_y ? "south" : "north"}]
-  set horizontal [expr {$x < $core_middle_x ? "west" : "east"}]
-  lappend sinks(${vertical}_$horizontal) $pin
+# Give each functional clock gate one leaf buffer
+# The kit's only scan clock gate is a drive-1 cell, whose edge at eight
+# flops is far slower than the clock slew limit. One buffer at the centroid
+# of the gate's registers gives every gated branch the same depth, so the
+# trees above see nearly the same delay behind each gate. A gate with more
+# registers than the fanout limit gets one leaf for each run of them in x.
+set gate_leaves {}
+foreach gate $functional_gates {
+  set keyed {}
+  foreach pin [net_loads [output_net $gate]] {
+    lappend keyed [list $pin [lindex [pin_location $pin] 0]]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set groups [expr {([llength $keyed] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $keyed]} {incr first $size} {
+    set loads {}
+    foreach item [lrange $keyed $first [expr {$first + $size - 1}]] {
+      lappend loads [lindex $item 0]
+    }
+    lappend gate_leaves [add_clock_cell $gate_leaf_buffer clk_gate_leaf $loads [centroid $loads]]
+  }
 }
 
-# Put a tap at the centroid of each quadrant's sinks
+# Resize the gate leaves whose edge is too slow
+# Each size in turn goes to the leaves whose slowest register edge is over
+# the leaf slew target on the placement's wires.
+estimate_parasitics -placement
+set resized 0
+foreach cell_name [lrange $gate_leaf_sizes 1 end] {
+  foreach leaf $gate_leaves {
+    set worst 0.0
+    foreach pin [net_loads [output_net $leaf]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $clock_leaf_slew} {
+      replace_cell $leaf $cell_name
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "gave [llength $functional_gates] clock gates [llength $gate_leaves] leaf buffers, $resized resized for the slew target"
+record_cells clock_tree gate_leaves
+
+# Split the clk_core sinks into four groups of equal size
+# The sinks are halved at the median x, and each half at its median y, so
+# that the trees below the four taps come out with the same depth.
+set core_root_net [output_net $core_mux]
+set keyed {}
+foreach pin [net_loads $core_root_net] {
+  lappend keyed [concat [list $pin] [pin_location $pin]]
+}
+set keyed [lsort -real -index 1 $keyed]
+set half [expr {[llength $keyed] / 2}]
+foreach side {west east} range [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+  set range [lsort -real -index 2 $range]
+  set middle [expr {[llength $range] / 2}]
+  set sinks(south_$side) {}
+  set sinks(north_$side) {}
+  foreach item [lrange $range 0 [expr {$middle - 1}]] {
+    lappend sinks(south_$side) [lindex $item 0]
+  }
+  foreach item [lrange $range $middle end] {
+    lappend sinks(north_$side) [lindex $item 0]
+  }
+}
+
+# Put a tap at the centroid of each group's sinks
 foreach quadrant {south_west south_east north_west north_east} {
   if {![llength $sinks($quadrant)]} {
     error "no clk_core sink in the $quadrant quadrant"
@@ -108,20 +163,22 @@ foreach quadrant {south_west south_east north_west north_east} {
     {*}$tap_location($quadrant)]
 }
 
-# Join the taps in pairs on the core's middle line
+# Join the taps in pairs halfway between them
+proc midpoint {a b} {
+  return [list [expr {([lindex $a 0] + [lindex $b 0]) / 2.0}] [expr {([lindex $a 1] + [lindex $b 1]) / 2.0}]]
+}
 foreach side {west east} {
-  set pair [list $tap(south_$side) $tap(north_$side)]
-  set branch_x [expr {([lindex $tap_location(south_$side) 0] + [lindex $tap_location(north_$side) 0]) / 2.0}]
+  set branch_location($side) [midpoint $tap_location(south_$side) $tap_location(north_$side)]
   set branch($side) [add_clock_cell $trunk_buffer clk_core_branch_$side \
-    [concat [input_pin $tap(south_$side)] [input_pin $tap(north_$side)]] [list $branch_x $core_middle_y]]
+    [concat [input_pin $tap(south_$side)] [input_pin $tap(north_$side)]] $branch_location($side)]
 }
 
-# Join the branches at the core centre and run the trunk up to the controller
+# Join the branches halfway between them and run the trunk up to the controller
+set centre_location [midpoint $branch_location(west) $branch_location(east)]
 set centre [add_clock_cell $trunk_buffer clk_core_centre \
-  [concat [input_pin $branch(west)] [input_pin $branch(east)]] [list $core_middle_x $core_middle_y]]
+  [concat [input_pin $branch(west)] [input_pin $branch(east)]] $centre_location]
 set root_location [pin_location [get_pins -of_objects $core_mux -filter "direction == output"]]
-add_clock_run $trunk_buffer clk_core_trunk [input_pin $centre] $root_location \
-  [list $core_middle_x $core_middle_y]
+add_clock_run $trunk_buffer clk_core_trunk [input_pin $centre] $root_location $centre_location
 
 # Run the test-only clk_scan legs from the port to the three muxes
 set scan_port [get_ports clk_scan]
@@ -135,23 +192,9 @@ foreach {leg mux} [list core $core_mux adc $adc_mux ring $ring_mux] {
     [pin_location $scan_input($leg)]
 }
 
-# Legalize the trunk and leg cells
+# Legalize the trunk, leg and gate leaf cells
 detailed_placement
 record_cells clock_tree trunks
-
-# Buffer the functional clock gates
-# The kit's only scan clock gate is a drive-1 cell, whose edge at eight
-# flops is far slower than the clock slew limit, so each gate drives a
-# leaf buffer. These come first, so that the trees above see the delay
-# behind each gate and balance the gated branches against the others.
-set gate_nets {}
-foreach gate $functional_gates {
-  lappend gate_nets [output_net $gate]
-}
-clock_tree_synthesis -clk_nets $gate_nets -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
-record_cells clock_tree gate_trees
 
 # Build the trees below the taps and the other two muxes
 set tree_nets [list [output_net $adc_mux] [output_net $ring_mux]]
@@ -166,13 +209,28 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 record_cells clock_tree trees
 
-# Take the mean late arrival of some clock pins at the slow corner
+# Take the mean, earliest or middle late arrival of some clock pins at the
+# slow corner
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+proc arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    lappend found [get_property $pin arrival_max_rise]
+  }
+  return $found
+}
+proc earliest_arrival {pins} {
+  return [tcl::mathfunc::min {*}[arrivals $pins]]
+}
+proc middle_arrival {pins} {
+  set found [arrivals $pins]
+  return [expr {([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2.0}]
 }
 
 # Select a mode by its static test inputs
@@ -185,26 +243,59 @@ proc release_mode {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Delay some loads up to a target arrival, measured at other pins
-# Coarse delay cells go first, then buffers. A cell that would pass the
-# target by more than the tolerance is taken back.
-proc match_delay {name loads measured target} {
-  set added 0
-  foreach cell_name $::clock_delay_cells {
-    while {$target - [mean_arrival $measured] > $::clock_match_tolerance} {
-      begin_trial
-      set inst [add_clock_cell $cell_name ${name}_delay_$added $loads [centroid $loads]]
-      if {[mean_arrival $measured] - $target > $::clock_match_tolerance} {
-        end_trial -undo
-        set ::clock_cells [lrange $::clock_cells 0 end-1]
-        break
-      }
-      end_trial -keep
-      set loads [input_pin $inst]
-      incr added
+# Give a clock cell the size that brings an arrival nearest a target
+# without passing it by more than the tolerance
+proc trim_cell {inst sizes measured target {measure mean_arrival}} {
+  set error [expr {$target - [$measure $measured]}]
+  if {$error <= $::clock_match_tolerance} {
+    return
+  }
+  set best [list [get_property $inst ref_name] $error]
+  foreach cell_name $sizes {
+    replace_cell $inst $cell_name
+    set trial_error [expr {$target - [$measure $measured]}]
+    if {$trial_error >= -$::clock_match_tolerance && abs($trial_error) < [lindex $best 1]} {
+      set best [list $cell_name [expr {abs($trial_error)}]]
     }
   }
-  puts [format "%s: %d delay cells, %.3f ns against %.3f ns" $name $added [mean_arrival $measured] $target]
+  replace_cell $inst [lindex $best 0]
+}
+
+# Delay some loads up to a target arrival, measured at other pins
+# Each round tries every delay cell and keeps the one that comes nearest
+# the target without passing it by more than the tolerance, until the
+# arrival is within the tolerance or no cell brings it nearer.
+proc match_delay {name loads measured target {measure mean_arrival}} {
+  set added 0
+  while {[set error [expr {$target - [$measure $measured]}]] > $::clock_match_tolerance} {
+    set best ""
+    foreach cell_name $::clock_delay_cells {
+      begin_trial
+      add_clock_cell $cell_name ${name}_delay_$added $loads [centroid $loads]
+      set trial_error [expr {$target - [$measure $measured]}]
+      end_trial -undo
+      set ::clock_cells [lrange $::clock_cells 0 end-1]
+      if {$trial_error < -$::clock_match_tolerance} {
+        continue
+      }
+      set trial_error [expr {abs($trial_error)}]
+      if {$trial_error < $error && ($best eq "" || $trial_error < [lindex $best 1])} {
+        set best [list $cell_name $trial_error]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set inst [add_clock_cell [lindex $best 0] ${name}_delay_$added $loads [centroid $loads]]
+    set loads [input_pin $inst]
+    incr added
+  }
+
+  # Trim the last delay cell by its size
+  if {$added} {
+    trim_cell $inst $::clock_delay_cells $measured $target $measure
+  }
+  puts [format "%s: %d delay cells, %.3f ns against %.3f ns" $name $added [$measure $measured] $target]
 }
 
 # Sort the sinks by the functional clock that reaches them
@@ -226,6 +317,71 @@ foreach pin [all_registers -clock_pins] {
     }
   }
 }
+
+# Split some clock pins into those of macros and those of registers
+proc is_macro_pin {pin} {
+  return [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+}
+proc register_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    if {![is_macro_pin $pin]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Find the registers below a tap, through the gates and their leaves
+proc registers_below {pins} {
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[string match $::functional_gate_pattern [get_full_name $cell]]} {
+      foreach leaf [get_cells -of_objects [net_loads [output_net $cell]]] {
+        set found [concat $found [net_loads [output_net $leaf]]]
+      }
+    } elseif {![is_macro_pin $pin]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Delay the earlier taps to the latest
+# The four trees differ by the wire and load of their groups, so each tap
+# gets delay cells, and then its own size, that bring the middle of its
+# registers' arrivals to the latest such middle of the four.
+set latest 0.0
+foreach quadrant {south_west south_east north_west north_east} {
+  set tap_registers($quadrant) [registers_below $sinks($quadrant)]
+  set tap_middle($quadrant) [middle_arrival $tap_registers($quadrant)]
+  set latest [expr {max($latest, $tap_middle($quadrant))}]
+  puts [format "clk_core tap %-10s registers from %.3f to %.3f ns" $quadrant \
+    [earliest_arrival $tap_registers($quadrant)] [tcl::mathfunc::max {*}[arrivals $tap_registers($quadrant)]]]
+}
+foreach quadrant {south_west south_east north_west north_east} {
+  match_delay clk_core_tap_$quadrant [input_pin $tap($quadrant)] $tap_registers($quadrant) $latest \
+    middle_arrival
+  trim_cell $tap($quadrant) $cts_buffers $tap_registers($quadrant) $latest middle_arrival
+  puts [format "clk_core tap %-10s %s, middle %.3f ns against %.3f ns" $quadrant \
+    [get_property $tap($quadrant) ref_name] [middle_arrival $tap_registers($quadrant)] $latest]
+}
+
+# Delay the SRAM clock pins to their trees
+# The tree builder clocks the SRAMs well before the registers. Each SRAM
+# clock pin gets delay cells up to the earliest register of its tree, which
+# keeps the SRAMs' long input hold windows as easy to meet as the spread
+# allows.
+foreach clock {clk_core clk_adc} {
+  set target [earliest_arrival [register_pins $tree_sinks($clock)]]
+  foreach pin $tree_sinks($clock) {
+    if {[is_macro_pin $pin]} {
+      match_delay [string map {. _ / _} [get_full_name $pin]] $pin $pin $target
+    }
+  }
+}
+record_cells clock_tree tree_balance
 
 # Delay the controllers' own flops to the mean of their trees
 foreach {clock pattern} [list clk_core $occ_core_pattern clk_adc $occ_adc_pattern] {

@@ -53,6 +53,9 @@ set flow_sdc [flow_path FLOW_SDC $project_dir/sdc/func.sdc]
 set results_dir [flow_path FLOW_RESULTS $project_dir/build/flow]
 file mkdir $results_dir
 
+# Fanout limit of the kit's cells, which holds in the trees and for ties
+set fanout_limit 8
+
 # Cells kept out of logic
 # The clock gate and latch cells stay only where the netlist instantiates
 # them (the wrappers and the lockup latches).
@@ -61,7 +64,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 set tie_high_cell sg13g2_tiehi
 set tie_high_port L_HI
 set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
-set tie_fanout 8
+set tie_fanout $fanout_limit
 
 # Span of the pins of one tie cell, in um of half perimeter
 # Eight A_BM pins of an SRAM edge (11.24 um apart) span 79 um, as do the
@@ -178,15 +181,25 @@ set scan_out_prefix scan_out
 set place_density 0.60
 
 # Clock tree
-# The kit's fanout limit of 8 holds inside the trees too, so a leaf cluster
-# takes eight sinks at most.
+# The kit's fanout limit holds inside the trees too, so a leaf cluster
+# takes eight sinks at most. Eight neighbouring registers span about
+# 100 um, so clusters up to 150 um across are nearly full, where 60 um left
+# a third more tree cells.
 set tree_stages {clock_tree global_route fill detail_route eco}
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_size $fanout_limit
+set cts_cluster_diameter 150
 set cts_max_skew 0.30
 set functional_gate_pattern *u_gate.u_cell
+
+# Gate leaves
+# Each functional clock gate drives one leaf buffer, the smallest size
+# whose slowest edge at its registers meets the leaf slew target, which is
+# the slew that the tree builder aims at for the kit's registers.
+set gate_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set gate_leaf_buffer [lindex $gate_leaf_sizes 0]
+set clock_leaf_slew 0.094
 
 # Clock trunks
 # The clk_core trunk runs from its controller at the north edge to the core
@@ -204,8 +217,9 @@ set scan_leg_buffer sg13g2_buf_8
 # The controllers' own flops run on the raw fast clock, and the clk_scan
 # legs of the three trees join at their muxes, so each gets delay cells up
 # to the mean arrival of the tree that it must match, within the tolerance.
-set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
-set clock_match_tolerance 0.05
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_match_tolerance 0.02
 
 # Timing repair
 # The SRAMs' hold windows need the larger hold margin.
