@@ -226,9 +226,10 @@ set clock_match_tolerance 0.02
 set hold_margin 0.10
 set setup_margin 0.0
 # Power recovery on the global routes keeps this much setup slack above
-# the setup margin. Keep it at 0.2 ns or more, because the extracted
-# layout has read up to 0.25 ns less setup slack than the global routes.
-set recovery_margin 0.20
+# the setup margin. The extracted layout has read up to 0.25 ns less setup
+# slack than the global routes, and a trial at 0.3 ns kept only 0.15 ns
+# after extraction, so the recovery stops at 0.4 ns.
+set recovery_margin 0.40
 
 # Global routing
 # Capacity is taken off the crowded lower layers, which shortens detailed
