@@ -56,13 +56,14 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff_bench
 
 # Whole sign-off from a rebuilt layout, then the project's own checks,
-# each of which runs even when an earlier one fails, and the table of the
-# layout's cells by origin
+# each of which runs even when an earlier one fails, the table of the
+# layout's cells by origin and the report of its clock trees
 signoff: gds views timing-reports signoff/$(TOP).power.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) cell-origins || status=1; \
+	$(MAKE) clock-tree-report || status=1; \
 	exit $$status
 
 # Cells of the final layout by the layout step that made them, from the

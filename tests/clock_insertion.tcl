@@ -47,6 +47,11 @@ set insertion_limit 2.7
 set insertion_clocks {clk_core clk_adc}
 set insertion_modes {func capture}
 set skew_limit 0.6
+
+# Target of the layout flow's trees
+# The trees are built to a tighter skew than the limit, at the slow corner.
+set tree_skew_target $cts_max_skew
+set tree_corner slow
 set required_clocks(func) {clk_core clk_adc clk_ring}
 set required_clocks(capture) {clk_core clk_adc clk_scan}
 set required_clocks(shift) {clk_scan}
@@ -192,8 +197,8 @@ foreach corner $corners {
   }
 }
 puts ""
-puts [format "%-8s %-6s %-9s %6s %9s %9s %9s %7s %7s  %s" \
-  mode corner clock sinks "min (ns)" "max (ns)" "skew (ns)" insert skew "latest sink"]
+puts [format "%-8s %-6s %-9s %6s %9s %9s %9s %7s %7s %7s  %s" \
+  mode corner clock sinks "min (ns)" "max (ns)" "skew (ns)" insert skew tree "latest sink"]
 foreach key [lsort [array names arrival]] {
   lassign $key corner clock
   set sorted [lsort -real -index 0 $arrival($key)]
@@ -215,12 +220,22 @@ foreach key [lsort [array names arrival]] {
     set skew_verdict FAIL
     incr failures
   }
-  puts [format "%-8s %-6s %-9s %6d %9.3f %9.3f %9.3f %7s %7s  %s" \
+  set tree_verdict -
+  if {$corner eq $tree_corner} {
+    if {$skew <= $tree_skew_target} {
+      set tree_verdict pass
+    } else {
+      set tree_verdict FAIL
+      incr failures
+    }
+  }
+  puts [format "%-8s %-6s %-9s %6d %9.3f %9.3f %9.3f %7s %7s %7s  %s" \
     $mode $corner $clock [llength $sorted] $earliest $latest $skew \
-    $insertion_verdict $skew_verdict $latest_pin]
+    $insertion_verdict $skew_verdict $tree_verdict $latest_pin]
 }
 puts ""
 puts "limits: insertion $insertion_limit ns on $insertion_clocks in $insertion_modes, skew $skew_limit ns, $parasitics parasitics"
+puts "tree target: skew $tree_skew_target ns at the $tree_corner corner"
 
 if {$failures} {
   puts "CLOCK INSERTION FAIL: $failures figures over their limits in $mode"
