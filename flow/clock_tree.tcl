@@ -422,7 +422,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 record_cells clock_tree setup_repair
 repair_timing -hold -hold_margin $hold_margin
 record_cells clock_tree hold_repair

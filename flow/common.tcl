@@ -33,6 +33,21 @@ proc open_stage {stage {sdc ""} {corners ""}} {
   puts "opened $stage with [llength [[ord::get_db_block] getInsts]] instances"
 }
 
+# Repair setup only when an endpoint is below the setup margin
+# With every endpoint met, the repair still resizes and rebuffers cells
+# across the block, most of them upwards, on paths that need nothing; the
+# power recovery after global routing is the step that trades slack for
+# area.
+proc repair_setup {} {
+  set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+  if {$worst >= $::setup_margin} {
+    puts [format "setup repair skipped: worst setup slack %.3f ns, margin %.3f ns" $worst $::setup_margin]
+    return
+  }
+  puts [format "setup repair: worst setup slack %.3f ns, margin %.3f ns" $worst $::setup_margin]
+  repair_timing -setup -setup_margin $::setup_margin
+}
+
 # Record the cells after a step of a stage
 # The list of instances and their cells after each step traces every cell
 # of the layout to the step that made or changed it. A stage that runs

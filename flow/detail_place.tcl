@@ -27,7 +27,7 @@ repair_design
 record_cells detail_place design_repair
 
 # Repair setup on the placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 record_cells detail_place setup_repair
 
 # Legalize

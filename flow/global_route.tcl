@@ -24,7 +24,7 @@ record_cells global_route antenna_repair
 # The routes of the cells that repair touches are redone incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 record_cells global_route setup_repair
 
 # Recover area and power on paths with slack
