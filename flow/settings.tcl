@@ -92,19 +92,25 @@ set track_pitch_y 0.42
 # the 1,650 x 1,100 um die at 1.5:1. The outline is derived from the
 # netlist's measured cell area instead: the floorplan adds the area of the
 # scan flops, grows it by the allowance for the ties, buffers and resizing
-# of placement, and divides by the utilization. The allowance is the growth
-# measured from the scan netlist to the placed layout (639,700 to
-# 667,200 um2 on the first full netlist, 4.3%). The plan counts the cells
+# of placement, and divides by the utilization. The plan counts the cells
 # after scan, clock tree and repair, so the 53% holds for the final layout:
-# the floorplan also grows the placed cells by the growth measured from the
-# placed to the routed layout of the first full sign-off (666,759 to
-# 726,736 um2, 9.0%), and the floorplan check holds the placed layout,
+# the floorplan also grows the placed cells by the growth from the placed
+# to the routed layout, and the floorplan check holds the placed layout,
 # grown the same way, to 53%.
+# Both growths are measured on the layout flow as it stands. Release 1.0
+# measured 4.3% (639,700 to 667,200 um2) and 9.0% (666,759 to
+# 726,736 um2). The flow of release 1.1, with its shared ties, gate leaves
+# and power recovery, first measured 3.4% and 3.2% on the release 1.0
+# outline, where its routed layout came out at 50.7%. On the outline that
+# those growths give, the flow as it stands, with setup repair only where
+# a path fails, measured 3.86% (640,240 to 664,970 um2) and 3.02%
+# (664,970 to 685,034 um2), which give the same outline, and its routed
+# layout came out at 53.2%.
 # The margins keep the rows and tracks on the die's own grid.
 set core_utilization 0.53
 set die_aspect 1.5
-set repair_allowance 1.043
-set final_growth 1.090
+set repair_allowance 1.0386
+set final_growth 1.0302
 set core_margin_x 10.08
 set core_margin_y 11.34
 
