@@ -113,8 +113,15 @@ def list_snapshots(directory, stage_order):
 
 def read_snapshot(path):
     cells = {}
+    end = None
     with open(path) as snapshot:
         for number, line in enumerate(snapshot, 1):
+            if end is not None:
+                fail(f"{path}:{number} follows the end line")
+            found = re.fullmatch(r"# end (\d+) cells\n", line)
+            if found:
+                end = int(found.group(1))
+                continue
             fields = line.split()
             if len(fields) != 2 or not line.endswith("\n"):
                 fail(f"{path}:{number} does not read as INSTANCE MASTER: {line.rstrip()!r}")
@@ -122,6 +129,10 @@ def read_snapshot(path):
             if name in cells:
                 fail(f"{path}:{number} lists {name} twice")
             cells[name] = master
+    if end is None:
+        fail(f"{path} has no end line, so it was cut short")
+    if end != len(cells):
+        fail(f"{path} lists {len(cells)} cells where its end line gives {end}")
     if not cells:
         fail(f"{path} lists no cells")
     return cells

@@ -76,6 +76,8 @@ proc record_cells {stage step} {
       incr count
     }
   }
+  # The last line gives the count, so that a list cut short shows
+  puts $file "# end $count cells"
   close $file
   puts "recorded $count cells after $stage $step"
 }
