@@ -101,8 +101,9 @@ are in tests/ and run on the routed layout in make layout-checks.
        against a 1,650 um die.
      - serious
      - The two macros of a snapshot pair stand 10 um apart, and the outline
-       is derived from the measured area. The 1788.48 um core leaves a
-       242 um channel in the north row, so the pairs lie flat.
+       is derived from the measured area. Release 1.1's 1749.12 um core
+       leaves a 203 um channel in the north row (release 1.0's 1788.48 um
+       core, 242 um), so the pairs lie flat.
      - tests/floorplan_check.tcl (macro positions, orientations, channels,
        pin sides)
    * - R10
@@ -121,8 +122,9 @@ are in tests/ and run on the routed layout in make layout-checks.
        with leaf trees below them. Every functional clock gate drives one
        leaf buffer, because the kit's scan clock gate alone gives eight
        flops an edge slower than the 150 ps clock slew limit. Insertion is measured at every corner
-       with the late derate: at most 2.21 ns on clk_core and 1.41 ns on
-       clk_adc (runs/signoff_4.rst).
+       with the late derate: at most 2.22 ns on clk_core and 1.25 ns on
+       clk_adc in release 1.1 (runs/signoff_5.rst), 2.21 and 1.41 ns in
+       release 1.0.
      - tests/clock_insertion.tcl in func and capture
    * - R12
      - In shift clk_scan reached flops through the clk_core tree (about
@@ -131,8 +133,8 @@ are in tests/ and run on the routed layout in make layout-checks.
      - serious
      - The test-only clk_scan legs to the three muxes get delay cells up to
        the latest tree, and the controllers' own flops get delay cells up to
-       their tree. The skew of clk_scan in shift is 0.435 ns
-       (runs/signoff_4.rst).
+       their tree. The skew of clk_scan in shift is 0.247 ns in release 1.1
+       (runs/signoff_5.rst), 0.435 ns in release 1.0.
      - tests/clock_insertion.tcl in shift, sign-off timing in shift and
        capture
    * - C1

@@ -31,7 +31,7 @@ take the views from a build of the commit that you receive.
        datatype 25.
    * - cuyahoga_ifc.lef
      - Abstract
-     - CLASS BLOCK, 1808.64 x 1205.82 um. Obstructions cover Metal1 to
+     - CLASS BLOCK, 1769.28 x 1179.36 um. Obstructions cover Metal1 to
        TopMetal1. VDD and VSS are the TopMetal1 straps.
    * - cuyahoga_ifc_slow.lib, cuyahoga_ifc_typ.lib, cuyahoga_ifc_fast.lib
      - Timing model per corner
@@ -95,7 +95,7 @@ Pins and edges
      - None
      - 0
 
-The north pins sit at a 2.4 um pitch in the middle of the 242 um channel
+The north pins sit at a 2.4 um pitch in the middle of the 203 um channel
 between u_bulk_div and the north snapshot pair. The floorplan check
 (tests/floorplan_check.tcl) finds every pin on its edge. The block routes
 signals on Metal1 to Metal5 and TopMetal1 and uses no TopMetal2, which is
@@ -151,15 +151,15 @@ these ranges of late arrivals, in func and capture alike.
      - Slow corner
      - Fast corner
    * - clk_core
-     - 1.77 to 2.21 ns
-     - 0.79 to 0.97 ns
+     - 1.99 to 2.22 ns
+     - 0.85 to 0.95 ns
    * - clk_adc
-     - 1.15 to 1.41 ns
-     - 0.47 to 0.58 ns
+     - 1.18 to 1.25 ns
+     - 0.49 to 0.53 ns
 
 These figures change with every layout, so you must take them from the
 runs/clock_insertion.txt of the layout that you receive. The figures above
-are those of the layout of runs/signoff_4.rst.
+are those of the release 1.1 layout (runs/signoff_5.rst).
 
 The three functional clocks are asynchronous to each other. The block
 handles every crossing between them, so you need no relation between their
@@ -233,8 +233,8 @@ Around these files the chip adds the following:
   setup uncertainty of 3% of each period (0.215, 0.30, 1.20 and 0.60 ns
   on clk_core, clk_adc, clk_ring and clk_scan), 50 ps for hold, and a 5%
   derate on cell and net delays. Larger chip figures take from the slack
-  left at sign-off, 0.635 ns for setup and 0.057 ns for hold at worst
-  (runs/signoff_4.rst).
+  left at sign-off, 0.443 ns for setup and 0.068 ns for hold at worst
+  (runs/signoff_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ joins segments of different trees.
    * - Inverting chains
      - None
 
-runs/signoff_4.rst records eight chains of 736 and 737 flops. The split by
+runs/signoff_5.rst records eight chains of 736 and 737 flops. The split by
 chain is what tests/scan_chain_lengths.py prints for the routed netlist, in
 the log of the scan shift check (build/checks/scan_shift/chains.log).
 No chain ends on the first stage of a synchronizer, and each chain ends on
@@ -409,7 +409,7 @@ straps of each rail every 200 um, running east-west, with the first VDD
 strap at y = 100 um and the first VSS strap at y = 200 um of the block
 (flow/feed_points.py). Each TopMetal1 strap is then fed every 200 um along
 its length, six times on VDD and five times on VSS over the core height of
-1183 um. The 23 VDD and 24 VSS straps give 138 feed points on VDD and 120
+1157 um. The 23 VDD and 23 VSS straps give 138 feed points on VDD and 115
 on VSS, which flow/feed_points.py writes into the sign-off configuration
 (signoff/cuyahoga_ifc.power.toml). You must confirm the pitch and position
 of your straps over the block.
@@ -423,9 +423,9 @@ of your straps over the block.
    * - Chip TopMetal2 strap pitch over the block, each rail
      - 200 um (assumed, to be confirmed)
    * - Static IR drop from the feed points, worse rail
-     - 0.088% (runs/signoff_4.rst)
+     - 0.084% (runs/signoff_5.rst)
    * - Power of the workload, typical corner
-     - 57.8 mW (runs/signoff_4.rst)
+     - 54.6 mW (runs/signoff_5.rst)
 
 The drop in the chip's grid up to the feed points comes on top of the
 block's, so the chip must hold its own grid to its share of the limit. If

@@ -33,7 +33,7 @@ both loops, and recovery resumes them.
 
 The block is implemented flat, as one level named ``cuyahoga_ifc``, in IHP
 SG13G2 with six of the kit's SRAM macros. Its planned size is the measured
-one, 39,368 cells in the routed layout (section Size). A partition would
+one, 37,983 cells in the routed layout of release 1.1 (section Size). A partition would
 add port budgets and a second share of the IR-drop limit and would not
 shorten the layout run.
 
@@ -743,141 +743,298 @@ the outline from the synthesized netlist. It adds the area that the scan
 flops will add, grows the cells by the allowance for the ties, buffers and
 resizing of placement, grows them again by the growth from the placed to
 the routed layout, and divides by the target utilization, since the 53%
-counts the cells after scan, the clock tree and repair. The allowance of
-4.3% is the growth measured from the scan netlist to the placed layout on
-the first full netlist (639,700 to 667,200 um2), and the growth of 9.0% the
-one measured from the placed to the routed layout of the first whole
-sign-off (666,759 to 726,736 um2, runs/signoff_1.rst).
+counts the cells after scan, the clock tree and repair. Both growths are
+measured on the layout flow as it stands.
+
+Release 1.0 measured an allowance of 4.3% (639,700 to 667,200 um2 on the
+first full netlist) and a growth of 9.0% (666,759 to 726,736 um2 on the
+first whole sign-off, runs/signoff_1.rst). The flow of release 1.1, with
+its shared ties, new clock trees, setup repair only on failing paths and
+power recovery, came out at 50.7% on the release 1.0 outline, under the
+52% that the 53% rule allows, so release 1.1 has its own outline. On the
+outline from its first measurement (3.4% and 3.2% on the release 1.0
+outline) the flow measured 3.86% (640,240 to 664,970 um2) and 3.02%
+(664,970 to 685,034 um2), which give the same outline again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Area
+     - Release 1.0
+     - Release 1.1
    * - Netlist cells
+     - 554,702 um2
      - 554,702 um2
    * - Scan flops, added area
      - 85,538 um2
-   * - Placement allowance, 4.3%
-     - 27,530 um2
-   * - Tree and repair growth, 9.0%
-     - 60,099 um2
+     - 85,538 um2
+   * - Placement allowance
+     - 4.3%, 27,530 um2
+     - 3.86%, 24,713 um2
+   * - Tree and repair growth
+     - 9.0%, 60,099 um2
+     - 3.02%, 20,082 um2
    * - Two 2P macros (702.83 x 136.97 um) and four 1P macros
        (416.64 x 118.78 um)
      - 390,487 um2
+     - 390,487 um2
    * - Total
      - 1,118,356 um2
+     - 1,075,522 um2
    * - Core at 53% utilization
      - 2,110,106 um2
+     - 2,029,287 um2
 
 The die, not the core, is 1.5:1. The core is the die less a margin of
 10.08 um east and west and 11.34 um north and south, which keeps the rows
 and tracks on the die's grid. The die height h therefore solves
-(1.5 h - 2 x 10.08) x (h - 2 x 11.34) = 2,110,106 um2, and the core is then
+(1.5 h - 2 x 10.08) x (h - 2 x 11.34) = core area, and the core is then
 snapped to whole rows (3.78 um) and sites (0.48 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Outline
-     - Size
+     - Release 1.0
+     - Release 1.1
    * - Die, 1.5:1
      - 1808.64 x 1205.82 um
-   * - Core, 313 rows of 3726 sites
-     - 1788.48 x 1183.14 um
-   * - Utilization of the placed layout, 667,556 um2 of cells
-     - 50.00%
-   * - Utilization of the routed layout, 726,417 um2 of cells
-     - 52.78%
+     - 1769.28 x 1179.36 um
+   * - Die area
+     - 2,180,894 um2
+     - 2,086,618 um2
+   * - Core
+     - 313 rows of 3726 sites, 1788.48 x 1183.14 um
+     - 306 rows of 3644 sites, 1749.12 x 1156.68 um
+   * - Utilization of the placed layout
+     - 50.00%, 667,556 um2 of cells
+     - 52.17%, 664,970 um2 of cells
+   * - Utilization of the routed layout
+     - 52.78%, 726,417 um2 of cells
+     - 53.16%, 685,034 um2 of cells
+
+The specification's goal on die area, 2,159,000 to 2,203,000 um2, holds
+the release 1.0 outline. Release 1.1's die lies below it, and
+signoff/pending lists that goal with the measured area and this
+derivation.
 
 The floorplan stage prints the netlist areas and the outline, and the
 floorplan check (tests/floorplan_check.tcl) prints the placed utilization,
-that utilization grown by 9.0%, which it holds to 53% within a point, and
-the aspect ratio. Sign-off holds the routed layout's utilization to 53%
-within a point as a goal. The placed and routed figures come from the
-layout of runs/signoff_4.rst.
+that utilization grown by the growth from placed to routed, which it holds
+to 53% within a point, and the aspect ratio. Sign-off holds the routed
+layout's utilization to 53% within a point as a goal. The release 1.0
+figures come from the layout of runs/signoff_4.rst, the release 1.1
+figures from that of runs/signoff_5.rst.
 
 Size
 ----
 
-The planned size is 39,368 cells in the routed layout, without the six
-macros and the fill cells, from 32,982 cells in the synthesized netlist.
-The first estimate of about 32,000 placed cells did not count the ties,
-the clock trees and the repair buffers that the kit needs. The table gives
-the cells of both by class, as flow/cell_classes.py writes it at every make
-signoff (runs/cell_classes.txt, layout of runs/signoff_4.rst).
+Release 1.1 has 37,983 cells in the routed layout, without the six macros
+and the fill cells, from 32,982 cells in the synthesized netlist. Release
+1.0 had 39,368. The first estimate of about 32,000 placed cells did not
+count the ties, the clock trees and the repair buffers that the kit needs.
+
+Every layout step records the instances and their cells after it, and
+flow/cell_origins.py traces each routed cell to the step that made it: a
+cell that a step resized or swapped stays with the step that made it. It
+writes runs/cell_origins.txt at every make signoff. The first table gives
+the routed cells of each step and their area for both releases: release
+1.0 from a rebuild of its commit whose final DEF is byte for byte the
+released one, and release 1.1 from the layout of runs/signoff_5.rst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
-   * - Class
-     - Synthesized
-     - Routed
-     - Added
-   * - Flops
-     - 5,903
-     - 5,903
-     - 0
-   * - Clock gates
-     - 412
-     - 412
-     - 0
-   * - Logic
-     - 26,665
-     - 25,034
-     - -1,631
-   * - Ties
-     - 2
-     - 1,472
-     - 1,470
-   * - Clock-tree buffers and delay cells
-     - 0
-     - 1,796
-     - 1,796
-   * - Setup repair buffers and remapped logic
-     - 0
-     - 3,676
-     - 3,676
-   * - Hold repair buffers
-     - 0
-     - 498
-     - 498
-   * - Slew, capacitance and fanout repair buffers
-     - 0
-     - 417
-     - 417
+   * - Step that made the cell
+     - 1.0 cells
+     - 1.0 um2
+     - 1.1 cells
+     - 1.1 um2
+   * - Synthesis, left after the layout
+     - 31,349
+     - 626,948
+     - 31,657
+     - 628,918
+   * - Global placement, timing-driven rebuffering
+     - 2,920
+     - 20,203
+     - 2,910
+     - 19,775
+   * - Scan chains: repeaters and lockup latches
+     - 41
+     - 396
+     - 37
+     - 370
+   * - Ties of the scan stitch (split in 1.0, shared in 1.1)
+     - 610
+     - 4,427
+     - 663
+     - 4,812
    * - Port buffers
-     - 0
      - 119
+     - 864
      - 119
-   * - Scan repeaters and lockup latches
+     - 864
+   * - Design repair of placement (slew, capacitance, fanout, ties)
+     - 1,199
+     - 8,878
+     - 311
+     - 2,306
+   * - Setup repair of placement
+     - 657
+     - 5,033
      - 0
-     - 41
-     - 41
-   * - Antenna diodes
+     - 0
+   * - Clock trees: trunks, gate trees or leaves, leaf trees, balance,
+       controller and scan-leg delays
+     - 1,796
+     - 53,262
+     - 1,080
+     - 18,467
+   * - Setup repair after the trees
+     - 184
+     - 1,731
      - 0
      - 0
+   * - Hold repair after the trees, func and shift
+     - 375
+     - 3,795
+     - 364
+     - 4,103
+   * - Setup repair after global routing
+     - 10
+     - 80
      - 0
+     - 0
+   * - Power recovery after global routing
+     - 0
+     - 0
+     - 678
+     - 4,213
+   * - Hold repair after global routing
+     - 103
+     - 764
+     - 160
+     - 1,168
+   * - Repair after detailed routing
+     - 5
+     - 36
+     - 4
+     - 38
    * - Total
-     - 32,982
      - 39,368
-     - 6,386
+     - 726,417
+     - 37,983
+     - 685,034
 
-Logic falls by 1,631 cells. None of the synthesized netlist's 862 buffers
-is left in the layout, and the setup repair remaps gates, whose new cells
-count as repair. Each of the
-5,903 flops keeps its class, since scan swaps it for its scan twin in
-place.
+By kind, the 663 ties of release 1.1 replace 1,474, the 1,080 tree cells
+replace 1,796, and the 524 hold buffers stand against 478.
 
-The ties are larger than their cause needs. They drive 4,874 pins, which
-610 cells would serve at the kit's fanout of 8, but 862 of them sit one a
-pin at the SRAMs' constant inputs, and 107 more drive a single pin each;
-471 drive the full eight. The setup repair's 3,342 buffers and inverters
-and 334 remapped gates were not examined path by path, so how many of them
-timing needs is not known. Recovering that area is left for later work.
+- Ties. Release 1.0 split the constant pins to the kit's fanout of 8 in
+  the scan stitch, 610 cells, and the design repair of placement then
+  gave each of the SRAMs' 862 constant pins a cell of its own, because its
+  wire limit refused the shared ones. Release 1.1 pools the constant pins
+  of each polarity after the chains are stitched, gives a tie cell to up
+  to eight pins within 80 um of half perimeter, places it clear of the
+  macro halos and keeps its net away from every later repair: 663 cells,
+  53 above the floor of 610, which the 80 um span costs.
+- Clock trees. See `Clock trees`_.
+- Setup repair. The table by name pattern that release 1.0 carried gave
+  3,676 cells as "setup repair buffers and remapped logic". Traced by step
+  they were 2,920 cells of global placement's timing-driven rebuffering
+  (1,828 buffers, 1,068 inverters and 24 delay cells), 652 of the setup
+  repair of placement (422 buffers and inverters and 230 remapped gates)
+  and 104 of the setup repair after the trees. The three setup repairs of
+  release 1.0 started at a worst slack of +0.440, +0.769 and +0.773 ns,
+  with no failing endpoint, and still resized and rebuffered cells across
+  the block. Release 1.1 runs a setup
+  repair only when an endpoint is below the setup margin, which on its
+  layout is never, and leaves the trade of slack for area to the power
+  recovery.
+- Power recovery. After global routing, cells on paths with slack are
+  downsized and buffers removed until the paths keep 0.4 ns of setup slack
+  on the global routes. It removed 843 cells, added 678 and resized 656.
+- Hold repair. The narrower spread did not reduce it: 364 buffers after
+  the trees (375 in 1.0) and 160 after global routing (103). Of the 252
+  hold chains that a trace of the routed netlist followed to a cell input,
+  196 lie on the held settings and status banks between the ring and core
+  trees and on the Gray count from clk_adc to clk_core. Those crossings carry no hold relation in
+  func; in shift, clk_scan clocks both ends and the D pin of a scan flop
+  is timed for hold, and on the one such path read in full, from the
+  status bank to its copy, the capturing flop's clock arrived 0.09 ns
+  after the launching flop's at the fast corner. The flow's hold margin of 0.10 ns,
+  which the SRAMs' hold windows need, then holds up these direct
+  register-to-register paths. Why the repair after global routing grew
+  from 103 to 160 buffers was not examined.
+
+Power by group
+--------------
+
+Sign-off's power check gives the power of the workload at the typical
+corner by group. Each step below was measured by ``signoff run --only
+power`` with its own output folder, on a layout that adds the step to the
+one before (runs/release_1p1.rst names each build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 12 12 12 12
+
+   * - Layout
+     - Total (mW)
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+   * - Release 1.0
+     - 57.792
+     - 13.830
+     - 23.282
+     - 7.711
+     - 12.969
+   * - Shared ties
+     - 57.255
+     - 13.299
+     - 23.279
+     - 7.709
+     - 12.967
+   * - New clock trees
+     - 54.892
+     - 10.970
+     - 23.282
+     - 7.673
+     - 12.967
+   * - Power recovery to 0.4 ns
+     - 54.755
+     - 10.967
+     - 23.261
+     - 7.559
+     - 12.967
+   * - Derived outline
+     - 54.453
+     - 10.604
+     - 23.248
+     - 7.634
+     - 12.967
+   * - Setup repair only on failing paths (release 1.1)
+     - 54.557
+     - 10.798
+     - 23.251
+     - 7.541
+     - 12.967
+
+The clock group gives 3.0 mW of the 3.2 mW saved, a fifth of its
+release 1.0 figure: 0.5 mW with the ties step, whose placement moved the
+old trees, and 2.3 mW with the new trees. The register and macro groups do
+not move, since the registers, the SRAMs and the workload are the same.
+The combinational group falls by 0.17 mW from release 1.0. Between
+the last two builds the clock group moved by 0.19 mW with no change to
+the tree flow, from the different placement that the setup repair leaves,
+which sets the scale of the build-to-build spread of the clock figure.
+Power comes from a simulation without cell delays, so glitch power is
+left out.
 
 Macro placement
 ---------------
@@ -900,8 +1057,9 @@ North macro row
 
 Along the north edge, u_bulk_div stands in the west corner (702.83 um) and
 the u_snap_div pair in the east corner (416.64 + 10 + 416.64 = 843.28 um).
-In the 1788.48 um core this leaves a channel of 242.37 um between them,
-which the floorplan check reports. The 28 north pins are placed
+In release 1.1's 1749.12 um core this leaves a channel of 203.01 um
+between them (242.37 um in release 1.0's 1788.48 um core), which the
+floorplan check reports. The 28 north pins are placed
 at a 2.4 um pitch over 67.2 um in the middle of the channel, clear of the
 10 um side halos. The row needs a core of at least
 702.83 + 40 + 843.28 = 1586.11 um, so both snapshot pairs lie flat along
@@ -911,29 +1069,124 @@ corner only if the core were narrower than that.
 Clock trees
 -----------
 
-The flow builds the trees in flow/clock_tree.tcl. Each clock controller is
-fenced beside its clock pin, u_occ_core below clk_core in the north channel
-and u_occ_adc beside clk_adc on the west edge. The ring clock mux is
-fenced beside u_occ_core, next to clk_scan.
+The flow builds the trees in flow/clock_tree.tcl to a skew of 0.30 ns at
+the slow corner (cts_max_skew in flow/settings.tcl), half the limit. Each
+clock controller is fenced beside its clock pin, u_occ_core below clk_core
+in the north channel and u_occ_adc beside clk_adc on the west edge. The
+ring clock mux is fenced beside u_occ_core, next to clk_scan.
 
-- clk_core: a trunk of sg13g2_buf_16 cells, one every 400 um at most, runs
-  from the controller's mux to the core centre. There it splits as an H,
-  through one branch cell for each half of the core, into four taps, one at
-  the centroid of the sinks of each quadrant. A leaf tree is built below
-  each tap.
+- Functional clock gates: the kit's only scan clock gate is a drive-1
+  cell, whose edge at eight flops is far slower than the clock slew limit,
+  so each of the 410 gates drives one leaf buffer for each run of eight
+  of its registers, sorted by x, at the centroid of the run (412 leaves). A leaf starts as
+  sg13g2_buf_2 and takes the next size while its slowest register edge is
+  over 94 ps on the placement's wires, the slew that the tree builder aims
+  at for the kit's registers. Every gated branch then has the same depth.
+- clk_core: the sinks are halved at their median x and each half at its
+  median y, four groups of equal size. A tap sits at the centroid of each
+  group, a branch halfway between the two taps of each half and the centre
+  halfway between the branches, and a trunk of sg13g2_buf_16 cells, one
+  every 400 um at most, runs from the controller's mux to the centre. A
+  leaf tree is built below each tap, with clusters of eight sinks at most
+  up to 150 um across.
 - clk_adc and clk_ring: a tree is built from the output of the controller's
   mux and of the ring clock mux.
-- Functional clock gates: each gate drives one leaf buffer. These buffers
-  are placed before the trees above them are built, so the trees balance
-  the gated branches against the others.
+- Balance: after the trees, each tap gets delay cells, and then its own
+  size, that bring the middle of its registers' arrivals, through the gates
+  and leaves, to the latest such middle of the four. Each SRAM clock pin
+  gets delay cells up to the earliest register of its tree.
 - The controllers' own flops run on the raw fast clock. They get delay
   cells up to the mean arrival of their tree's sinks.
 - clk_scan: a test-only leg of sg13g2_buf_8 cells runs from the clk_scan
   pin to each of the three muxes. In shift, each leg gets delay cells until
   the mean arrival of its tree matches that of the latest tree (R12).
 
-Matching stops within 0.05 ns of the target. The trunk, leg and delay cells
-are kept out of later timing repair.
+Matching tries every delay cell and buffer in each round, keeps the one
+that comes nearest the target without passing it by more than 0.02 ns, and
+trims the last cell by its size. The trunk, leg, leaf and delay cells are
+kept out of later timing repair.
+
+Fewest tree cells
+~~~~~~~~~~~~~~~~~
+
+With a fanout of 8 at most, a clock whose d sinks are reached without a
+gate and whose gates g drive r_g registers each needs at least
+
+- ceil(d / 8) leaf cells for the sinks without a gate, and ceil(r_g / 8)
+  leaf cells below each gate;
+- above those, one level of ceil(n / 8) cells for the n leaf cells and
+  gates below it, then a level of ceil(n / 8) for those, and so on up to
+  a single cell at the root.
+
+For clk_core, d = 2,736 sinks without a gate (the free registers and the
+SRAM clock pins) give 342 leaves, its 366 gates need 367 leaves, and the
+708 leaves and gates below the upper levels need 89 + 12 + 2 + 1 = 104
+cells: 813 in all. The floor counts no cell for the distance between
+sinks, for the trunk that carries the clock from the controller across the
+die, or for the delay cells that balance the trees. flow/clock_report.tcl
+counts the cells on the paths from each clock's sinks to its mux and
+writes them against the floor (runs/clock_tree.txt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock (func)
+     - Floor
+     - Release 1.0
+     - Release 1.1
+   * - clk_core
+     - 813
+     - 1,572
+     - 939
+   * - clk_adc
+     - 13
+     - 40
+     - 27
+   * - clk_ring
+     - 96 (97 in 1.1)
+     - 171
+     - 105
+
+The counts include the SRAM clock pins' and controllers' delay cells, and
+on clk_core the trunk, branches and taps. Release 1.1's clk_core tree is
+15% over the floor, where release 1.0's was 93% over it; the rest is the
+leaf clusters that the distance between sinks leaves with fewer than eight
+and the buffers that carry the clock to them. clk_adc's 78 sinks lie along
+the west edge, and its tree and the two 2P macros' delay cells stay about
+twice the floor. The ring's floor reads 97 on release 1.1's layout, where
+the report counts 301 sinks without a gate against 302 on release 1.0's;
+the cause of that one sink was not traced. Over all
+clocks, release 1.1 has 1,080 tree cells of 18,467 um2 against 1,796 of
+53,262 um2.
+
+Cause of the release 1.0 spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 met the 0.6 ns limit with 0.435 ns on clk_core, but not the
+trees' own 0.30 ns. The arrival at each tree cell of its layout, read on
+the extracted parasitics at the slow corner in func, shows where the
+spread came from:
+
+- The trunk and H were balanced: the four taps' outputs arrived between
+  1.112 and 1.130 ns.
+- The trees below the taps were not. The quadrants, split on the core's
+  middle lines, held 1,087 sinks in the south-west, 950 in the
+  north-west, 1,417 in the south-east and 1,730 in the north-east, and the two east
+  trees came out one level deeper (12 cells from the root against 11),
+  with mean arrivals of 2.14 and 2.15 ns at their free registers against
+  2.02 and 2.06 ns in the west.
+- The tree builder clocked the SRAMs early: their clock pins arrived
+  between 1.761 and 1.877 ns, before the earliest register at 1.932 ns.
+  The registers alone spread over 0.264 ns; the SRAMs took the spread to
+  0.435 ns.
+- Behind the 410 functional gates the tree builder had built a tree of
+  its own for each, 880 cells of 37,282 um2, most of them sg13g2_buf_16,
+  which gave the gated branches different depths.
+
+Release 1.1 splits the sinks into groups of equal size, gives every gate
+one leaf level, balances the taps on their registers and delays the SRAM
+clock pins to their tree, as above.
 
 Insertion delay
 ---------------
@@ -954,23 +1207,28 @@ records its table in runs/.
    * - Clock
      - Modes
      - Insertion, slow corner, late derate
-     - Skew, slow corner
+     - Skew, slow corner, release 1.1 (1.0)
    * - clk_core
      - func, capture
-     - 1.77 to 2.21 ns
-     - 0.435 ns
+     - 1.99 to 2.22 ns
+     - 0.230 ns (0.435 ns)
    * - clk_adc
      - func, capture
-     - 1.15 to 1.41 ns
-     - 0.262 ns
+     - 1.18 to 1.25 ns
+     - 0.070 ns (0.262 ns)
+   * - clk_ring
+     - func
+     - 1.14 to 1.26 ns
+     - 0.121 ns (0.100 ns)
    * - clk_scan
      - shift
-     - 1.77 to 2.21 ns
-     - 0.435 ns
+     - 1.94 to 2.19 ns
+     - 0.247 ns (0.435 ns)
 
-The largest insertion, 2.21 ns on clk_core, leaves 0.49 ns of the 2.7 ns
+The largest insertion, 2.22 ns on clk_core, leaves 0.48 ns of the 2.7 ns
 limit. The fast corner gives smaller figures in every mode. The figures
-come from runs/clock_insertion.txt, for the layout of runs/signoff_4.rst.
+come from runs/clock_insertion.txt, for the layout of runs/signoff_5.rst;
+release 1.0's skews are those of runs/signoff_4.rst.
 
 Skew
 ----
@@ -980,7 +1238,10 @@ insertion-delay script above, which compares the late arrivals of one
 clock at one corner. Both trees reach both 2P macros, whose A_CLK and B_CLK
 pins lie 29.4 um apart. In shift, clk_scan reaches the flops through the
 clk_core controller, the ring mux and the clk_adc controller, and the
-matched legs hold the spread to the 0.435 ns of the table.
+matched legs hold the spread to the 0.247 ns of the table. The project's
+insertion-delay script also fails any clock whose skew at the slow corner
+is over the trees' own target of 0.30 ns, which every clock of release 1.1
+meets in every mode.
 
 Power grid and IR drop
 ----------------------
@@ -996,10 +1257,11 @@ TopMetal1 straps. The drop in the chip's grid up to those points adds to
 the block's, so the chip's own share of its limit must allow for it. The
 feed-point assumption is stated in the integration notes.
 
-Measured at the workload's power (57.8 mW at the typical corner) from 138
-feed points on VDD and 120 on VSS, the block's drop is 0.079% on VDD and
-0.088% on VSS (runs/signoff_4.rst), which leaves nearly all of the 2% to
-the chip's levels.
+Measured at the workload's power (54.6 mW at the typical corner) from 138
+feed points on VDD and 115 on VSS, the block's drop is 0.076% on VDD and
+0.084% on VSS (runs/signoff_5.rst), which leaves nearly all of the 2% to
+the chip's levels. Release 1.0 read 0.079% and 0.088% at 57.8 mW from 138
+and 120 feed points (runs/signoff_4.rst).
 
 SRAM read path
 --------------
