@@ -23,6 +23,26 @@ on copies and never on the build's own files.
        ahead of one clk_ring flop
      - clk_core insertion 5.90 to 6.48 ns at the slow corner, clk_ring skew
        1.34 ns, FAIL
+   * - ``tests/clock_insertion.tcl``, trees' own skew target
+     - the release 1.0 layout, rebuilt from commit 74798ae with a final DEF
+       byte for byte the released one, whose clk_core skew was known to be
+       over the target
+     - ``func slow clk_core 5188 1.771 2.206 0.435 pass pass FAIL`` and
+       ``CLOCK INSERTION FAIL: 1 figures over their limits in func``; the
+       same in shift for clk_scan, exit 1
+   * - ``flow/cell_origins.py``
+     - copies of the cell lists of the release 1.1 layout: one list taken
+       out; one older than the list before it; one list cut to its first
+       40 lines and its end line; the same list with only its end line
+       taken off
+     - ``FAIL, stage global_route has steps [1, 2, 4, 5], not 1 to 4``;
+       ``FAIL, ...0804_hold_repair.txt is older than
+       ...0803_power_recovery.txt, so it is left from an earlier run``;
+       ``FAIL, ...0804_hold_repair.txt lists 40 cells where its end line
+       gives 37985``; ``FAIL, ...0804_hold_repair.txt has no end line, so
+       it was cut short``; exit 1 each. Before the lists carried an end
+       line, a list cut to 40 lines passed and gave the missing cells to
+       the next step; the end line was added for that
    * - ``tests/weight_loop_depth.py``
      - ``damage_weight_loop.py``: two flops ahead of dem_err_i[0]
      - ``dem_err_i[0] needs 6 clk_core edges, over the limit of 5``, FAIL
