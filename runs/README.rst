@@ -100,6 +100,97 @@ fill and taps.
      - 726,417
      - signoff_4.rst
 
+   * - Release 1.0 rebuilt with cell lists (A)
+     - 74798ae
+     - GDS, --only power
+     - 0.635 (release 1.0)
+     - 0
+     - 0.057 (release 1.0)
+     - 0
+     - not run
+     - 726,417
+     - release_1p1.rst
+   * - Shared ties (B)
+     - df218f8
+     - GDS, --only power
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 721,796
+     - release_1p1.rst
+   * - New trees, no power recovery (C)
+     - aad438d and the trees of 257dc79, recovery taken out
+     - GDS, --only power,slack
+     - 0.721
+     - 0
+     - 0.082
+     - 0
+     - not run
+     - 685,339
+     - release_1p1.rst
+   * - New trees and recovery, release 1.0 outline (D)
+     - d936feb
+     - GDS, --only slack,clocks,electrical,power
+     - 0.416
+     - 0
+     - 0.072
+     - not read
+     - not run
+     - 682,800
+     - release_1p1.rst
+   * - Derived outline (E)
+     - d936feb, growths of D
+     - GDS, --only slack,clocks,electrical,power
+     - 0.455
+     - 0
+     - 0.087
+     - not read
+     - not run
+     - 688,998
+     - release_1p1.rst
+   * - Setup repair only on failing paths (F)
+     - 59ab317, growths of D
+     - GDS, --only power,slack,electrical
+     - 0.443
+     - 0
+     - 0.068
+     - 0
+     - not run
+     - 685,034
+     - release_1p1.rst
+   * - F with the placement's setup repair (G)
+     - F, one line changed
+     - GDS, --only power,slack,electrical
+     - 0.402
+     - 0
+     - 0.082
+     - not read
+     - not run
+     - 686,328
+     - release_1p1.rst
+   * - make signoff, working tree (H)
+     - f8f40d0
+     - GDS, sign-off FAIL (goals: pending row's key; record)
+     - 0.443
+     - 0
+     - 0.068
+     - 0
+     - 0
+     - 685,034
+     - release_1p1.rst
+   * - Release 1.1, clean clone
+     - 81c6c3f
+     - GDS, make signoff SIGNOFF OPEN (die area goal); --release SIGNOFF FAIL on that goal alone
+     - 0.443
+     - 0
+     - 0.068
+     - 0
+     - 0
+     - 685,034
+     - signoff_5.rst
+
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
 capacity that the route adjustments set, with free tracks on it, which the
@@ -114,7 +205,9 @@ the flow's design area less the 390,487 um2 of the six macros.
 RTL freeze is declared at commit 6802f96, the last change to ``rtl/``. The
 outline derived from the measured area at that point (die 1808.64 x
 1205.82 um, core 1788.48 x 1183.14 um) is held by the locked limits' goals
-on die area and aspect.
+on die area and aspect. Release 1.1 derives its outline from the area of
+its own flow (die 1769.28 x 1179.36 um, core 1749.12 x 1156.68 um), and
+the die area goal stands in signoff/pending (``release_1p1.rst``).
 
 Other records: ``controller_sim.txt`` (clock controller simulation),
 ``clock_insertion.txt`` (insertion and skew of the final layout in each
@@ -122,7 +215,10 @@ mode), ``signoff.csv`` (the figures that sign-off's record check compares),
 ``own_checks.rst`` (each of the project's own checks failing on a damaged
 copy), ``bench_time.rst`` (bench run times and the checks added to the
 bench), ``cell_origins.txt`` (routed cells by the layout step that made
-them, written by make signoff),
+them, written by make signoff; ``cell_origins_1p0.txt`` keeps release
+1.0's), ``clock_tree.txt`` (the clock tree report of the final layout in
+each mode, written by make signoff), ``release_1p1.rst`` (the builds of
+release 1.1 and what each decided),
 ``timing_func.txt``, ``timing_shift.txt`` and ``timing_capture.txt``
 (excerpts of the per-mode timing reports, written by make
 timing-reports).

@@ -9,7 +9,9 @@ named, with the thread count of flow/settings.tcl, and was judged by
 ``signoff run --only`` with its own output folder. A, D and E were also
 read by tests/clock_insertion.tcl on the parasitics of ``make views`` and
 by flow/clock_report.tcl, and H by the whole ``make signoff``; F's layout
-is H's. The builds and their output folders lay outside
+is H's. The flow reaches the ECO stage in four to six minutes
+here, so each build ran to the end and was judged on sign-off's figures,
+with the stage logs read for what each repair did. The builds and their output folders lay outside
 the repository and are not kept; the figures below are copied from them.
 
 Builds

@@ -13,66 +13,147 @@ fade. Settings and status are reached over a serial register ring. The block
 is one flat level, `cuyahoga_ifc`, with six SRAM macros, four clocks and
 three modes (func, shift, capture).
 
-![Placed layout: bulk-delay macros in the west corners, snapshot pairs in the east corners, pins by edge](doc/layout.png)
+![Placed layout of release 1.1: bulk-delay macros in the west corners, snapshot pairs in the east corners, pins by edge](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block for chip integration. Every figure below
-comes from `make signoff` and `signoff run signoff/cuyahoga_ifc.toml
---release` in a fresh clone of commit 744abd3 with an empty build folder
-(`runs/signoff_4.rst`): both gave **SIGNOFF PASS**, and every project check
-on the final layout passed. Later commits change only documents and run
-records. The port rows quote the per-mode timing reports
-of the same build (`runs/timing_func.txt`, `runs/timing_shift.txt`,
-`runs/timing_capture.txt`). The slow corner is 1.08 V, 125 C; the fast
-corner 1.32 V, -40 C; 5% OCV.
+This is release 1.1 of the block for chip integration. It lays out the
+frozen netlist of release 1.0 again, with shared ties, new clock trees,
+setup repair only where a path fails, power recovery after global routing,
+and an outline derived from the recovered area. The RTL, the reference
+model, the test cases and the testbench are those of release 1.0, and
+sign-off's equivalence checks hold the routed netlist to the RTL of the
+freeze (commit 6802f96).
+
+Every release 1.1 figure below comes from `make signoff` and `signoff run
+signoff/cuyahoga_ifc.toml --release` in a fresh clone of commit 81c6c3f
+with an empty build folder (`runs/signoff_5.rst`). make signoff gave
+**SIGNOFF OPEN**: 29 checks passed and one item is open, the
+specification's goal on die area, which holds the release 1.0 outline;
+`signoff/pending` lists it with the measured area and the derivation
+(section Outline of the specification). The release run, which takes no
+pending row, gave **SIGNOFF FAIL** on that one item alone, with the same
+29 checks passed. Release 1.1 is therefore not signed off by the release
+bars. Every project check on the final layout passed, and a clean-clone CI
+run passed its 8 checks. Later commits change only documents and run
+records.
+
+Release 1.0 is still built from its own commit, 744abd3
+(`runs/signoff_4.rst`): a clean clone of that commit gives its layout, and
+a rebuild of commit 74798ae gave a final DEF byte for byte the same. The
+1.0 figures below come from its sign-off record and, for the cells by
+origin, the tree report and the power by group, from that rebuild
+(`runs/release_1p1.rst`).
+
+### Release 1.0 against 1.1
+
+| Figure | Release 1.0 (744abd3) | Release 1.1 (81c6c3f) |
+|---|---|---|
+| Routed cells, without macros and fill | 39,368, 726,417 um2 | 37,983, 685,034 um2 |
+| Synthesis cells left / global placement / ties / port buffers / scan | 31,349 / 2,920 / 610 / 119 / 41 | 31,657 / 2,910 / 663 / 119 / 37 |
+| Design repair / setup repair (placement, after trees, after routing) | 1,199 / 657, 184, 10 | 311 / 0, 0, 0 |
+| Power recovery after global routing | none | 678 |
+| Clock-tree cells | 1,796, 53,262 um2 | 1,080, 18,467 um2 |
+| clk_core tree cells against the fanout floor of 813 | 1,572 | 939 |
+| Hold buffers (after trees, after routing) | 478 (375, 103) | 524 (364, 160) |
+| Ties | 1,474 | 663 |
+| Skew, slow corner: clk_core func and capture / clk_scan shift | 0.435 / 0.435 ns | 0.230 / 0.247 ns |
+| Insertion, slow corner: clk_core / clk_adc | 2.206 / 1.409 ns | 2.216 / 1.252 ns |
+| Worst setup / hold slack | 0.635 / 0.057 ns | 0.443 / 0.068 ns |
+| Power, workload, typical corner | 57.792 mW | 54.557 mW |
+| Power by group: clock / sequential / combinational / macro | 13.830 / 23.282 / 7.711 / 12.969 mW | 10.798 / 23.251 / 7.541 / 12.967 mW |
+| Utilization of the routed layout | 52.78% | 53.16% |
+| Die | 1808.64 x 1205.82 um, 2,180,894 um2 | 1769.28 x 1179.36 um, 2,086,618 um2 |
+
+Cells are traced to the layout step that made them (`runs/cell_origins.txt`,
+`runs/cell_origins_1p0.txt`); the specification's sections Size, Power by
+group and Clock trees give the tables in full, each recovery step's power
+and the floor of tree cells. The 3,676 cells that release 1.0 counted as
+"setup repair buffers and remapped logic" were 2,920 of global placement's
+timing-driven rebuffering, 652 of the placement's setup repair and 104 of
+the setup repair after the trees; both setup repairs started with no
+failing path. The insertion on clk_core rose by 10 ps, and the hold buffers did
+not fall: most of them sit on crossings between the ring and core trees
+that only shift times for hold (specification, section Size).
 
 ## Targets and results
 
+The figures are release 1.1's. The port rows quote the per-mode timing
+reports of the same build (`runs/timing_func.txt`, `runs/timing_shift.txt`,
+`runs/timing_capture.txt`). The slow corner is 1.08 V, 125 C; the fast
+corner 1.32 V, -40 C; 5% OCV.
+
 | Target | Limit | Measured |
 |---|---|---|
-| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.635 / 0.635 / 1.396 ns |
-| Hold, slow and fast corners, all modes | slack >= 0 | 0.057 ns worst (shift, fast) |
+| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.443 / 0.443 / 1.800 ns |
+| Hold, slow and fast corners, all modes | slack >= 0 | 0.068 ns worst (shift, fast) |
 | Uncertainty | setup 3% of each period, hold 50 ps | in `sdc/clocks.tcl`; sign-off's sdc check passes |
-| Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.206 ns (slow, late derate) |
-| Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.409 ns (slow, late derate) |
-| Skew within each domain, every mode | <= 0.6 ns | 0.435 ns worst (clk_core, and clk_scan in shift) |
-| Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 4.057 ns, hold slack 0.589 ns |
-| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.886 ns, hold slack 0.587 ns |
-| Demodulator output delay, func and capture | 3.2 ns | setup slack 0.918 ns, hold slack 0.196 ns |
-| Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: setup slack 15.885 ns, hold slack 0.137 ns; test modes: 10.380 and 0.084 ns |
-| Scan in and out, every mode | 40% of clk_scan | setup slack 3.717 ns, hold slack 0.200 ns |
+| Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.216 ns (slow, late derate) |
+| Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.252 ns (slow, late derate) |
+| Skew within each domain, every mode | <= 0.6 ns | 0.247 ns worst (clk_scan in shift); the trees' own 0.30 ns target is met by every clock in every mode |
+| Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 3.988 ns, hold slack 0.593 ns |
+| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.650 ns, hold slack 0.588 ns |
+| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.320 ns, hold slack 0.218 ns |
+| Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: setup slack 15.865 ns, hold slack 0.148 ns; test modes: 10.380 and 0.083 ns |
+| Scan in and out, every mode | 40% of clk_scan | setup slack 3.764 ns, hold slack 0.154 ns |
 | Weight loop, error pins to weight register | <= 5 clk_core cycles | 4 edges (`tests/weight_loop_depth.py`) |
-| Utilization of the final layout | 53% | 52.78% |
-| Outline | 1.5:1 | 1808.64 x 1205.82 um die, 1.4999:1, 2,180,894 um2 |
+| Utilization of the final layout | 53% | 53.16% |
+| Outline | 1.5:1 | 1769.28 x 1179.36 um die, 1.5002:1, 2,086,618 um2 (below the die area goal, which holds the release 1.0 outline; pending) |
 | Pin sides | converter west, demodulator east, ring and test north | all 134 port bits on their edge |
 | Routing layers | Metal1 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
-| Static IR drop, each rail | <= 2% | 0.088% worst rail, fed every 200 um |
+| Static IR drop, each rail | <= 2% | 0.084% worst rail (VSS), fed every 200 um |
 | Sustained output rate | >= 99.9 MS/s | 99.998 MS/s |
 | Scan | full scan, 8 balanced chains | 5,893 scan flops in 8 chains of 736 and 737; the clock controllers' 10 flops are the only plain flops |
 | Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) |
 | DRC; LVS; router | clean | 0 markers; clean; 0 violations |
-| Size | planned 39,368 routed cells at L = 2 | 32,982 synthesized, 39,368 routed (`runs/cell_origins.txt`) |
+| Size | planned 37,983 routed cells at L = 2 | 32,982 synthesized, 37,983 routed (`runs/cell_origins.txt`) |
 
 Each port row gives the worst slack over both corners and the modes that
 it names, from the per-mode reports. In shift every data port is held to
 40% of the clk_scan period instead, and those slacks are in
 `runs/timing_shift.txt`. The reports time a path to an output port from
 another clock arrival at its reference register than sign-off does, so
-those paths read up to 208 ps less slack there (`tools/README.rst`); the
-worst slack of each mode and corner agrees with sign-off's within 2 ps.
+those paths can read less slack there (`tools/README.rst`); the worst
+slack of each mode and corner agrees with sign-off's within 2 ps.
 
 ## Status
 
-Closed: every target of the specification is met and signed off at release
-1.0, `signoff/pending` holds no row, the ECO stage runs after detailed
-routing in every build (on this layout it found nothing to repair and left
-the layout unchanged, `runs/eco_stage.rst`), and the hand-off views include
-an SDC for each mode. RTL freeze is at commit 6802f96, the last change to
-`rtl/`; any later functional change goes in as an ECO.
+Closed: every target of the specification is met at release 1.1 but the
+die area goal, which `signoff/pending` lists and which fails the release
+run; the clock trees meet the
+flow's own 0.30 ns skew in every mode at the slow corner; ties are shared,
+up to eight pins each, and no later repair splits them; the cells of the
+layout are traced by origin and the power by group is measured for each
+recovery step. The ECO stage runs after detailed routing in every build;
+on this layout it found nothing to repair. RTL freeze is at commit
+6802f96, the last change to `rtl/`; any later functional change goes in
+as an ECO.
 
 Open or weak points, each with its record:
 
+- The die area goal (2,159,000 to 2,203,000 um2) holds the release 1.0
+  outline. The recovered layout filled only 50.7% of it, so release 1.1
+  derives its own outline by the specification's rule, 2,086,618 um2 at
+  53.16%, and `signoff/pending` lists the goal (`runs/release_1p1.rst`).
+  make signoff gives SIGNOFF OPEN on it and the release run SIGNOFF FAIL
+  (`runs/signoff_5.rst`).
+- The hold buffers did not fall with the narrower spread (478 to 524).
+  Most of them hold up direct register-to-register crossings between the
+  ring and core trees, timed for hold only in shift, against the flow's
+  0.10 ns hold margin, which the SRAMs need; the margin was left as it is
+  (specification, section Size).
+- Insertion on clk_core is 2.216 ns against release 1.0's 2.206 ns, with
+  0.48 ns of the 2.7 ns limit left. The new trees gave 2.115 ns on the
+  release 1.0 outline (build D of `runs/release_1p1.rst`) and 2.2 ns on
+  the derived one; why was not traced.
+- The shared tie nets run up to 80 um of half perimeter into the SRAMs'
+  constant BIST pins. Their crosstalk was not analysed, and the repair
+  after global routing warns that 153 of them hold more pins or wire than
+  its own limits, which it leaves as they are.
+- The power recovery gave 0.14 mW on the release 1.0 outline for 0.3 ns
+  of setup slack. The clock figure moved by up to 0.19 mW between builds
+  that share the tree flow, which is the scale of the build-to-build
+  spread of these figures.
 - Three mutants of the general draw survive (27 of 30 caught, 26
   needed) and one of the control draw (19 of 20). They are the cancel of
   a sweep's last magnitude, which moves by one core cycle a boundary at
@@ -83,20 +164,16 @@ Open or weak points, each with its record:
   (`runs/signoff_4.rst`).
 - The bench found that the first snapshot after the start of acquisition
   can begin one output later than the specification gave. The RTL is
-  frozen and unchanged; the specification now states the RTL's rule, and
+  frozen and unchanged; the specification states the RTL's rule, and
   the bench checks both cases (`runs/bench_time.rst`).
-- The bench's twelve runs take 25 to 36 s together, depending on the
-  load, and 33.6 s inside the release's make signoff, against an aim of
-  about 25 s (`runs/bench_time.rst`).
-- The size is 39,368 routed cells against the first estimate of about
-  32,000. The SRAMs' constant pins take one tie cell each, 862 in all,
-  where about 610 would serve the whole block (the specification,
-  section Size).
+- The bench's twelve runs take 25 to 48 s together, depending on the
+  load, against an aim of about 25 s (`runs/bench_time.rst`,
+  `runs/signoff_5.rst`).
 - DRC ran without the density rules, since the block carries no metal
   fill, and the SRAM macros are black boxes to DRC and LVS. The IR drop
   rests on assumed chip TopMetal2 straps every 200 um, which the chip
   integrator must confirm (integration notes, section Supplies and IR drop).
-- Power (57.8 mW) comes from a simulation without cell delays, so glitch
+- Power (54.6 mW) comes from a simulation without cell delays, so glitch
   power is left out.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -115,7 +192,7 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 | `make synth`, `make place`, `make final` | Synthesis, and the layout flow to detailed placement or to the ECO round after detailed routing. Each stage is redone only when the content of its inputs changes. |
 | `make gds views` | The merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/`. |
 | `make timing-reports` | A timing report for each mode at the slow and fast corners from the views, in `build/reports/`, and their excerpts in `runs/`. |
-| `make signoff` | Rebuilds everything to GDS from a clean checkout, runs the whole sign-off, runs the project's own checks on the final layout, and writes the cells by class. |
+| `make signoff` | Rebuilds everything to GDS from a clean checkout, runs the whole sign-off, runs the project's own checks on the final layout, and writes the cells by origin (`runs/cell_origins.txt`) and the clock tree report (`runs/clock_tree.txt`). |
 
 `build/` is a scratch folder; nothing in it is committed.
 
