@@ -207,7 +207,31 @@ less than B, 2.33 mW of it in the clock group.
 D's recovery to 0.4 ns took 0.14 mW more, 0.11 mW of it combinational,
 and the setup slack from 0.721 to 0.416 ns. The recovery margin is 0.4 ns
 because an earlier trial on the release 1.0 layout at 0.3 ns kept only
-0.15 ns of setup slack after extraction. D's clock report gave 971 tree
+0.15 ns of setup slack after extraction. The worst path of each mode at the
+slow corner, from sign-off's slack check, before and after the recovery:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Mode
+     - C, no recovery
+     - D, recovery to 0.4 ns
+   * - func, capture
+     - 0.721 ns, u_farrow.scaled_i[1] to u_farrow.farrow_i[1]
+     - 0.416 ns, u_farrow.mu_stage[2][3] to u_farrow.h1_i[16]
+   * - shift
+     - 1.810 ns overall; 7.642 ns on the scan paths, scan_lockup_7_0 to
+       g_settings_bank[7].bits[63]
+     - 1.332 ns overall; 7.293 ns on the scan paths, scan_lockup_7_1 to
+       u_ingress_main.sample_i[0]
+   * - output to the demodulator, func
+     - 1.692 ns, dem_out_valid
+     - 1.705 ns, dem_out_valid
+
+The recovery spent the slack of the Farrow filter's paths,
+which set the worst path of func and capture on both layouts, and kept
+every mode above its 0.4 ns on the extracted layout. D's clock report gave 971 tree
 cells on clk_core against the floor of 813, 29 on clk_adc against 13 and
 112 on clk_ring against 96. D came out at 50.72% utilization, under the
 52% that the 53% rule allows, so the outline was derived again (E).
