@@ -29,6 +29,20 @@ signature = mkdir -p $(dir $1) && { sha256sum $2; echo '$3'; } > $1.new && \
 all: synth
 FORCE:
 
+# Release 1.2 is an ECO on the routed release 1.1 layout. Its RTL and
+# bench changes are patches in eco/, applied to a copy of the frozen
+# sources, so that the frozen design still builds the base.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_SOURCES)/design.json
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
 include tools/tools.mk
 -include tools/layout.mk
 -include tools/reports.mk
@@ -36,15 +50,32 @@ include tools/tools.mk
 # Layout stages, whose rules come with the layout flow
 floorplan place cts route gds views timing-reports: | tools/layout.mk
 
+# Copy the frozen RTL and bench, and patch the copy
+eco-sources: $(ECO_DESIGN)
+$(ECO_DESIGN): design.json $(RTL_FILES) tb/cuyahoga_ifc_tb.sv $(ECO_PATCHES) flow/eco_design.py
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch; done
+	python3 flow/eco_design.py design.json $(ECO_SOURCES) $@
+$(ECO_RTL_FILES): $(ECO_DESIGN)
+
 # Merge the routed layout with the kit's cell and SRAM layouts
 gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/write_gds.py
+	python3 flow/write_gds.py $< $@
+
+eco-gds: $(ECO_FLOW_DIR)/final.gds
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def flow/write_gds.py
 	python3 flow/write_gds.py $< $@
 
 # Hand-off views: GDS, abstract, timing per corner, netlist, parasitics, SDC
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEW_FILES)
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/final.gds
+	mkdir -p $(ECO_VIEWS_DIR)
 	cp $< $@
 
 # Feed points of the supplies where the chip's straps cross the block's
@@ -55,13 +86,16 @@ signoff/$(TOP).power.toml: $(FLOW_DIR)/final.def flow/feed_points.py
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff_bench
 
-# Whole sign-off from a rebuilt layout, then the project's own checks,
-# each of which runs even when an earlier one fails, the table of the
+# Whole sign-off from a rebuilt layout, of release 1.1 and then of the
+# release 1.2 ECO on it, then the project's own checks on both, each of
+# which runs even when an earlier one fails, the table of the base
 # layout's cells by origin and the report of its clock trees
-signoff: gds views timing-reports signoff/$(TOP).power.toml
+signoff: gds views timing-reports signoff/$(TOP).power.toml eco-gds eco-views eco-timing-reports
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco || status=1; \
 	$(MAKE) layout-checks || status=1; \
+	$(MAKE) eco-layout-checks || status=1; \
 	$(MAKE) cell-origins || status=1; \
 	$(MAKE) clock-tree-report || status=1; \
 	exit $$status
@@ -74,39 +108,62 @@ cell-origins: $(FLOW_DIR)/final.def
 # Project checks on the final layout: floorplan and chains of the placed
 # layout, scan shift, four-state and weight-loop depth on the routed
 # netlist, and clock insertion and skew in each mode on the extracted
-# parasitics, with the arrivals written to runs/
+# parasitics, with the arrivals written to runs/. The release 1.2 ECO
+# layout gets the same checks but the floorplan's, since it keeps the
+# base's placement, which its sign-off holds frozen.
 FINAL_DEF = $(FLOW_DIR)/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final.v
 CLOCK_MODES := func capture shift
 layout-checks: $(PLACED_DEF) $(FINAL_DEF) $(FINAL_NETLIST) $(VIEW_FILES)
+layout-checks: CHECK_PLACED = $(PLACED_DEF)
+layout-checks: CHECK_DEF = $(FINAL_DEF)
+layout-checks: CHECK_NETLIST = $(FINAL_NETLIST)
+layout-checks: CHECK_VIEWS = $(VIEWS_DIR)
+layout-checks: CHECK_CLOCK_DIR = $(BUILD)/clock
+layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion.txt
+eco-layout-checks: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_VIEW_FILES)
+eco-layout-checks: CHECK_PLACED =
+eco-layout-checks: CHECK_DEF = $(ECO_FLOW_DIR)/final.def
+eco-layout-checks: CHECK_NETLIST = $(ECO_FLOW_DIR)/final.v
+eco-layout-checks: CHECK_VIEWS = $(ECO_VIEWS_DIR)
+eco-layout-checks: CHECK_CLOCK_DIR = $(ECO_DIR)/clock
+eco-layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion_eco.txt
+layout-checks eco-layout-checks:
 	@failed=""; \
-	PLACED_DEF=$(PLACED_DEF) openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
-	tests/scan_shift.sh $(FINAL_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
-	tests/four_state.sh --netlist $(FINAL_NETLIST) || failed="$$failed four_state"; \
-	python3 tests/weight_loop_depth.py $(FINAL_NETLIST) || failed="$$failed weight_loop_depth"; \
-	mkdir -p $(BUILD)/clock; \
-	echo "# Clock insertion and skew of the final layout, written by make layout-checks (tests/clock_insertion.tcl)" \
-	  > runs/clock_insertion.txt; \
+	if [ -n "$(CHECK_PLACED)" ]; then \
+	  PLACED_DEF=$(CHECK_PLACED) openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
+	fi; \
+	tests/scan_shift.sh $(CHECK_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
+	tests/four_state.sh --netlist $(CHECK_NETLIST) || failed="$$failed four_state"; \
+	python3 tests/weight_loop_depth.py $(CHECK_NETLIST) || failed="$$failed weight_loop_depth"; \
+	mkdir -p $(CHECK_CLOCK_DIR); \
+	echo "# Clock insertion and skew of the final layout, written by make $@ (tests/clock_insertion.tcl)" \
+	  > $(CHECK_CLOCK_RECORD); \
 	for mode in $(CLOCK_MODES); do \
-	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=sdc/$$mode.sdc CLOCK_MODE=$$mode \
-	    CLOCK_SPEF_SLOW=$(VIEWS_DIR)/$(TOP)_slow.spef CLOCK_SPEF_FAST=$(VIEWS_DIR)/$(TOP)_fast.spef \
-	    CLOCK_CSV=$(BUILD)/clock/clock_insertion_$$mode.csv \
-	    openroad -no_splash -exit tests/clock_insertion.tcl > $(BUILD)/clock/$$mode.log 2>&1 \
+	  CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=sdc/$$mode.sdc CLOCK_MODE=$$mode \
+	    CLOCK_SPEF_SLOW=$(CHECK_VIEWS)/$(TOP)_slow.spef CLOCK_SPEF_FAST=$(CHECK_VIEWS)/$(TOP)_fast.spef \
+	    CLOCK_CSV=$(CHECK_CLOCK_DIR)/clock_insertion_$$mode.csv \
+	    openroad -no_splash -exit tests/clock_insertion.tcl > $(CHECK_CLOCK_DIR)/$$mode.log 2>&1 \
 	    || failed="$$failed clock_insertion_$$mode"; \
-	  grep -v '^ *sg13g2_\|^ *RM_' $(BUILD)/clock/$$mode.log; \
-	  sed -n '/^mode  *corner/,/^CLOCK INSERTION/p' $(BUILD)/clock/$$mode.log >> runs/clock_insertion.txt; \
+	  grep -v '^ *sg13g2_\|^ *RM_' $(CHECK_CLOCK_DIR)/$$mode.log; \
+	  sed -n '/^mode  *corner/,/^CLOCK INSERTION/p' $(CHECK_CLOCK_DIR)/$$mode.log >> $(CHECK_CLOCK_RECORD); \
 	done; \
 	if [ -n "$$failed" ]; then echo "make: checks failed:$$failed"; exit 1; fi; \
 	echo "make: every check of the final layout passed"
 
 # Checks of every landing, each a target of its own so that CI can count
-# them: bench, the flow through placement, equivalence of its last netlist,
-# the constraints on the placed layout, and the four-state reset check
-CI_CHECKS := ci-bench synth equiv place equiv-layout ci-early floorplan-check ci-four-state
+# them: bench, the patched bench of release 1.2, the flow through
+# placement, equivalence of its last netlist, the constraints on the
+# placed layout, and the four-state reset check
+CI_CHECKS := ci-bench ci-eco-bench synth equiv place equiv-layout ci-early floorplan-check ci-four-state
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
+# Run the patched bench and its coverage on the patched RTL of release 1.2
+ci-eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage --out $(BUILD)/signoff_eco_ci
 
 ci-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
@@ -125,7 +182,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-bench ci-early ci-four-state cell-origins
+.PHONY: ci-bench ci-early ci-four-state cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_ci $(BUILD)/signoff_early

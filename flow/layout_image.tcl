@@ -10,8 +10,28 @@ foreach lef $macro_lefs {
 }
 read_def $::env(IMAGE_DEF)
 
+# Mark the cells that an ECO added
+# Highlights need the GUI, which then draws the die only with an area.
+set image_options {}
+if {[info exists ::env(IMAGE_MARK)]} {
+  set marked 0
+  foreach pattern $::env(IMAGE_MARK) {
+    incr marked [select -type Inst -name $pattern -highlight 0]
+  }
+  if {$marked == 0} {
+    error "no instance matches $::env(IMAGE_MARK)"
+  }
+  puts "marked $marked instances"
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lappend image_options -area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  lappend image_options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+
 # Draw cells, macros, pins and halos without the supply wires
-save_image -width 800 \
+save_image -width 800 {*}$image_options \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \
