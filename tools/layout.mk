@@ -39,6 +39,23 @@ $(eval $(call layout_stage,fill,global_route))
 $(eval $(call layout_stage,detail_route,fill))
 $(eval $(call layout_stage,eco,detail_route))
 
+# Output hold ECO of release 1.2 on the routed release 1.1 layout, which
+# writes its database, DEF and netlist into a flow folder of its own
+$(ECO_FLOW_DIR)/eco.sig: $(FLOW_DIR)/eco.sig $(ECO_SYNTH_NETLIST) FORCE
+	@$(call signature,$@,flow/eco_output_hold.tcl $(LAYOUT_SETTINGS) $(FLOW_DIR)/eco.sig $(ECO_SYNTH_NETLIST),$(LAYOUT_VERSION))
+
+$(ECO_FLOW_DIR)/eco.odb: $(ECO_FLOW_DIR)/eco.sig | $(FLOW_DIR)/eco.odb
+	rm -f $@
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	ECO_BASE=$(FLOW_DIR) ECO_NETLIST=$(ECO_SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(ECO_FLOW_DIR) \
+	  laypnr -no_splash -exit flow/eco_output_hold.tcl 2>&1 | tee $(ECO_FLOW_DIR)/eco_output_hold.log
+	@test -f $@
+
+$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(ECO_FLOW_DIR)/eco.odb
+
+eco: $(ECO_FLOW_DIR)/eco.odb
+eco-views: $(ECO_VIEWS_DIR)/$(TOP).gds $(ECO_VIEW_FILES)
+
 floorplan: $(FLOW_DIR)/power_grid.odb
 place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/placed_func.rpt
 cts: $(FLOW_DIR)/clock_tree.odb
@@ -56,45 +73,64 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/eco.odb
 # reports read.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
-VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
-VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEF) $(VIEW_SDC) \
-  $(VIEWS_DIR)/$(TOP)_drive.sdc $(VIEW_LIB)
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(FLOW_DIR)/eco.odb flow/views.tcl $(LAYOUT_SETTINGS)
+# The view files of a layout, from its flow folder into its views folder
+# $(call view_files,VIEWS_DIR)
+view_files = $1/$(TOP).lef $1/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$1/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$1/$(TOP)_$(mode).sdc) $1/$(TOP)_drive.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$1/$(TOP)_$(corner).lib)
+
+# $(call view_rules,FLOW_DIR,VIEWS_DIR)
+define view_rules
+$2/$(TOP).lef $2/$(TOP).v &: $1/eco.odb flow/views.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
-	mkdir -p $(VIEWS_DIR)
-	VIEW_STEP=abstract VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
-	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
-	@test -f $(VIEWS_DIR)/$(TOP).lef && test -f $(VIEWS_DIR)/$(TOP).v
+	mkdir -p $2
+	VIEW_STEP=abstract VIEWS_DIR=$2 FLOW_RESULTS=$1 \
+	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $2/abstract.log
+	@test -f $2/$(TOP).lef && test -f $2/$(TOP).v
 
 # OpenROAD extracts the parasitics of the views from the final DEF, with
 # the engine that sign-off runs. laypnr's own extraction of the same layout
 # read 71 ps less setup slack at the slow corner and up to 23 ps more hold
 # slack at the fast one than sign-off.
-$(VIEW_SPEF) &: $(FLOW_DIR)/final.def flow/views.tcl $(LAYOUT_SETTINGS)
-	mkdir -p $(VIEWS_DIR)
-	VIEW_STEP=parasitics VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
-	  openroad -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/parasitics.log
-	@for file in $(VIEW_SPEF); do test -f $$file; done
+$(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef) &: $1/final.def flow/views.tcl $(LAYOUT_SETTINGS)
+	mkdir -p $2
+	VIEW_STEP=parasitics VIEWS_DIR=$2 FLOW_RESULTS=$1 \
+	  openroad -no_splash -exit flow/views.tcl 2>&1 | tee $2/parasitics.log
+	@for file in $(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef); do test -f $$$$file; done
 
 # Read each mode on the final layout and write it out whole
-$(VIEW_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: sdc/%.sdc $(SDC_PARTS) $(FLOW_DIR)/eco.odb $(VIEW_SPEF) \
-  flow/views.tcl $(LAYOUT_SETTINGS)
+$(foreach mode,$(VIEW_MODES),$2/$(TOP)_$(mode).sdc): $2/$(TOP)_%.sdc: sdc/%.sdc $(SDC_PARTS) $1/eco.odb \
+  $(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef) flow/views.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
-	VIEW_STEP=constraints VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
-	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/constraints_$*.log
-	@test -f $@
+	VIEW_STEP=constraints VIEW_MODE=$$* VIEWS_DIR=$2 FLOW_RESULTS=$1 \
+	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $2/constraints_$$*.log
+	@test -f $$@
 
 # The driving cells come with the functional constraints
-$(VIEWS_DIR)/$(TOP)_drive.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
-	@test -f $@
+$2/$(TOP)_drive.sdc: $2/$(TOP)_func.sdc
+	@test -f $$@
 
-$(VIEW_LIB): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
-	VIEW_STEP=timing_model VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) FLOW_RESULTS=$(FLOW_DIR) \
-	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/timing_model_$*.log
-	@test -f $@
+$(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).lib): $2/$(TOP)_%.lib: $2/$(TOP)_func.sdc $2/$(TOP)_%.spef
+	VIEW_STEP=timing_model VIEW_CORNER=$$* VIEWS_DIR=$2 FLOW_RESULTS=$1 \
+	  laypnr -no_splash -exit flow/views.tcl 2>&1 | tee $2/timing_model_$$*.log
+	@test -f $$@
+endef
+
+# Write the abstract, netlist, parasitics and constraints of the views,
+# then each corner's timing view in a session of its own. The constraints
+# of each mode go to the integrator and time the block's own reports; the
+# functional ones also time the Liberty views. The driving cells of the
+# ports stand apart in $(TOP)_drive.sdc, which only the block's own
+# reports read.
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_FILES := $(call view_files,$(VIEWS_DIR))
+$(eval $(call view_rules,$(FLOW_DIR),$(VIEWS_DIR)))
+
+# The views of the release 1.2 ECO layout
+ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS_DIR))
+$(eval $(call view_rules,$(ECO_FLOW_DIR),$(ECO_VIEWS_DIR)))
 
 # The placed DEF and netlist come with the detailed placement
 $(PLACED_DEF) $(LAYOUT_NETLIST): $(FLOW_DIR)/detail_place.odb
@@ -130,4 +166,12 @@ layout-image: $(PLACED_DEF)
 	pngquant --quality 40-80 --speed 1 --force --output doc/layout.png $(FLOW_DIR)/layout.png
 
 
-.PHONY: final floorplan-check layout-image
+# Draw the release 1.2 layout with the cells that the ECO added marked
+eco-layout-image: $(ECO_FLOW_DIR)/final.def
+	@command -v pngquant > /dev/null || { echo "make: pngquant is not installed (apt-get install pngquant)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FLOW_DIR)/final.def IMAGE_FILE=$(ECO_FLOW_DIR)/layout.png \
+	  IMAGE_MARK="$$(awk '$$1 == "added" {print $$2}' $(ECO_FLOW_DIR)/eco_cells.txt)" \
+	  openroad -gui -no_splash -exit flow/layout_image.tcl
+	pngquant --quality 40-80 --speed 1 --force --output doc/layout.png $(ECO_FLOW_DIR)/layout.png
+
+.PHONY: final floorplan-check layout-image eco eco-views eco-layout-image

@@ -12,21 +12,62 @@ timing-reports: $(TIMING_REPORTS) $(TIMING_EXCERPTS)
 # Time each mode and corner in a session of its own, as sign-off does.
 # With several corners loaded, the fast corner took the slow corner's
 # clock-to-output in the Liberty views.
-# $(call timing_report,MODE,CORNER)
+# $(call timing_report,MODE,CORNER,VIEWS_DIR,REPORTS_DIR)
 define timing_report
-$(REPORTS_DIR)/timing_$1_$2.rpt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$1.sdc \
-  $(VIEWS_DIR)/$(TOP)_drive.sdc $(VIEWS_DIR)/$(TOP)_$2.spef flow/mode_timing.tcl $(LAYOUT_SETTINGS)
+$4/timing_$1_$2.rpt: $3/$(TOP).v $3/$(TOP)_$1.sdc \
+  $3/$(TOP)_drive.sdc $3/$(TOP)_$2.spef flow/mode_timing.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
-	mkdir -p $(REPORTS_DIR)
-	TIMING_MODE=$1 TIMING_CORNER=$2 TIMING_REPORT=$$@ VIEWS_DIR=$(VIEWS_DIR) \
-	  laypnr -no_splash -exit flow/mode_timing.tcl 2>&1 | tee $(REPORTS_DIR)/timing_$1_$2.log
+	mkdir -p $4
+	TIMING_MODE=$1 TIMING_CORNER=$2 TIMING_REPORT=$$@ VIEWS_DIR=$3 \
+	  laypnr -no_splash -exit flow/mode_timing.tcl 2>&1 | tee $4/timing_$1_$2.log
 	@test -f $$@
 endef
-$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_report,$(mode),$(corner),$(VIEWS_DIR),$(REPORTS_DIR)))))
 
 # Excerpt the worst slacks and interface paths of each mode for runs/
 runs/timing_%.txt: $(REPORTS_DIR)/timing_%_slow.rpt $(REPORTS_DIR)/timing_%_fast.rpt flow/timing_excerpt.tcl
 	tclsh flow/timing_excerpt.tcl $* $(REPORTS_DIR)/timing_$*_slow.rpt $(REPORTS_DIR)/timing_$*_fast.rpt > $@
+
+# Timing reports of the release 1.2 ECO layout, and the paths into its
+# output registers before and after the ECO
+ECO_REPORTS_DIR := $(ECO_DIR)/reports
+ECO_TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(ECO_REPORTS_DIR)/timing_$(mode)_$(corner).rpt))
+ECO_TIMING_EXCERPTS := $(foreach mode,$(TIMING_MODES),runs/timing_eco_$(mode).txt)
+ECO_REGISTERS := u_combiner.dem_out_i* u_combiner.dem_out_q*
+ECO_REGISTER_REPORTS := $(foreach layout,base eco,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(ECO_REPORTS_DIR)/registers_$(layout)_$(mode)_$(corner).rpt)))
+
+.PHONY: eco-timing-reports
+eco-timing-reports: $(ECO_TIMING_REPORTS) $(ECO_TIMING_EXCERPTS) runs/eco_output_registers.txt
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_report,$(mode),$(corner),$(ECO_VIEWS_DIR),$(ECO_REPORTS_DIR)))))
+
+runs/timing_eco_%.txt: $(ECO_REPORTS_DIR)/timing_%_slow.rpt $(ECO_REPORTS_DIR)/timing_%_fast.rpt flow/timing_excerpt.tcl
+	tclsh flow/timing_excerpt.tcl $* $(ECO_REPORTS_DIR)/timing_$*_slow.rpt $(ECO_REPORTS_DIR)/timing_$*_fast.rpt > $@
+
+# $(call register_report,MODE,CORNER,VIEWS_DIR,REPORT)
+define register_report
+$4: $3/$(TOP).v $3/$(TOP)_$1.sdc $3/$(TOP)_drive.sdc $3/$(TOP)_$2.spef flow/register_timing.tcl $(LAYOUT_SETTINGS)
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	mkdir -p $(ECO_REPORTS_DIR)
+	TIMING_MODE=$1 TIMING_CORNER=$2 TIMING_REPORT=$$@ VIEWS_DIR=$3 TIMING_REGISTERS="$(ECO_REGISTERS)" \
+	  laypnr -no_splash -exit flow/register_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@test -s $$@
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call register_report,$(mode),$(corner),$(VIEWS_DIR),$(ECO_REPORTS_DIR)/registers_base_$(mode)_$(corner).rpt))))
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call register_report,$(mode),$(corner),$(ECO_VIEWS_DIR),$(ECO_REPORTS_DIR)/registers_eco_$(mode)_$(corner).rpt))))
+
+# Gather the slacks of every mode and corner, and the worst setup path of
+# the functional mode at the slow corner after the ECO
+runs/eco_output_registers.txt: $(ECO_REGISTER_REPORTS)
+	{ echo "# Setup and hold slack (ns) into the 32 output registers of release 1.1 (base) and 1.2 (eco),"; \
+	  echo "# written by make eco-timing-reports (flow/register_timing.tcl) from each layout's views"; \
+	  for report in $(ECO_REGISTER_REPORTS); do \
+	    line=$$(head -1 $$report); test -n "$$line"; \
+	    echo "$$(basename $$report | cut -d_ -f2) $$line"; \
+	  done; \
+	  echo; echo "# Worst setup path after the ECO, functional mode, slow corner"; \
+	  sed -n '/^Startpoint/,/slack/p' $(ECO_REPORTS_DIR)/registers_eco_func_slow.rpt | sed -n '1,/slack/p'; \
+	} > $@
 
 # Clock tree report of the final layout on its slow parasitics, one mode
 # to a session: the spread of each clock, the tree cells against the

@@ -35,7 +35,16 @@ set_thread_count 4
 
 # Build for a late derate 5% above the constraints' own, as margin for
 # what placement and the clock tree lose
-set_layout_estimate -figures {derate 0.05}
+set layout_figures {derate 0.05}
+
+# Price wires when the caller asks for it
+# The ECO's synthesis asks for it: only then is a choice built as the
+# kit's multiplexer, one cell a bit, where the default builds an AND-OR
+# gate and an inverter.
+if {[info exists ::env(SYNTH_WIRE_PRICE)]} {
+  lappend layout_figures wire_price $::env(SYNTH_WIRE_PRICE)
+}
+set_layout_estimate -figures $layout_figures
 
 read_rtl -top $top $sources
 read_sdc -read_dir /opt/signoff $sdc_file

@@ -18,6 +18,20 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sig
 	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) sdc/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
+# Synthesize the ECO's patched copy of the RTL with wire pricing, which
+# builds the output hold select of one multiplexer a bit
+ECO_WIRE_PRICE := 0.5
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sig: $(ECO_DESIGN) FORCE
+	@$(call signature,$@,$(ECO_RTL_FILES) sdc/func.sdc $(SDC_PARTS) tools/synth.tcl,$(SYNTH_VERSION) wire_price $(ECO_WIRE_PRICE))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sig
+	@test -n "$(SYNTH_VERSION)" || { echo "make: gatesyn is not on PATH"; exit 1; }
+	SYNTH_WIRE_PRICE=$(ECO_WIRE_PRICE) gatesyn tools/synth.tcl $(TOP) $(ECO_SYNTH_DIR) sdc/func.sdc $(ECO_RTL_FILES) \
+	  2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	@grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
+
 $(EQUIV_DIR)/synth/inputs.sig: $(SYNTH_NETLIST) FORCE
 	@$(call signature,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v tools/equiv.sh,$(EQUIV_VERSION))
 
@@ -41,4 +55,4 @@ $(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/inputs.sig
 	  --remove scan_out
 	touch $@
 
-.PHONY: equiv-layout
+.PHONY: equiv-layout eco-synth
