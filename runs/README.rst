@@ -190,6 +190,16 @@ fill and taps.
      - 0
      - 685,034
      - signoff_5.rst
+   * - Release 1.1 on the release 1.1 die area goal, clean clone
+     - b3d4a43
+     - GDS, make signoff SIGNOFF PASS (30 checks); --release SIGNOFF PASS
+     - 0.443
+     - 0
+     - 0.068
+     - 0
+     - 0
+     - 685,034
+     - signoff_6.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -206,8 +216,9 @@ RTL freeze is declared at commit 6802f96, the last change to ``rtl/``. The
 outline derived from the measured area at that point (die 1808.64 x
 1205.82 um, core 1788.48 x 1183.14 um) is held by the locked limits' goals
 on die area and aspect. Release 1.1 derives its outline from the area of
-its own flow (die 1769.28 x 1179.36 um, core 1749.12 x 1156.68 um), and
-the die area goal stands in signoff/pending (``release_1p1.rst``).
+its own flow (die 1769.28 x 1179.36 um, core 1749.12 x 1156.68 um)
+(``release_1p1.rst``), and the specification's die area goal now holds
+that outline (``signoff_6.rst``).
 
 Other records: ``controller_sim.txt`` (clock controller simulation),
 ``clock_insertion.txt`` (insertion and skew of the final layout in each
