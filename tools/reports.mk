@@ -42,7 +42,8 @@ eco-timing-reports: $(ECO_TIMING_REPORTS) $(ECO_TIMING_EXCERPTS) runs/eco_output
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_report,$(mode),$(corner),$(ECO_VIEWS_DIR),$(ECO_REPORTS_DIR)))))
 
 runs/timing_eco_%.txt: $(ECO_REPORTS_DIR)/timing_%_slow.rpt $(ECO_REPORTS_DIR)/timing_%_fast.rpt flow/timing_excerpt.tcl
-	tclsh flow/timing_excerpt.tcl $* $(ECO_REPORTS_DIR)/timing_$*_slow.rpt $(ECO_REPORTS_DIR)/timing_$*_fast.rpt > $@
+	tclsh flow/timing_excerpt.tcl $* $(ECO_REPORTS_DIR)/timing_$*_slow.rpt $(ECO_REPORTS_DIR)/timing_$*_fast.rpt \
+	  eco-timing-reports > $@
 
 # $(call register_report,MODE,CORNER,VIEWS_DIR,REPORT)
 define register_report
