@@ -14,3 +14,18 @@ cuyahoga_ifc,setup_slack_ns,0.443255
 cuyahoga_ifc,synth_cells,32982
 cuyahoga_ifc,timed_endpoints,43493
 cuyahoga_ifc,wire_length_um,1.76607e+06
+cuyahoga_ifc-eco,bench_output_msps,99.998
+cuyahoga_ifc-eco,cell_area_um2,685649
+cuyahoga_ifc-eco,core_area_um2,2.02317e+06
+cuyahoga_ifc-eco,die_area_um2,2.08662e+06
+cuyahoga_ifc-eco,die_aspect,1.5002
+cuyahoga_ifc-eco,excepted_endpoints,9518
+cuyahoga_ifc-eco,exceptions,27
+cuyahoga_ifc-eco,hold_slack_ns,0.06822
+cuyahoga_ifc-eco,max_delays_ns,27.142
+cuyahoga_ifc-eco,period_ns,7.142
+cuyahoga_ifc-eco,power_mw,54.5891
+cuyahoga_ifc-eco,setup_slack_ns,0.443729
+cuyahoga_ifc-eco,synth_cells,31966
+cuyahoga_ifc-eco,timed_endpoints,43493
+cuyahoga_ifc-eco,wire_length_um,1.76723e+06
