@@ -13,8 +13,12 @@ document, and the derivations of the figures below in the specification.
 Hand-off views
 ==============
 
-You build the views with ``make views``, which writes them into
-build/views/ from the routed layout. Nothing in build/ is committed, so you
+Release 1.2 is the one to integrate. You build its views with
+``make eco-views``, which writes them into build/eco/views/ from the ECO
+layout. ``make views`` writes those of release 1.1, the base of the ECO,
+into build/views/. The two releases have the same ports, pins, outline,
+clock trees and placement, and differ in 37 cells in front of and beside
+the demodulator output registers. Nothing in build/ is committed, so you
 take the views from a build of the commit that you receive.
 
 .. list-table::
@@ -159,7 +163,8 @@ these ranges of late arrivals, in func and capture alike.
 
 These figures change with every layout, so you must take them from the
 runs/clock_insertion.txt of the layout that you receive. The figures above
-are those of the release 1.1 layout (runs/signoff_5.rst).
+are those of the release 1.1 layout (runs/signoff_5.rst), and the ECO of
+release 1.2 left them as they are (runs/clock_insertion_eco.txt).
 
 The three functional clocks are asynchronous to each other. The block
 handles every crossing between them, so you need no relation between their

@@ -79,8 +79,9 @@ complement.
      - out
      - 16 each
      - clk_core
-     - Combined sample, 3 fractional bits relative to the ADC LSB. 0 while
-       rst_core_n is asserted.
+     - Combined sample, 3 fractional bits relative to the ADC LSB. While
+       dem_out_valid is low, the last sample sent, or 0 if none has been
+       sent since rst_core_n was released. 0 while rst_core_n is asserted.
    * - dem_out_valid
      - out
      - 1
@@ -150,6 +151,12 @@ Every slot produces one combined sample, once the validity rule of the
 specification is met after a restart of the reader. dem_out_valid marks
 each combined sample for one clk_core cycle, and the rate of samples sent
 equals the rate of slots, up to 100 MS/s.
+
+Between samples dem_out_i and dem_out_q hold the last sample sent, so the
+32 wires to the demodulator change only with a sample. After a core reset
+they are 0 until the first sample. This holds from release 1.2 on. In
+release 1.1 they carry no defined value while dem_out_valid is low, and
+you must not read them then.
 
 If dem_out_valid is high in cycle c, the block expects the error for that
 sample in cycle c + ERR_LATENCY, with ERR_LATENCY clamped to 8 to 32. You

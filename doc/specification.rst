@@ -202,6 +202,13 @@ fraction::
 
 where f = F(k) is the Farrow output.
 
+The output registers load only with a sample. While dem_out_valid is low
+they hold the last sample sent, and from the release of rst_core_n until
+the first sample they hold 0. This is the behaviour of release 1.2. In
+release 1.1 the registers loaded the saturated sum in every clk_core
+cycle, so dem_out_i and dem_out_q carried no defined value between
+samples.
+
 Farrow filter
 -------------
 
@@ -828,7 +835,7 @@ The aspect goal, 1.49 to 1.51, is the same for both.
    * - 1.0
      - 2,159,000 to 2,203,000 um2
      - The outline derived from the area measured at RTL freeze.
-   * - 1.1
+   * - 1.1 and 1.2
      - 2,066,000 to 2,107,000 um2
      - The derived die of release 1.1 within 1%. On the release 1.0
        outline the recovered layout came out at 50.7%, under the
@@ -837,6 +844,7 @@ The aspect goal, 1.49 to 1.51, is the same for both.
 The limits now hold the release 1.1 goal, so a rebuild of release 1.0
 (commit 744abd3) under them reads its die, 2,180,894 um2, as outside the
 goal. Its own sign-off record (runs/signoff_4.rst) stands as it was run.
+Release 1.2 is an ECO on the release 1.1 layout and keeps its outline.
 
 The floorplan stage prints the netlist areas and the outline, and the
 floorplan check (tests/floorplan_check.tcl) prints the placed utilization,
@@ -1322,3 +1330,77 @@ The clock-to-output figures below are read from the macros' slow Liberty
 
 The read data is therefore registered at the macro pins, and the register
 is placed beside them.
+
+Release 1.2 output hold ECO
+===========================
+
+Release 1.2 is the release 1.1 layout with one change of function, made as
+an ECO on the routed database: the output registers hold the last sample
+between samples (section Combiner). The frozen design stays as it is.
+make still builds release 1.1 from rtl/, tb/ and the flow, and its final
+DEF is the same file as before. The change lives in eco/ as two patches,
+one to the RTL and one to the bench, which make applies to a copy under
+build/eco/src. The model and the test cases need no change, because they
+give only the samples that are sent.
+
+Making the change
+-----------------
+
+The RTL patch gives the output registers an enable, valid_stage, and keeps
+the saturated sums as nets of their own (``(* keep *)``), so that synthesis
+builds the hold select apart from the saturation. Synthesis of the patched
+copy prices wires (tools/README.rst, section ECO synthesis), which builds
+each select as one multiplexer. The ECO script, flow/eco_output_hold.tcl,
+then works on the routed release 1.1 database:
+
+#. It reads the patched netlist and collects the logic in front of the 32
+   output registers. The collection stops at registers, macros and ports,
+   which it finds in the database by name, and at the kept nets. A kept
+   net is the net that fed the register's D pin in release 1.1. Buffers
+   are passed over, since repair builds the trees that the layout needs.
+#. It creates those cells, moves each register's D pin to its multiplexer
+   and places each new cell at its register, with every cell of the base
+   locked. Fill is cleared within 10 um of each new cell so that it finds
+   a free site beside the register.
+#. It repairs only the new cells and the nets whose pins changed: every
+   other cell and net is set dont_touch for the repair. Setup or hold
+   repair runs only if an output register is below the flow's margins.
+#. It takes the wires off every net whose pins changed, routes them
+   incrementally, routes in detail, repairs antennas if the check finds
+   any, and fills the rows again.
+
+The script writes its own database, DEF, netlist and cell list into
+build/eco/flow, and make builds the GDS, the views and the timing
+reports of release 1.2 from them.
+
+Sign-off of the ECO
+-------------------
+
+signoff/cuyahoga_ifc_eco.toml signs the ECO layout off against the same
+limits, modes, macros, crossings and power workload as the base. Its
+design is the patched copy and its synthesized netlist the patched one,
+so equivalence proves the ECO layout against the changed function. Its
+frozen start is the release 1.1 final DEF as make rebuilds it, which
+holds ports, pins, pin order, outline, clock trees and placement. Fill
+does not count as a change there. The ECO's own targets are goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Goal
+     - Reason
+   * - cells_added
+     - at most 64
+     - 32 multiplexers, or what synthesis gives, and at most 32 repair
+       cells
+   * - cells_moved
+     - 0
+     - No cell of the base moves
+   * - cells_resized
+     - at most 32
+     - Repair on the touched paths only
+   * - nets_rerouted
+     - recorded
+     - The router also reroutes neighbours of the changed nets
