@@ -200,6 +200,26 @@ fill and taps.
      - 0
      - 685,034
      - signoff_6.rst
+   * - Release 1.2 ECO, first placement trial
+     - working tree before 893ed2b
+     - ECO routed, flow extraction
+     - 0.216 (flow, at the output registers)
+     - 0
+     - 0.102 (flow)
+     - 0
+     - 0
+     - 685,649
+     - release_1p2.rst
+   * - Release 1.2 ECO, working tree
+     - 893ed2b, 929d1aa
+     - ECO GDS, SIGNOFF PASS (30 checks, --record)
+     - 0.444
+     - 0
+     - 0.068
+     - 0
+     - 0
+     - 685,649
+     - release_1p2.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -222,7 +242,7 @@ that outline (``signoff_6.rst``).
 
 Other records: ``controller_sim.txt`` (clock controller simulation),
 ``clock_insertion.txt`` (insertion and skew of the final layout in each
-mode), ``signoff.csv`` (the figures that sign-off's record check compares),
+mode; ``clock_insertion_eco.txt`` for release 1.2), ``signoff.csv`` (the figures that sign-off's record check compares),
 ``own_checks.rst`` (each of the project's own checks failing on a damaged
 copy), ``bench_time.rst`` (bench run times and the checks added to the
 bench), ``cell_origins.txt`` (routed cells by the layout step that made
@@ -230,6 +250,9 @@ them, written by make signoff; ``cell_origins_1p0.txt`` keeps release
 1.0's), ``clock_tree.txt`` (the clock tree report of the final layout in
 each mode, written by make signoff), ``release_1p1.rst`` (the builds of
 release 1.1 and what each decided),
-``timing_func.txt``, ``timing_shift.txt`` and ``timing_capture.txt``
+``release_1p2.rst`` (how the release 1.2 ECO was shaped and what it
+did), ``timing_func.txt``, ``timing_shift.txt`` and ``timing_capture.txt``
 (excerpts of the per-mode timing reports, written by make
-timing-reports).
+timing-reports; ``timing_eco_*.txt`` for release 1.2, written by make
+eco-timing-reports), ``eco_output_registers.txt`` (slacks into the 32
+output registers of both releases, written by make eco-timing-reports).
