@@ -220,6 +220,16 @@ fill and taps.
      - 0
      - 685,649
      - release_1p2.rst
+   * - Release 1.2 and its base, clean clone
+     - 3383ef1
+     - GDS, make signoff SIGNOFF PASS for both (30 and 31 checks); both --release SIGNOFF PASS
+     - 0.444
+     - 0
+     - 0.068
+     - 0
+     - 0
+     - 685,649
+     - signoff_7.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced

@@ -6,18 +6,69 @@ branches from the converter interface as 12-bit I/Q at 100 MS/s on clk_adc,
 delays each through a bulk-delay SRAM buffer into the 140 MHz clk_core
 domain, aligns the diversity branch to a 1/256 sample with a cubic Farrow
 filter, cophases it with an LMS-adapted complex weight and adds it to the
-main branch. The sum leaves for the demodulator as 16-bit I/Q. A correlator
+main branch. The sum leaves for the demodulator as 16-bit I/Q, held between
+samples. A correlator
 bank finds the differential delay by a sweep of +/-128 lags and then tracks
 it with early and late correlators; a supervisor freezes both loops in a
 fade. Settings and status are reached over a serial register ring. The block
 is one flat level, `cuyahoga_ifc`, with six SRAM macros, four clocks and
 three modes (func, shift, capture).
 
-![Placed layout of release 1.1: bulk-delay macros in the west corners, snapshot pairs in the east corners, pins by edge](doc/layout.png)
+![Routed layout of release 1.2: bulk-delay macros in the west corners, snapshot pairs in the east corners, and the 37 cells that the output hold ECO added marked in green near the centre-east](doc/layout.png)
+
+## Release 1.2
+
+This is release 1.2 of the block for chip integration. It is release 1.1's
+routed layout with one change of function, made as an ECO: dem_out_i and
+dem_out_q hold the last combined sample while dem_out_valid is low, and
+are 0 from the release of rst_core_n until the first sample. In release
+1.1 they carry no defined value between samples. The frozen RTL, bench
+and flow are unchanged and still build release 1.1, whose final DEF make
+rebuilds byte for byte. The RTL and bench changes are patches in `eco/`,
+which make applies to a copy under `build/eco/src`, and
+`flow/eco_output_hold.tcl` brings the patched netlist's new logic into
+the routed release 1.1 database (specification, section Release 1.2
+output hold ECO). The hand-off views of release 1.2 come from the ECO
+layout (`make eco-views`).
+
+Release 1.2 is signed off. In a fresh clone of commit 3383ef1 with an
+empty build folder, `make signoff` signed off release 1.1 and then the ECO
+layout with its own configuration (`signoff/cuyahoga_ifc_eco.toml`), and
+the release runs of both configurations followed, each with its own
+output folder. All four gave **SIGNOFF PASS**: 30 checks for release 1.1
+and 31 for release 1.2, whose frozen check holds ports, pins, pin order,
+outline, clock trees and placement to the release 1.1 layout. Every
+project check passed on both layouts (`runs/signoff_7.rst`). The final
+DEFs are release 1.1's (sha256 46a30fbe...) and the working tree's ECO
+layout (d14705f9...), byte for byte. The bench's new check, that the
+outputs hold while dem_out_valid is low, fails on the frozen RTL in 11 of
+its 12 runs (`runs/release_1p2.rst`). Later commits change only documents
+and run records.
+
+### Release 1.1 against 1.2
+
+| Figure | Release 1.1 (b3d4a43) | Release 1.2 (3383ef1) |
+|---|---|---|
+| Routed cells, without macros and fill | 37,983, 685,034 um2 | 38,020, 685,649 um2 |
+| Cells added by the ECO | none, the base | 37: 32 sg13g2_mux2_1, one sg13g2_inv_1, four sg13g2_buf_1 on valid_stage |
+| Cells moved, resized, removed | none | 0, 0, 0 |
+| Nets rerouted | none | 116 (102 changed their pins) |
+| Worst setup slack, func / capture / shift | 0.443 / 0.443 / 1.800 ns | 0.444 / 0.444 / 1.792 ns |
+| Worst hold slack, func / capture / shift | 0.078 / 0.078 / 0.068 ns | 0.078 / 0.078 / 0.068 ns |
+| Output registers' setup slack, func, slow / fast | 1.006 / 4.518 ns | 0.816 / 4.444 ns |
+| Output registers' hold slack, func, slow / fast | 0.811 / 0.297 ns | 0.960 / 0.338 ns |
+| Power, workload, typical corner | 54.557 mW | 54.589 mW |
+| Power by group: clock / sequential / combinational / macro | 10.798 / 23.251 / 7.541 / 12.967 mW | 10.800 / 23.241 / 7.582 / 12.967 mW |
+| Die | 1769.28 x 1179.36 um, 2,086,618 um2 | the same |
+
+The slacks are sign-off's over its corners; those of the output
+registers come from the views of each layout (`runs/eco_output_registers.txt`).
+`runs/release_1p2.rst` records how the ECO was shaped and what it did,
+`runs/signoff_7.rst` the clean-clone runs.
 
 ## Release 1.1
 
-This is release 1.1 of the block for chip integration. It lays out the
+Release 1.1 is the base of release 1.2, and make still builds it. It lays out the
 frozen netlist of release 1.0 again, with shared ties, new clock trees,
 setup repair only where a path fails, power recovery after global routing,
 and an outline derived from the recovered area. The RTL, the reference
@@ -32,7 +83,9 @@ checks passed, and every project check on the final layout passed
 (`runs/signoff_6.rst`). Its final DEF is the same file, byte for byte, as
 that of the first clean-clone run of release 1.1 (commit 81c6c3f,
 `runs/signoff_5.rst`), and every release 1.1 figure below is the same in
-both runs. Later commits change only documents and run records.
+both runs. The later commits add release 1.2 and leave every input of the
+base as it was; the clean clone of release 1.2 rebuilt the same release
+1.1 DEF and signed it off again (`runs/signoff_7.rst`).
 
 The specification's goal on die area now holds the release 1.1 outline,
 2,066,000 to 2,107,000 um2, where it held release 1.0's outline before
@@ -81,26 +134,28 @@ that only shift times for hold (specification, section Size).
 
 ## Targets and results
 
-The figures are release 1.1's. The port rows quote the per-mode timing
-reports of the same build (`runs/timing_func.txt`, `runs/timing_shift.txt`,
-`runs/timing_capture.txt`). The slow corner is 1.08 V, 125 C; the fast
+The figures are release 1.2's, from the ECO layout's sign-off. The port
+rows quote the per-mode timing reports of the same build
+(`runs/timing_eco_func.txt`, `runs/timing_eco_shift.txt`,
+`runs/timing_eco_capture.txt`); release 1.1's are in
+`runs/timing_func.txt` and its neighbours. The slow corner is 1.08 V, 125 C; the fast
 corner 1.32 V, -40 C; 5% OCV.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.443 / 0.443 / 1.800 ns |
+| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.444 / 0.444 / 1.792 ns |
 | Hold, slow and fast corners, all modes | slack >= 0 | 0.068 ns worst (shift, fast) |
 | Uncertainty | setup 3% of each period, hold 50 ps | in `sdc/clocks.tcl`; sign-off's sdc check passes |
 | Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.216 ns (slow, late derate) |
 | Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.252 ns (slow, late derate) |
 | Skew within each domain, every mode | <= 0.6 ns | 0.247 ns worst (clk_scan in shift); the trees' own 0.30 ns target is met by every clock in every mode |
 | Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 3.988 ns, hold slack 0.593 ns |
-| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.650 ns, hold slack 0.588 ns |
-| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.320 ns, hold slack 0.218 ns |
+| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.649 ns, hold slack 0.589 ns |
+| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.321 ns, hold slack 0.216 ns |
 | Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: setup slack 15.865 ns, hold slack 0.148 ns; test modes: 10.380 and 0.083 ns |
 | Scan in and out, every mode | 40% of clk_scan | setup slack 3.764 ns, hold slack 0.154 ns |
 | Weight loop, error pins to weight register | <= 5 clk_core cycles | 4 edges (`tests/weight_loop_depth.py`) |
-| Utilization of the final layout | 53% | 53.16% |
+| Utilization of the final layout | 53% | 53.19% |
 | Outline | 1.5:1, die area 2,066,000 to 2,107,000 um2 | 1769.28 x 1179.36 um die, 1.5002:1, 2,086,618 um2 |
 | Pin sides | converter west, demodulator east, ring and test north | all 134 port bits on their edge |
 | Routing layers | Metal1 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
@@ -109,7 +164,7 @@ corner 1.32 V, -40 C; 5% OCV.
 | Scan | full scan, 8 balanced chains | 5,893 scan flops in 8 chains of 736 and 737; the clock controllers' 10 flops are the only plain flops |
 | Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) |
 | DRC; LVS; router | clean | 0 markers; clean; 0 violations |
-| Size | planned 37,983 routed cells at L = 2 | 32,982 synthesized, 37,983 routed (`runs/cell_origins.txt`) |
+| Size | planned 37,983 routed cells at L = 2 | 37,983 routed in release 1.1 (`runs/cell_origins.txt`) and 38,020 in release 1.2; the ECO's synthesis of the patched RTL has 31,966 cells, the base's 32,982 |
 
 Each port row gives the worst slack over both corners and the modes that
 it names, from the per-mode reports. In shift every data port is held to
@@ -121,15 +176,18 @@ slack of each mode and corner agrees with sign-off's within 2 ps.
 
 ## Status
 
-Closed: every target of the specification is met at release 1.1, which
-make signoff and the release run sign off with SIGNOFF PASS; the clock
-trees meet the flow's own 0.30 ns skew in every mode at the slow corner; ties are shared,
-up to eight pins each, and no later repair splits them; the cells of the
+Closed: every target of the specification is met at release 1.1 and at
+release 1.2, both signed off with SIGNOFF PASS in make signoff and in
+their release runs; the clock trees meet the flow's own
+0.30 ns skew in every mode at the slow corner; ties are shared, up to
+eight pins each, and no later repair splits them; the cells of the
 layout are traced by origin and the power by group is measured for each
-recovery step. The ECO stage runs after detailed routing in every build;
-on this layout it found nothing to repair. RTL freeze is at commit
-6802f96, the last change to `rtl/`; any later functional change goes in
-as an ECO.
+recovery step. The ECO stage of the base flow runs after detailed
+routing in every build, and on this layout it found nothing to repair.
+RTL freeze is at commit 6802f96, the last change to `rtl/`. Release 1.2's
+change of function is an ECO with its own patches, script and sign-off
+configuration, and meets its own targets: 37 cells added against at most
+64, none moved or resized.
 
 Open or weak points, each with its record:
 
@@ -151,25 +209,40 @@ Open or weak points, each with its record:
   that share the tree flow, which is the scale of the build-to-build
   spread of these figures.
 - Three mutants of the general draw survive (27 of 30 caught, 26
-  needed) and one of the control draw (19 of 20). They are the cancel of
-  a sweep's last magnitude, which moves by one core cycle a boundary at
-  which the specification allows either outcome, a clock gate of the
-  weight-history bank, and two changes to the reader's clear and reset that show
-  only on dem_out_i and dem_out_q while dem_out_valid is low. The reasons
-  come from reading the RTL and from aimed runs, not from a proof
-  (`runs/signoff_4.rst`).
+  needed) and one of the control draw (19 of 20), in both releases. They
+  are the cancel of a sweep's last magnitude, which moves by one core
+  cycle a boundary at which the specification allows either outcome, a
+  clock gate of the weight-history bank, and two changes to the reader's
+  clear and reset that showed only on dem_out_i and dem_out_q while
+  dem_out_valid was low. In release 1.2 the hold blocks that path, and
+  no port shows those two. The reasons come from reading the RTL and
+  from aimed runs, not from a proof (`runs/signoff_4.rst`,
+  `runs/release_1p2.rst`).
+- The patched bench's new hold check is disarmed during scan shift, and
+  that path never runs, since the bench parks clk_scan while scan_en is
+  high. In the capture run release 1.1 passes the new checks too; the
+  frozen RTL fails the new check in 11 of the 12 runs, but in the capture
+  run only in its functional phase (`runs/release_1p2.rst`).
+- The ECO's synthesis prices wires, so its netlist, the reference of the
+  ECO's equivalence check, differs from the base synthesis across the
+  design (31,966 cells against 32,982). Only the cells in front of the
+  output registers enter the layout, and the equivalence check proves
+  the whole ECO layout against that netlist.
+- The ECO's power change (+0.03 mW) is inside the 0.19 mW spread seen
+  between builds, and the quieter inputs of the demodulator lie outside
+  the block, so the power gain that the change aims at is not measured.
 - The bench found that the first snapshot after the start of acquisition
   can begin one output later than the specification gave. The RTL is
   frozen and unchanged; the specification states the RTL's rule, and
   the bench checks both cases (`runs/bench_time.rst`).
 - The bench's twelve runs take 25 to 52 s together, depending on the
   load, against an aim of about 25 s (`runs/bench_time.rst`,
-  `runs/signoff_6.rst`).
+  `runs/signoff_6.rst`, `runs/signoff_7.rst`).
 - DRC ran without the density rules, since the block carries no metal
   fill, and the SRAM macros are black boxes to DRC and LVS. The IR drop
   rests on assumed chip TopMetal2 straps every 200 um, which the chip
   integrator must confirm (integration notes, section Supplies and IR drop).
-- Power (54.6 mW) comes from a simulation without cell delays, so glitch
+- Power (54.6 mW in both releases) comes from a simulation without cell delays, so glitch
   power is left out.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -184,11 +257,14 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through the sign-off command, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, and the four-state reset check. It ends with a line of checks passed and failed. |
+| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, and the four-state reset check. It ends with a line of checks passed and failed. |
 | `make synth`, `make place`, `make final` | Synthesis, and the layout flow to detailed placement or to the ECO round after detailed routing. Each stage is redone only when the content of its inputs changes. |
 | `make gds views` | The merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/`. |
 | `make timing-reports` | A timing report for each mode at the slow and fast corners from the views, in `build/reports/`, and their excerpts in `runs/`. |
-| `make signoff` | Rebuilds everything to GDS from a clean checkout, runs the whole sign-off, runs the project's own checks on the final layout, and writes the cells by origin (`runs/cell_origins.txt`) and the clock tree report (`runs/clock_tree.txt`). |
+| `make eco`, `make eco-gds eco-views` | Release 1.2: patches a copy of the RTL and bench, synthesizes it, runs the ECO on the routed release 1.1 database, and writes its GDS and views into `build/eco/`. |
+| `make eco-timing-reports` | The per-mode timing reports of the ECO layout, their excerpts `runs/timing_eco_MODE.txt`, and the slacks into the output registers before and after (`runs/eco_output_registers.txt`). |
+| `make eco-layout-image` | The layout picture of release 1.2 with the added cells marked (`doc/layout.png`). |
+| `make signoff` | Rebuilds everything to GDS from a clean checkout, release 1.1 and the release 1.2 ECO on it, runs the whole sign-off of each (`signoff/cuyahoga_ifc.toml`, `signoff/cuyahoga_ifc_eco.toml`), runs the project's own checks on both final layouts, and writes the cells by origin (`runs/cell_origins.txt`) and the clock tree report (`runs/clock_tree.txt`). |
 
 `build/` is a scratch folder; nothing in it is committed.
 
@@ -204,5 +280,6 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 | `sdc/` | Constraints by mode |
 | `flow/` | Layout flow, one Tcl script per stage |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configuration and the specification's limits |
+| `eco/` | The RTL and bench patches of release 1.2 |
+| `signoff/` | Sign-off configurations of both releases and the specification's limits |
 | `runs/` | Run table and run records |
