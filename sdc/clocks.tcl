@@ -1,16 +1,20 @@
 # Clock definitions
 
 # Periods in ns
-set clock_period(clk_core) 7.142
+# A grade's mode files set core_period before they read this file. Every
+# bound that follows clk_core, the crossing bound among them, derives from it.
+if {![info exists core_period]} {
+  set core_period 7.142
+}
+set clock_period(clk_core) $core_period
 set clock_period(clk_adc) 10.0
 set clock_period(clk_ring) 40.0
 set clock_period(clk_scan) 20.0
 
-# Setup uncertainty is 3% of each period, rounded up to the specification's figure
-set setup_uncertainty(clk_core) 0.215
-set setup_uncertainty(clk_adc) 0.30
-set setup_uncertainty(clk_ring) 1.20
-set setup_uncertainty(clk_scan) 0.60
+# Round setup uncertainty up to 3% of each period, to the picosecond
+foreach clock [array names clock_period] {
+  set setup_uncertainty($clock) [expr {ceil(30.0 * $clock_period($clock) - 1e-6) / 1000.0}]
+}
 
 # Create the clocks of this mode on their ports
 foreach clock $mode_clocks {

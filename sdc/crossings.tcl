@@ -2,7 +2,7 @@
 
 # One clk_core period, the shortest in the block, bounds every crossing, so
 # the bits of a Gray count or a held bank arrive within one cycle of either side
-set crossing_bound 7.142
+set crossing_bound $clock_period(clk_core)
 
 # Bound the crossings from one clock to another
 proc bound_crossing {launch capture} {
