@@ -30,7 +30,7 @@ set report [open $report_part w]
 # Read one mode's constraints and wires
 proc read_mode {mode} {
   cd $::project_dir
-  read_sdc sdc/$mode.sdc
+  read_sdc [mode_sdc $mode]
   set_propagated_clock [all_clocks]
   if {[info exists ::env(REPORT_SPEF)]} {
     read_spef $::env(REPORT_SPEF)

@@ -372,9 +372,13 @@ foreach quadrant {south_west south_east north_west north_east} {
 # The tree builder clocks the SRAMs well before the registers. Each SRAM
 # clock pin gets delay cells up to the earliest register of its tree, which
 # keeps the SRAMs' long input hold windows as easy to meet as the spread
-# allows.
+# allows. The clk_core pins stop macro_clock_advance short of it, which
+# the read registers gain and the address and write paths give up.
 foreach clock {clk_core clk_adc} {
   set target [earliest_arrival [register_pins $tree_sinks($clock)]]
+  if {$clock eq "clk_core"} {
+    set target [expr {$target - $macro_clock_advance}]
+  }
   foreach pin $tree_sinks($clock) {
     if {[is_macro_pin $pin]} {
       match_delay [string map {. _ / _} [get_full_name $pin]] $pin $pin $target
@@ -430,7 +434,7 @@ record_cells clock_tree hold_repair
 # Repair hold in shift as well
 # In shift every data port times against clk_scan with no hold margin
 # outside, which the flow's own constraints do not hold the inputs to.
-read_sdc $project_dir/sdc/shift.sdc
+read_sdc [mode_sdc shift]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

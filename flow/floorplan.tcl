@@ -41,6 +41,24 @@ set core_height [expr {round(($die_height_estimate - 2 * $core_margin_y) / $row_
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_width [expr {round(($die_aspect * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+
+# Take the die of another layout instead, where the settings name one
+# The macros and pins are placed from the die alone, so they come out
+# where that layout has them.
+if {$outline_def ne ""} {
+  set source [open $outline_def]
+  set text [read $source]
+  close $source
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]
+      || ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> width_units height_units]} {
+    error "no units or die area in $outline_def"
+  }
+  set die_width [expr {$width_units / double($def_units)}]
+  set die_height [expr {$height_units / double($def_units)}]
+  set core_width [expr {$die_width - 2 * $core_margin_x}]
+  set core_height [expr {$die_height - 2 * $core_margin_y}]
+  puts [format "die taken from %s" $outline_def]
+}
 puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 # Make the die and rows

@@ -17,10 +17,54 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Fix the first registers of some input ports beside their pins
+# The placer then draws the logic between pin and register to the pin,
+# and the registers are freed again for legalization.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pin_registers {}
+if {[llength $pin_register_ports]} {
+  set register_ports [get_ports $pin_register_ports]
+} else {
+  set register_ports {}
+}
+foreach port $register_ports {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set inset [expr {round($pin_register_inset * $dbu)}]
+  set offset 0
+  foreach end [get_fanout -from $port -endpoints_only -flat] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+    if {[$inst isFixed] || [lsearch -exact $pin_registers $inst] >= 0} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset - $width) - $offset}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $row_height)}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend pin_registers $inst
+    incr offset $width
+  }
+}
+if {[llength $pin_registers]} {
+  puts "fixed [llength $pin_registers] registers beside the pins of $pin_register_ports"
+}
+
 # Spread the cells with room for routing
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
   -clock ${min_clock_layer}-${max_clock_layer}
 global_placement -density $place_density -routability_driven -timing_driven
+foreach inst $pin_registers {
+  $inst setPlacementStatus PLACED
+}
 
 record_cells global_place global_placement
 save_stage global_place

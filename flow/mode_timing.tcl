@@ -106,6 +106,39 @@ foreach {name direction ports} $interfaces {
 }
 puts $report ""
 
+# Summarize the worst path of some groups inside the block
+# The clock gate group holds the enable check at every functional gate.
+set macro_cells {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] in [list $bulk_macro $snapshot_macro]} {
+    lappend macro_cells $cell
+  }
+}
+set inner_groups [list \
+  "clock gate enable" to [get_pins -quiet $functional_gate_pattern/GATE] \
+  "SRAM read" through [get_pins -of_objects $macro_cells -filter "direction == output"] \
+  "SRAM write" to [get_pins -of_objects $macro_cells -filter "direction == input && !is_clock"] \
+  "Farrow filter" from [get_cells -quiet u_farrow.*] \
+  "error input" from [get_ports dem_err_*]]
+puts "timing $mode $corner: inner paths"
+puts $report [format "%-20s %-6s %9s  %s" group check slack path]
+foreach {name direction objects} $inner_groups {
+  foreach {check delay} {setup max hold min} {
+    set path ""
+    if {[llength $objects]} {
+      set path [lindex [find_timing_paths -$direction $objects -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    }
+    if {$path eq ""} {
+      puts $report [format "%-20s %-6s %9s  %s" $name $check none "no timed path"]
+      continue
+    }
+    puts $report [format "%-20s %-6s %9.4f  %s -> %s" $name $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+puts $report ""
+
 # Report the clocks and their insertion
 puts "timing $mode $corner: clocks"
 puts $report "== Clocks"

@@ -358,11 +358,13 @@ puts "stitched $flop_count flops into $scan_chain_count chains of [lsort -unique
 record_cells scan_stitch chains
 
 # Share tie cells among nearby constant pins
-# Every constant pin of a polarity is pooled, the SRAM pins and the lockup
-# latch resets among them, and grouped by location: at most tie_fanout pins
-# within tie_span, each group with a tie cell of its own. The router's
-# repair would give every SRAM pin a tie of its own, so the new nets are
-# held with dont_touch to the end of the flow.
+# Every constant pin of a polarity is pooled, the lockup latch resets among
+# them, and grouped by location: at most tie_fanout pins within tie_span,
+# each group with a tie cell of its own. The SRAM pins join these pools,
+# or, where macro_tie_span is set, each macro's pins form pools of their
+# own grouped within that span. The router's repair would give every SRAM
+# pin a tie of its own, so the new nets are held with dont_touch to the end
+# of the flow.
 set pools [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -378,7 +380,12 @@ foreach inst [$block getInsts] {
     foreach iterm [$net getITerms] {
       if {$iterm ne $output} {
         lassign [$iterm getAvgXY] found x y
-        dict lappend pools $master_name [list $iterm $x $y]
+        set pool $master_name
+        # Pool each macro's pins apart where the settings give them a span
+        if {$macro_tie_span ne "" && [[[$iterm getInst] getMaster] isBlock]} {
+          set pool [list $master_name [[$iterm getInst] getName]]
+        }
+        dict lappend pools $pool [list $iterm $x $y]
       }
     }
     odb::dbNet_destroy $net
@@ -422,10 +429,11 @@ proc clear_location {x y width height} {
 # Group each pool around seeds in serpentine order
 # A seed takes its nearest free pins from the buckets around it while the
 # group stays within the span.
-set span [expr {round($tie_span * $dbu)}]
 set ties_made 0
-dict for {master_name pins} $pools {
+dict for {pool pins} $pools {
+  set master_name [lindex $pool 0]
   set master [$db findMaster $master_name]
+  set span [expr {round(([llength $pool] > 1 ? $macro_tie_span : $tie_span) * $dbu)}]
   set keyed {}
   set buckets [dict create]
   for {set index 0} {$index < [llength $pins]} {incr index} {

@@ -50,6 +50,11 @@ proc flow_path {name default} {
 }
 set netlist [flow_path FLOW_NETLIST $project_dir/build/synth/cuyahoga_ifc.v]
 set flow_sdc [flow_path FLOW_SDC $project_dir/sdc/func.sdc]
+# Constraints of a mode are sdc/MODE.sdc, or sdc/MODE_GRADE.sdc for a grade
+set mode_sdc_suffix ""
+proc mode_sdc {mode} {
+  return $::project_dir/sdc/$mode$::mode_sdc_suffix.sdc
+}
 set results_dir [flow_path FLOW_RESULTS $project_dir/build/flow]
 file mkdir $results_dir
 
@@ -70,6 +75,10 @@ set tie_fanout $fanout_limit
 # Eight A_BM pins of an SRAM edge (11.24 um apart) span 79 um, as do the
 # eight nearest flop resets around nine pins in ten of the placed core.
 set tie_span 80.0
+
+# Span of the ties of each macro's own constant pins
+# Empty, the macros' constant pins join the pools of the logic.
+set macro_tie_span ""
 
 # Routing layers
 # TopMetal2 belongs to the chip grid.
@@ -113,6 +122,10 @@ set repair_allowance 1.0386
 set final_growth 1.0302
 set core_margin_x 10.08
 set core_margin_y 11.34
+
+# Outline of another layout to take the die from, in place of the netlist's
+# area, so that a grade takes the block's place in the chip
+set outline_def ""
 
 # Macro placement
 # Both macro types have every pin on their south edge in R0, so MX turns
@@ -186,6 +199,12 @@ set scan_out_prefix scan_out
 # Placement
 set place_density 0.60
 
+# Registers held beside their input pins through global placement
+# Each register that the named input ports reach first stands this far
+# inside the core from its pin, in the pin's row.
+set pin_register_ports {}
+set pin_register_inset 10.0
+
 # Clock tree
 # The kit's fanout limit holds inside the trees too, so a leaf cluster
 # takes eight sinks at most. Eight neighbouring registers span about
@@ -227,6 +246,11 @@ set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_match_tolerance 0.02
 
+# Advance of the clk_core clock pins of the macros
+# The macros' clock pins are delayed up to this much before the earliest
+# register of their tree.
+set macro_clock_advance 0.0
+
 # Timing repair
 # The SRAMs' hold windows need the larger hold margin.
 set hold_margin 0.10
@@ -246,3 +270,9 @@ set antenna_diode sg13g2_antennanp
 # Fill
 # Decap cells break rule M1.b next to the rails, so only plain fill is used.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Grade
+# A grade of the block reads its own settings over these.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $project_dir/flow/grade_$::env(FLOW_GRADE).tcl
+}

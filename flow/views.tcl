@@ -9,7 +9,7 @@ switch $step {
   abstract {
 
     # Write the abstract and the netlist
-    open_stage eco $project_dir/sdc/func.sdc slow
+    open_stage eco [mode_sdc func] slow
     write_abstract_lef $views_dir/$design_name.lef
     write_verilog $views_dir/$design_name.v
     puts "wrote $views_dir/$design_name.lef and $design_name.v"
@@ -58,7 +58,7 @@ switch $step {
       read_spef -corner $corner $views_dir/${design_name}_$corner.spef
     }
     set clock_tree_built 1
-    read_sdc $project_dir/sdc/$mode.sdc
+    read_sdc [mode_sdc $mode]
     set_propagated_clock [all_clocks]
 
     # Write the constraints of the mode without the driving cells

@@ -50,7 +50,11 @@ set skew_limit 0.6
 
 # Target of the layout flow's trees
 # The trees are built to a tighter skew than the limit, at the slow corner.
+# Where the settings advance the clk_core pins of the SRAMs, the registers
+# keep that target and the trees that reach those pins may spread by the
+# advance more.
 set tree_skew_target $cts_max_skew
+set tree_macro_advance $macro_clock_advance
 set tree_corner slow
 set required_clocks(func) {clk_core clk_adc clk_ring}
 set required_clocks(capture) {clk_core clk_adc clk_scan}
@@ -189,6 +193,7 @@ foreach pin $unclocked {
 # counted as skew: the uncertainty already holds the variation.
 set failures 0
 set rows {}
+set advance_notes {}
 foreach corner $corners {
   foreach clock $required_clocks($mode) {
     if {![info exists arrival([list $corner $clock])]} {
@@ -222,7 +227,20 @@ foreach key [lsort [array names arrival]] {
   }
   set tree_verdict -
   if {$corner eq $tree_corner} {
-    if {$skew <= $tree_skew_target} {
+    set register_times {}
+    foreach sink $sorted {
+      lassign $sink late early pin
+      if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] ni [list $bulk_macro $snapshot_macro]} {
+        lappend register_times $late
+      }
+    }
+    set register_skew [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+    set advance [expr {$clock in {clk_core clk_scan} ? $tree_macro_advance : 0.0}]
+    if {$advance > 0} {
+      lappend advance_notes [format "%s %s %s: registers spread %.3f ns against %.2f, all sinks %.3f ns against %.2f" \
+        $mode $corner $clock $register_skew $tree_skew_target $skew [expr {$tree_skew_target + $advance}]]
+    }
+    if {$register_skew <= $tree_skew_target && $skew <= $tree_skew_target + $advance} {
       set tree_verdict pass
     } else {
       set tree_verdict FAIL
@@ -236,6 +254,12 @@ foreach key [lsort [array names arrival]] {
 puts ""
 puts "limits: insertion $insertion_limit ns on $insertion_clocks in $insertion_modes, skew $skew_limit ns, $parasitics parasitics"
 puts "tree target: skew $tree_skew_target ns at the $tree_corner corner"
+if {$tree_macro_advance > 0} {
+  puts "tree target with the SRAM clock pins advanced by up to $tree_macro_advance ns:"
+  foreach note $advance_notes {
+    puts "  $note"
+  }
+}
 
 if {$failures} {
   puts "CLOCK INSERTION FAIL: $failures figures over their limits in $mode"

@@ -366,6 +366,130 @@ check "scan chains" [expr {$chains_ok && [llength $lengths] == $scan_chain_count
   && $chained == [llength $scan_flops]}] \
   "[llength $lengths] chains of [lsort -unique -integer $lengths] flops, $chained of [llength $scan_flops] scan flops chained"
 
+# Compare with the reference layout
+# The reference goes into a database of its own, so that both layouts pass
+# through the same DEF reader and compare in database units.
+proc die_units {block} {
+  set die [$block getDieArea]
+  return "[$die xMin] [$die yMin] [$die xMax] [$die yMax] at [$block getDbUnitsPerMicron] per um"
+}
+proc macro_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set places [$inst getName] "[$inst getOrient] at [$inst getLocation]"
+    }
+  }
+  return $places
+}
+proc pin_places {block supply} {
+  set die [$block getDieArea]
+  set places [dict create]
+  foreach bterm [$block getBTerms] {
+    if {([$bterm getSigType] in {POWER GROUND}) != $supply} {
+      continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+    if {![llength $shapes]} {
+      dict set places [$bterm getName] unplaced
+      continue
+    }
+    set bounds [$bterm getBBox]
+    if {[$bounds xMin] == [$die xMin]} {
+      set edge west
+    } elseif {[$bounds xMax] == [$die xMax]} {
+      set edge east
+    } elseif {[$bounds yMax] == [$die yMax]} {
+      set edge north
+    } elseif {[$bounds yMin] == [$die yMin]} {
+      set edge south
+    } else {
+      set edge inside
+    }
+    dict set places [$bterm getName] "$edge [join [lsort $shapes] {, }]"
+  }
+  return $places
+}
+proc compare_pins {name places reference} {
+  set differ {}
+  foreach port [lsort -dictionary -unique [concat [dict keys $places] [dict keys $reference]]] {
+    if {![dict exists $reference $port]} {
+      lappend differ "$port missing from the reference"
+    } elseif {![dict exists $places $port]} {
+      lappend differ "$port missing from the layout"
+    } elseif {[dict get $places $port] ne [dict get $reference $port]} {
+      lappend differ "$port [dict get $places $port], reference [dict get $reference $port]"
+    }
+  }
+  set detail "[dict size $places] ports, [dict size $reference] in the reference, [llength $differ] differ"
+  if {[llength $differ]} {
+    append detail ": [join [lrange $differ 0 2] {; }]"
+  }
+  check $name [expr {[dict size $reference] > 0 && ![llength $differ]}] $detail
+}
+if {[info exists ::env(FLOORPLAN_REFERENCE)]} {
+  set reference_file $::env(FLOORPLAN_REFERENCE)
+  puts "comparing with $reference_file"
+
+  # Read the reference into its own database
+  set reference_block NULL
+  set read_error "no such file"
+  if {[file readable $reference_file]} {
+    set reference_db [odb::dbDatabase_create]
+    foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
+      odb::read_lef $reference_db $lef
+    }
+    if {![catch {odb::read_def [$reference_db getTech] $reference_file} read_error]} {
+      set read_error "no design in it"
+      if {[$reference_db getChip] ne "NULL"} {
+        set reference_block [[$reference_db getChip] getBlock]
+      }
+    }
+  }
+
+  if {$reference_block eq "NULL"} {
+    check "reference layout" 0 "can't read $reference_file: $read_error"
+  } else {
+    # Compare the die
+    set die [die_units $block]
+    set reference_die [die_units $reference_block]
+    check "reference die" [expr {$die eq $reference_die}] "{$die}, reference {$reference_die}"
+
+    # Compare each macro by instance name
+    set places [macro_places $block]
+    set reference_places [macro_places $reference_block]
+    foreach name [lsort -unique [concat [dict keys $places] [dict keys $reference_places]]] {
+      if {![dict exists $reference_places $name]} {
+        check "reference macro $name" 0 "[dict get $places $name], missing from the reference"
+      } elseif {![dict exists $places $name]} {
+        check "reference macro $name" 0 "missing, reference [dict get $reference_places $name]"
+      } else {
+        set place [dict get $places $name]
+        set reference_place [dict get $reference_places $name]
+        check "reference macro $name" [expr {$place eq $reference_place}] "$place, reference $reference_place"
+      }
+    }
+
+    # Compare every signal port by name
+    compare_pins "reference pins" [pin_places $block 0] [pin_places $reference_block 0]
+
+    # Compare the supply ports where the reference has its grid
+    # A floorplan is written before the power grid and has no supply ports,
+    # so they are compared only against a later layout.
+    set reference_supply [pin_places $reference_block 1]
+    if {[dict size $reference_supply]} {
+      compare_pins "reference supply pins" [pin_places $block 1] $reference_supply
+    } else {
+      puts "supply pins not compared: the reference has no power grid"
+    }
+  }
+}
+
 # Close with the verdict
 puts "floorplan_check: $passed passed, $failed failed"
 if {$failed} {

@@ -4,7 +4,7 @@
 module ifc_clock_controller_tb;
 
   // Clock periods and test protocol limits
-  localparam real CORE_PERIOD = 7.142;
+  localparam real CORE_PERIOD_DEFAULT = 7.142;
   localparam real ADC_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 20.0;
   localparam real CORE_OFFSET = 1.3;
@@ -24,6 +24,12 @@ module ifc_clock_controller_tb;
   logic test_capture_adc = 1'b0;
   logic clk_core_out;
   logic clk_adc_out;
+
+  // clk_core period, and the period that the checks expect
+  // +core_expect_ns sets only the expectation, so that a run can be seen to
+  // fail when the two differ.
+  real core_period = CORE_PERIOD_DEFAULT;
+  real core_expect;
 
   ifc_clock_controller u_occ_core (
     .clk_fast(clk_core),
@@ -48,9 +54,9 @@ module ifc_clock_controller_tb;
     #(CORE_OFFSET);
     forever begin
       clk_core = 1'b1;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       clk_core = 1'b0;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
     end
   end
 
@@ -66,6 +72,7 @@ module ifc_clock_controller_tb;
 
   // Edge records of both controller outputs
   real period [2];
+  real expected_period [2];
   string unit_name [2];
   logic checking = 1'b0;
   string mode = "func";
@@ -134,7 +141,7 @@ module ifc_clock_controller_tb;
         if (width < low_min[unit]) begin
           low_min[unit] = width;
         end
-        if (width < period[unit] / 2.0 - 0.001) begin
+        if (width < expected_period[unit] / 2.0 - 0.001) begin
           fail($sformatf("%s low for only %0.3f ns", unit_name[unit], width));
         end
       end
@@ -170,7 +177,7 @@ module ifc_clock_controller_tb;
         if (width < high_min[unit]) begin
           high_min[unit] = width;
         end
-        if (width < period[unit] / 2.0 - 0.001) begin
+        if (width < expected_period[unit] / 2.0 - 0.001) begin
           fail($sformatf("%s high for only %0.3f ns", unit_name[unit], width));
         end
       end
@@ -290,7 +297,7 @@ module ifc_clock_controller_tb;
         if (window_first[unit] > delay_max[unit]) begin
           delay_max[unit] = window_first[unit];
         end
-        if (window_spacing[unit] < period[unit] - 0.001 || window_spacing[unit] > period[unit] + 0.001) begin
+        if (window_spacing[unit] < expected_period[unit] - 0.001 || window_spacing[unit] > expected_period[unit] + 0.001) begin
           fail($sformatf("%s pulses %0.3f ns apart", unit_name[unit], window_spacing[unit]));
         end
       end
@@ -321,7 +328,7 @@ module ifc_clock_controller_tb;
         fail($sformatf("%s passed %0d of %0d shift pulses", unit_name[unit],
                        shift_rises[unit], shift_expected));
       end
-      if (func_spacing_min[unit] < period[unit] - 0.001 || func_spacing_max[unit] > period[unit] + 0.001) begin
+      if (func_spacing_min[unit] < expected_period[unit] - 0.001 || func_spacing_max[unit] > expected_period[unit] + 0.001) begin
         fail($sformatf("%s functional period out of range", unit_name[unit]));
       end
     end
@@ -330,13 +337,26 @@ module ifc_clock_controller_tb;
   // Stimulus
   initial begin
     string rows [$];
-    period[CORE] = CORE_PERIOD;
+    void'($value$plusargs("core_period_ns=%f", core_period));
+    core_expect = core_period;
+    void'($value$plusargs("core_expect_ns=%f", core_expect));
+    if (!(core_period > 0.0) || !(core_expect > 0.0)) begin
+      $fatal(1, "clk_core period %0.3f ns and expected period %0.3f ns must be positive",
+             core_period, core_expect);
+    end
+    period[CORE] = core_period;
     period[ADC] = ADC_PERIOD;
+    expected_period[CORE] = core_expect;
+    expected_period[ADC] = ADC_PERIOD;
     unit_name[CORE] = "core";
     unit_name[ADC] = "adc";
 
     $display("Clock controller simulation: clk_core %0.3f ns, clk_adc %0.3f ns, clk_scan %0.3f ns",
-             CORE_PERIOD, ADC_PERIOD, SCAN_PERIOD);
+             core_period, ADC_PERIOD, SCAN_PERIOD);
+    if (core_expect != core_period) begin
+      $display("Checks expect clk_core at %0.3f ns (+core_expect_ns), not at its %0.3f ns",
+               core_expect, core_period);
+    end
     $display("Protocol: clk_scan low %0.1f ns before and after each scan_en change, capture window %0.1f ns",
              QUIET, CAPTURE_WINDOW);
 
