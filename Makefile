@@ -5,14 +5,32 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := cuyahoga_ifc
-BUILD := build
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+BASE_BUILD := build
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# A grade of the block (make GRADE=156 TARGET) builds the patched sources of
+# release 1.2 at its own clk_core period, in a folder of its own, with its
+# own constraints, layout settings and sign-off configuration. Without
+# GRADE, make builds the block itself.
+GRADE ?=
+GRADE_TAG := $(if $(GRADE),_$(GRADE))
+ifeq ($(GRADE),)
+unexport FLOW_GRADE
+BUILD := $(BASE_BUILD)
+DESIGN_FILE := design.json
+RTL_FILES := $(BASE_RTL_FILES)
+else
+BUILD := $(BASE_BUILD)/grade_$(GRADE)
+DESIGN_FILE := $(BUILD)/src/design.json
+export FLOW_GRADE := $(GRADE)
+endif
+SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_TAG).toml
 
 # Constraints by mode, and the one that synthesis and layout repair read
-MODE_SDC := sdc/func.sdc sdc/shift.sdc sdc/capture.sdc
-FLOW_SDC := sdc/flow.sdc
-SDC_PARTS := sdc/clocks.tcl sdc/interfaces.tcl sdc/crossings.tcl /opt/signoff/sdc.tcl
+MODE_SDC := $(foreach mode,func shift capture,sdc/$(mode)$(GRADE_TAG).sdc)
+FLOW_SDC := sdc/flow$(GRADE_TAG).sdc
+SDC_PARTS := sdc/clocks.tcl sdc/interfaces.tcl sdc/crossings.tcl /opt/signoff/sdc.tcl \
+  $(if $(GRADE),sdc/period$(GRADE_TAG).tcl)
 
 SYNTH_DIR := $(BUILD)/synth
 VIEWS_DIR := $(BUILD)/views
@@ -32,16 +50,26 @@ FORCE:
 # Release 1.2 is an ECO on the routed release 1.1 layout. Its RTL and
 # bench changes are patches in eco/, applied to a copy of the frozen
 # sources, so that the frozen design still builds the base.
-ECO_DIR := $(BUILD)/eco
+ECO_DIR := $(BASE_BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SOURCES)/design.json
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(BASE_RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+# The grade's sources are those of release 1.2, and its design file gives
+# clk_core the period of the grade's constraints
+ifneq ($(GRADE),)
+RTL_FILES := $(ECO_RTL_FILES)
+CORE_PERIOD := $(shell sed -n 's/^set core_period //p' sdc/period$(GRADE_TAG).tcl)
+$(DESIGN_FILE): $(ECO_DESIGN) sdc/period$(GRADE_TAG).tcl flow/grade_design.py
+	mkdir -p $(dir $@)
+	python3 flow/grade_design.py $(ECO_DESIGN) sdc/period$(GRADE_TAG).tcl $@
+endif
 
 include tools/tools.mk
 -include tools/layout.mk
@@ -52,7 +80,7 @@ floorplan place cts route gds views timing-reports: | tools/layout.mk
 
 # Copy the frozen RTL and bench, and patch the copy
 eco-sources: $(ECO_DESIGN)
-$(ECO_DESIGN): design.json $(RTL_FILES) tb/cuyahoga_ifc_tb.sv $(ECO_PATCHES) flow/eco_design.py
+$(ECO_DESIGN): design.json $(BASE_RTL_FILES) tb/cuyahoga_ifc_tb.sv $(ECO_PATCHES) flow/eco_design.py
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
@@ -79,18 +107,22 @@ $(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/final.gds
 	cp $< $@
 
 # Feed points of the supplies where the chip's straps cross the block's
-signoff/$(TOP).power.toml: $(FLOW_DIR)/final.def flow/feed_points.py
+POWER_CONFIG := signoff/$(TOP)$(GRADE_TAG).power.toml
+$(POWER_CONFIG): $(FLOW_DIR)/final.def flow/feed_points.py
 	python3 flow/feed_points.py $< $@
 
 # Testbench against the RTL
-bench:
+bench: $(DESIGN_FILE)
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff_bench
 
 # Whole sign-off from a rebuilt layout, of release 1.1 and then of the
 # release 1.2 ECO on it, then the project's own checks on both, each of
 # which runs even when an earlier one fails, the table of the base
-# layout's cells by origin and the report of its clock trees
-signoff: gds views timing-reports signoff/$(TOP).power.toml eco-gds eco-views eco-timing-reports
+# layout's cells by origin and the report of its clock trees, and then
+# the same for each grade
+ifeq ($(GRADE),)
+GRADES := 156
+signoff: gds views timing-reports $(POWER_CONFIG) eco-gds eco-views eco-timing-reports
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco || status=1; \
@@ -98,12 +130,29 @@ signoff: gds views timing-reports signoff/$(TOP).power.toml eco-gds eco-views ec
 	$(MAKE) eco-layout-checks || status=1; \
 	$(MAKE) cell-origins || status=1; \
 	$(MAKE) clock-tree-report || status=1; \
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff || status=1; done; \
 	exit $$status
+else
+signoff: gds views timing-reports $(POWER_CONFIG)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	$(MAKE) cell-origins || status=1; \
+	$(MAKE) clock-tree-report || status=1; \
+	$(MAKE) tie-report || status=1; \
+	exit $$status
+endif
+
+# Ties of the macros' constant pins on release 1.2 and on a grade
+tie-report: runs/macro_ties$(GRADE_TAG).txt
+runs/macro_ties$(GRADE_TAG).txt: $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def flow/tie_report.tcl
+	REPORT_FILE=$@ REPORT_LAYOUTS="release_1.2 $(ECO_FLOW_DIR)/final.def grade_$(GRADE) $(FLOW_DIR)/final.def" \
+	  openroad -no_splash -exit flow/tie_report.tcl
 
 # Cells of the final layout by the layout step that made them, from the
 # cell lists that each step records
 cell-origins: $(FLOW_DIR)/final.def
-	python3 flow/cell_origins.py $(FLOW_DIR)/cells $(FLOW_DIR)/final.def runs/cell_origins.txt
+	python3 flow/cell_origins.py $(FLOW_DIR)/cells $(FLOW_DIR)/final.def runs/cell_origins$(GRADE_TAG).txt
 
 # Project checks on the final layout: floorplan and chains of the placed
 # layout, scan shift, four-state and weight-loop depth on the routed
@@ -114,13 +163,16 @@ cell-origins: $(FLOW_DIR)/final.def
 FINAL_DEF = $(FLOW_DIR)/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final.v
 CLOCK_MODES := func capture shift
-layout-checks: $(PLACED_DEF) $(FINAL_DEF) $(FINAL_NETLIST) $(VIEW_FILES)
+layout-checks: $(PLACED_DEF) $(FINAL_DEF) $(FINAL_NETLIST) $(VIEW_FILES) $(FLOORPLAN_REFERENCE)
 layout-checks: CHECK_PLACED = $(PLACED_DEF)
 layout-checks: CHECK_DEF = $(FINAL_DEF)
 layout-checks: CHECK_NETLIST = $(FINAL_NETLIST)
 layout-checks: CHECK_VIEWS = $(VIEWS_DIR)
 layout-checks: CHECK_CLOCK_DIR = $(BUILD)/clock
-layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion.txt
+layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion$(GRADE_TAG).txt
+layout-checks: CHECK_REFERENCE = $(FLOORPLAN_REFERENCE)
+layout-checks: CHECK_CONTROLLER = tests/controller/run.sh \
+  $(if $(GRADE),--core-period $(CORE_PERIOD) --output runs/controller_sim$(GRADE_TAG).txt)
 eco-layout-checks: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_VIEW_FILES)
 eco-layout-checks: CHECK_PLACED =
 eco-layout-checks: CHECK_DEF = $(ECO_FLOW_DIR)/final.def
@@ -128,10 +180,16 @@ eco-layout-checks: CHECK_NETLIST = $(ECO_FLOW_DIR)/final.v
 eco-layout-checks: CHECK_VIEWS = $(ECO_VIEWS_DIR)
 eco-layout-checks: CHECK_CLOCK_DIR = $(ECO_DIR)/clock
 eco-layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion_eco.txt
+eco-layout-checks: CHECK_REFERENCE =
+eco-layout-checks: CHECK_CONTROLLER =
 layout-checks eco-layout-checks:
 	@failed=""; \
 	if [ -n "$(CHECK_PLACED)" ]; then \
-	  PLACED_DEF=$(CHECK_PLACED) openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
+	  PLACED_DEF=$(CHECK_PLACED) $(if $(CHECK_REFERENCE),FLOORPLAN_REFERENCE=$(CHECK_REFERENCE)) \
+	    openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
+	fi; \
+	if [ -n "$(CHECK_CONTROLLER)" ]; then \
+	  $(CHECK_CONTROLLER) || failed="$$failed controller"; \
 	fi; \
 	tests/scan_shift.sh $(CHECK_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
 	tests/four_state.sh --netlist $(CHECK_NETLIST) || failed="$$failed four_state"; \
@@ -140,7 +198,7 @@ layout-checks eco-layout-checks:
 	echo "# Clock insertion and skew of the final layout, written by make $@ (tests/clock_insertion.tcl)" \
 	  > $(CHECK_CLOCK_RECORD); \
 	for mode in $(CLOCK_MODES); do \
-	  CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=sdc/$$mode.sdc CLOCK_MODE=$$mode \
+	  CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=sdc/$${mode}$(GRADE_TAG).sdc CLOCK_MODE=$$mode \
 	    CLOCK_SPEF_SLOW=$(CHECK_VIEWS)/$(TOP)_slow.spef CLOCK_SPEF_FAST=$(CHECK_VIEWS)/$(TOP)_fast.spef \
 	    CLOCK_CSV=$(CHECK_CLOCK_DIR)/clock_insertion_$$mode.csv \
 	    openroad -no_splash -exit tests/clock_insertion.tcl > $(CHECK_CLOCK_DIR)/$$mode.log 2>&1 \
@@ -155,7 +213,8 @@ layout-checks eco-layout-checks:
 # them: bench, the patched bench of release 1.2, the flow through
 # placement, equivalence of its last netlist, the constraints on the
 # placed layout, and the four-state reset check
-CI_CHECKS := ci-bench ci-eco-bench synth equiv place equiv-layout ci-early floorplan-check ci-four-state
+CI_CHECKS := ci-bench ci-eco-bench synth equiv place equiv-layout ci-early floorplan-check ci-four-state \
+  grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 ci-bench:
@@ -171,6 +230,13 @@ ci-early: $(EARLY_INPUT)
 ci-four-state:
 	tests/four_state.sh
 
+# The grade's bench at its own period, its flow through placement with
+# equivalence and the early sign-off, and its floorplan against the block's
+grade-bench grade-place grade-equiv-layout grade-floorplan-check: grade-%:
+	$(MAKE) --no-print-directory GRADE=156 $*
+grade-early:
+	$(MAKE) --no-print-directory GRADE=156 ci-early
+
 # Run every check, count them, and fail when one fails
 ci:
 	@passed=0; failed=0; \
@@ -182,7 +248,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-bench ci-early ci-four-state cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench
+.PHONY: ci-bench ci-early ci-four-state cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
+  grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check tie-report
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_ci $(BUILD)/signoff_early

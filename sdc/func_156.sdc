@@ -1,0 +1,4 @@
+# Functional mode of the 156.25 MHz grade
+
+source sdc/period_156.tcl
+source sdc/func.sdc
