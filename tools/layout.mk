@@ -2,7 +2,22 @@
 
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 FLOW_DIR := $(BUILD)/flow
-LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl
+LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+
+# A grade takes its die from the block's floorplan, which the block's own
+# build keeps up to date
+ifneq ($(GRADE),)
+OUTLINE_DEF := $(BASE_BUILD)/flow/floorplan.def
+floorplan_inputs := $(OUTLINE_DEF)
+$(OUTLINE_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE= $(BASE_BUILD)/flow/floorplan.odb
+
+# The floorplan check holds a grade's die, macros and pins, supplies
+# included, to the block's placed layout
+FLOORPLAN_REFERENCE := $(BASE_BUILD)/flow/placed.def
+$(FLOORPLAN_REFERENCE): FORCE
+	$(MAKE) --no-print-directory GRADE= $(FLOORPLAN_REFERENCE)
+endif
 PLACED_DEF := $(FLOW_DIR)/placed.def
 LAYOUT_NETLIST := $(FLOW_DIR)/placed.v
 
@@ -17,8 +32,8 @@ endef
 # and the previous signature, and a database rebuilt when that changes
 # $(call layout_stage,NAME,PREVIOUS)
 define layout_stage
-$(FLOW_DIR)/$1.sig: $(if $2,$(FLOW_DIR)/$2.sig,$(SYNTH_NETLIST)) FORCE
-	@$$(call signature,$$@,flow/$1.tcl $(LAYOUT_SETTINGS) $(if $2,$(FLOW_DIR)/$2.sig,$(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_PARTS)),$(LAYOUT_VERSION))
+$(FLOW_DIR)/$1.sig: $(if $2,$(FLOW_DIR)/$2.sig,$(SYNTH_NETLIST)) $($1_inputs) FORCE
+	@$$(call signature,$$@,flow/$1.tcl $(LAYOUT_SETTINGS) $($1_inputs) $(if $2,$(FLOW_DIR)/$2.sig,$(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_PARTS)),$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/$1.odb: $(FLOW_DIR)/$1.sig | $(if $2,$(FLOW_DIR)/$2.odb)
 	rm -f $$@
@@ -40,7 +55,9 @@ $(eval $(call layout_stage,detail_route,fill))
 $(eval $(call layout_stage,eco,detail_route))
 
 # Output hold ECO of release 1.2 on the routed release 1.1 layout, which
-# writes its database, DEF and netlist into a flow folder of its own
+# writes its database, DEF and netlist into a flow folder of its own. A
+# grade's build leaves it to the block's.
+ifeq ($(GRADE),)
 $(ECO_FLOW_DIR)/eco.sig: $(FLOW_DIR)/eco.sig $(ECO_SYNTH_NETLIST) FORCE
 	@$(call signature,$@,flow/eco_output_hold.tcl $(LAYOUT_SETTINGS) $(FLOW_DIR)/eco.sig $(ECO_SYNTH_NETLIST),$(LAYOUT_VERSION))
 
@@ -55,6 +72,10 @@ $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(ECO_FLOW_DIR)/eco.odb
 
 eco: $(ECO_FLOW_DIR)/eco.odb
 eco-views: $(ECO_VIEWS_DIR)/$(TOP).gds $(ECO_VIEW_FILES)
+else
+$(ECO_FLOW_DIR)/final.def: FORCE
+	$(MAKE) --no-print-directory GRADE= $@
+endif
 
 floorplan: $(FLOW_DIR)/power_grid.odb
 place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/placed_func.rpt
@@ -101,7 +122,7 @@ $(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef) &: $1/final.def flow/
 	@for file in $(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef); do test -f $$$$file; done
 
 # Read each mode on the final layout and write it out whole
-$(foreach mode,$(VIEW_MODES),$2/$(TOP)_$(mode).sdc): $2/$(TOP)_%.sdc: sdc/%.sdc $(SDC_PARTS) $1/eco.odb \
+$(foreach mode,$(VIEW_MODES),$2/$(TOP)_$(mode).sdc): $2/$(TOP)_%.sdc: sdc/%$(GRADE_TAG).sdc $(SDC_PARTS) $1/eco.odb \
   $(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef) flow/views.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
 	VIEW_STEP=constraints VIEW_MODE=$$* VIEWS_DIR=$2 FLOW_RESULTS=$1 \
@@ -130,25 +151,28 @@ $(eval $(call view_rules,$(FLOW_DIR),$(VIEWS_DIR)))
 
 # The views of the release 1.2 ECO layout
 ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS_DIR))
+ifeq ($(GRADE),)
 $(eval $(call view_rules,$(ECO_FLOW_DIR),$(ECO_VIEWS_DIR)))
+endif
 
 # The placed DEF and netlist come with the detailed placement
 $(PLACED_DEF) $(LAYOUT_NETLIST): $(FLOW_DIR)/detail_place.odb
 
 # Time the placed layout in the functional mode
 $(FLOW_DIR)/reports/placed_func.sig: $(FLOW_DIR)/detail_place.sig FORCE
-	@$(call signature,$@,flow/report_timing.tcl $(LAYOUT_SETTINGS) sdc/func.sdc $(SDC_PARTS) $(FLOW_DIR)/detail_place.sig,$(LAYOUT_VERSION))
+	@$(call signature,$@,flow/report_timing.tcl $(LAYOUT_SETTINGS) sdc/func$(GRADE_TAG).sdc $(SDC_PARTS) $(FLOW_DIR)/detail_place.sig,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/reports/placed_func.sig | $(FLOW_DIR)/detail_place.odb
-	REPORT_STAGE=detail_place REPORT_SDC=sdc/func.sdc FLOW_RESULTS=$(FLOW_DIR) \
+	REPORT_STAGE=detail_place REPORT_SDC=sdc/func$(GRADE_TAG).sdc FLOW_RESULTS=$(FLOW_DIR) \
 	  laypnr -no_splash -exit flow/report_timing.tcl > $@.new 2>&1
 	mv $@.new $@
 	@grep -E '^(worst slack|tns)' $@
 
 # Hold the placed layout to the floorplan and scan targets, and see the
 # check reject a copy with a turned macro and an open chain
-floorplan-check: $(PLACED_DEF)
-	PLACED_DEF=$(PLACED_DEF) openroad -no_splash -exit tests/floorplan_check.tcl
+floorplan-check: $(PLACED_DEF) $(FLOORPLAN_REFERENCE)
+	PLACED_DEF=$(PLACED_DEF) $(if $(FLOORPLAN_REFERENCE),FLOORPLAN_REFERENCE=$(FLOORPLAN_REFERENCE)) \
+	  openroad -no_splash -exit tests/floorplan_check.tcl
 	PLACED_DEF=$(PLACED_DEF) DAMAGED_DEF=$(FLOW_DIR)/damaged.def \
 	  openroad -no_splash -exit tests/cases/damage_floorplan.tcl > $(FLOW_DIR)/damaged.log 2>&1
 	@if PLACED_DEF=$(FLOW_DIR)/damaged.def openroad -no_splash -exit tests/floorplan_check.tcl \
@@ -157,13 +181,22 @@ floorplan-check: $(PLACED_DEF)
 	@grep -q 'FAIL orientation u_bulk_main' $(FLOW_DIR)/damaged_check.log
 	@grep -q 'FAIL scan chains' $(FLOW_DIR)/damaged_check.log
 	@echo "floorplan check rejects the damaged copy: $$(grep -c '^FAIL' $(FLOW_DIR)/damaged_check.log) failures"
+ifneq ($(GRADE),)
+	PLACED_DEF=$(PLACED_DEF) DAMAGE_MOVE_PIN='dem_err_i[0]' DAMAGED_DEF=$(FLOW_DIR)/moved_pin.def \
+	  openroad -no_splash -exit tests/cases/damage_floorplan.tcl > $(FLOW_DIR)/moved_pin.log 2>&1
+	@if PLACED_DEF=$(FLOW_DIR)/moved_pin.def FLOORPLAN_REFERENCE=$(FLOORPLAN_REFERENCE) \
+	    openroad -no_splash -exit tests/floorplan_check.tcl > $(FLOW_DIR)/moved_pin_check.log 2>&1; then \
+	  echo "make: the floorplan check passed a layout with a moved pin"; exit 1; fi
+	@grep -q 'FAIL reference pins:.*dem_err_i\[0\]' $(FLOW_DIR)/moved_pin_check.log
+	@echo "floorplan check rejects the copy with dem_err_i[0] moved"
+endif
 
 # Draw the placed layout, in few colours to keep the file small
 layout-image: $(PLACED_DEF)
 	@command -v pngquant > /dev/null || { echo "make: pngquant is not installed (apt-get install pngquant)"; exit 1; }
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(FLOW_DIR)/layout.png \
 	  openroad -no_splash -exit flow/layout_image.tcl
-	pngquant --quality 40-80 --speed 1 --force --output doc/layout.png $(FLOW_DIR)/layout.png
+	pngquant --quality 40-80 --speed 1 --force --output doc/layout$(GRADE_TAG).png $(FLOW_DIR)/layout.png
 
 
 # Draw the release 1.2 layout with the cells that the ECO added marked

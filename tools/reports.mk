@@ -4,7 +4,7 @@ TIMING_MODES := func shift capture
 TIMING_CORNERS := slow fast
 REPORTS_DIR := $(BUILD)/reports
 TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(REPORTS_DIR)/timing_$(mode)_$(corner).rpt))
-TIMING_EXCERPTS := $(foreach mode,$(TIMING_MODES),runs/timing_$(mode).txt)
+TIMING_EXCERPTS := $(foreach mode,$(TIMING_MODES),runs/timing$(GRADE_TAG)_$(mode).txt)
 
 .PHONY: timing-reports
 timing-reports: $(TIMING_REPORTS) $(TIMING_EXCERPTS)
@@ -25,11 +25,13 @@ endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_report,$(mode),$(corner),$(VIEWS_DIR),$(REPORTS_DIR)))))
 
 # Excerpt the worst slacks and interface paths of each mode for runs/
-runs/timing_%.txt: $(REPORTS_DIR)/timing_%_slow.rpt $(REPORTS_DIR)/timing_%_fast.rpt flow/timing_excerpt.tcl
-	tclsh flow/timing_excerpt.tcl $* $(REPORTS_DIR)/timing_$*_slow.rpt $(REPORTS_DIR)/timing_$*_fast.rpt > $@
+runs/timing$(GRADE_TAG)_%.txt: $(REPORTS_DIR)/timing_%_slow.rpt $(REPORTS_DIR)/timing_%_fast.rpt flow/timing_excerpt.tcl
+	tclsh flow/timing_excerpt.tcl $* $(REPORTS_DIR)/timing_$*_slow.rpt $(REPORTS_DIR)/timing_$*_fast.rpt \
+	  $(if $(GRADE),"GRADE=$(GRADE) timing-reports") > $@
 
 # Timing reports of the release 1.2 ECO layout, and the paths into its
-# output registers before and after the ECO
+# output registers before and after the ECO, in the block's own build
+ifeq ($(GRADE),)
 ECO_REPORTS_DIR := $(ECO_DIR)/reports
 ECO_TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(ECO_REPORTS_DIR)/timing_$(mode)_$(corner).rpt))
 ECO_TIMING_EXCERPTS := $(foreach mode,$(TIMING_MODES),runs/timing_eco_$(mode).txt)
@@ -70,6 +72,8 @@ runs/eco_output_registers.txt: $(ECO_REGISTER_REPORTS)
 	  sed -n '/^Startpoint/,/slack/p' $(ECO_REPORTS_DIR)/registers_eco_func_slow.rpt | sed -n '1,/slack/p'; \
 	} > $@
 
+endif
+
 # Clock tree report of the final layout on its slow parasitics, one mode
 # to a session: the spread of each clock, the tree cells against the
 # floor of the fanout limit, and the arrivals below each clk_core tap
@@ -77,7 +81,7 @@ CLOCK_REPORT_MODES := func capture shift
 CLOCK_REPORTS := $(foreach mode,$(CLOCK_REPORT_MODES),$(BUILD)/clock/tree_$(mode).txt)
 
 .PHONY: clock-tree-report
-clock-tree-report: runs/clock_tree.txt
+clock-tree-report: runs/clock_tree$(GRADE_TAG).txt
 
 $(BUILD)/clock/tree_%.txt: $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(TOP)_slow.spef flow/clock_report.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
@@ -87,6 +91,6 @@ $(BUILD)/clock/tree_%.txt: $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(TOP)_slow.spef f
 	  || { tail -20 $(BUILD)/clock/tree_$*.log; exit 1; }
 	@test -s $@
 
-runs/clock_tree.txt: $(CLOCK_REPORTS)
-	{ echo "# Clock trees of the final layout, written by make clock-tree-report (flow/clock_report.tcl)"; \
+runs/clock_tree$(GRADE_TAG).txt: $(CLOCK_REPORTS)
+	{ echo "# Clock trees of the final layout, written by make $(if $(GRADE),GRADE=$(GRADE) )clock-tree-report (flow/clock_report.tcl)"; \
 	  for report in $^; do echo; cat $$report; done; } > $@

@@ -2,20 +2,20 @@
 
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
-SYNTH_INPUTS := design.json $(RTL_FILES) sdc/func.sdc $(SDC_PARTS) tools/synth.tcl
+SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) sdc/func$(GRADE_TAG).sdc $(SDC_PARTS) tools/synth.tcl
 EQUIV_OPTIONS := --clock clk_core --clock clk_adc --clock clk_ring --clock clk_scan \
   --reset rst_core_n=0 --reset rst_adc_n=0 --reset rst_ring_n=0 --const scan_en=0
 
 synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_DIR)/synth/pass
 
-$(SYNTH_DIR)/inputs.sig: FORCE
+$(SYNTH_DIR)/inputs.sig: $(DESIGN_FILE) $(RTL_FILES) FORCE
 	@$(call signature,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION))
 
 # Synthesize the top at the slow corner under the functional constraints
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sig
 	@test -n "$(SYNTH_VERSION)" || { echo "make: gatesyn is not on PATH"; exit 1; }
-	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) sdc/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) sdc/func$(GRADE_TAG).sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
 # Synthesize the ECO's patched copy of the RTL with wire pricing, which
