@@ -27,9 +27,29 @@ proc read_report {file} {
     }
     dict set found worst $check $slack
   }
+  set inner 0
+  dict set found groups {}
   foreach line [split $text \n] {
     if {[regexp {^(\w+)\s+(setup|hold)\s+(-?[0-9.]+)\s+(.+)$} $line -> name check slack path]} {
       dict set found paths $name $check [list $slack $path]
+    }
+
+    # Read the table of inner path groups, where the reports have one
+    if {[string match "group *" $line]} {
+      set inner 1
+      continue
+    }
+    if {$inner && [string trim $line] eq ""} {
+      set inner 0
+    }
+    if {$inner} {
+      if {![regexp {^(.+?)\s+(setup|hold)\s+(-?[0-9.]+|none)\s+(.+)$} $line -> name check slack path]} {
+        error "$file: unparsed inner path line: $line"
+      }
+      if {$name ni [dict get $found groups]} {
+        dict lappend found groups $name
+      }
+      dict set found inner $name $check [list $slack $path]
     }
   }
   return $found
@@ -74,6 +94,28 @@ foreach {name rows} $interfaces {
         puts [format "%-20s %-6s %-7s %9s  %s" $name $check $corner none "no timed path"]
       } else {
         puts [format "%-20s %-6s %-7s %9.4f  %s" $name $check $corner {*}$worst]
+      }
+    }
+  }
+}
+
+# Copy the inner path groups, where the reports have them
+set groups [dict get $reports slow groups]
+if {[llength $groups]} {
+  puts ""
+  puts [format "%-20s %-6s %-7s %9s  %s" group check corner "slack ns" path]
+  foreach name $groups {
+    foreach check {setup hold} {
+      foreach corner {slow fast} {
+        if {![dict exists $reports $corner inner $name $check]} {
+          error "no $check row of $name in the $corner report"
+        }
+        lassign [dict get $reports $corner inner $name $check] slack path
+        if {$slack eq "none"} {
+          puts [format "%-20s %-6s %-7s %9s  %s" $name $check $corner none $path]
+        } else {
+          puts [format "%-20s %-6s %-7s %9.4f  %s" $name $check $corner $slack $path]
+        }
       }
     }
   }
