@@ -10,7 +10,7 @@ set outline_def [flow_path FLOW_OUTLINE_DEF $project_dir/build/flow/floorplan.de
 
 # Ties of the macros' constant pins
 # Each macro's BIST, delay select and bit mask pins get ties of their own,
-# at most four of its pins 11.24 um apart to a tie.
+# grouped within 40 um, where the logic's ties span 80 um.
 set macro_tie_span 40.0
 
 # Error input registers
