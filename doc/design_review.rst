@@ -187,3 +187,42 @@ operation.
 
 The measured figures of R9, R11 and R12 are those of the specification,
 under Floorplan and budgets.
+
+Release 1.3 adds a grade with clk_core at 6.4 ns (156.25 MHz), and its
+plan went through the same review, with every budget of the grade
+recomputed from the kit's Liberty. The review found no serious fault and
+the two minor findings G1 and G2 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Clock-gate enable budget too generous. A leaf sg13g2_slgcp_1 that
+       drives eight scan flops takes 0.29 ns from CLK to GCLK and needs
+       0.20 ns of GATE setup, so the enable path has
+       6.4 - 0.192 - 0.20 - 0.29 = 5.72 ns, not the 6.11 ns that the
+       period less the gate's arrival gives.
+     - minor
+     - The budget table of the grade gives the worked formula, and each
+       gate's starting slack is its release 1.2 slack less 0.72 ns.
+     - The inner path table of runs/timing_156_func.txt,
+       timing_156_capture.txt and timing_156_shift.txt (worst clock-gate
+       enable of each mode), compared with release 1.2's in the
+       specification, section Clock-gate enables
+   * - G2
+     - Nothing held the area cap or the crossing bound. The 3% cap comes
+       from release 1.2's measured cell area, which no limit of the
+       specification carries, so a grade at 730,000 um2 would have passed.
+       A crossing bound left at 7.142 ns would also have passed.
+     - minor
+     - The grade's sign-off configuration has a goal of at most
+       706,200 um2 on cell_area_um2, and the grade's constraints derive
+       the crossing bound from the clk_core period.
+     - The goals check of the grade's sign-off, and its exceptions
+       record, which shows the 6.4 ns bound (runs/release_1p3.rst)

@@ -21,6 +21,13 @@ clock trees and placement, and differ in 37 cells in front of and beside
 the demodulator output registers. Nothing in build/ is committed, so you
 take the views from a build of the commit that you receive.
 
+For a chip that runs clk_core at 156.25 MHz, you integrate release 1.3,
+the grade at 6.4 ns, whose views ``make GRADE=156 views`` writes into
+build/grade_156/views/. It has release 1.2's function, ports, die, macro
+positions and pin positions, so its abstract takes release 1.2's place
+unchanged, and its Liberty and constraint views are timed at 6.4 ns. Its
+cells, placement and clock trees are its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
@@ -397,7 +404,9 @@ and spacing, and shows no pulse shorter than half the fast period when
 scan_en changes at the limits of this protocol. It holds scan_en low for
 80 ns, and in its record (runs/controller_sim.txt) the second pulse ends at
 most 39.3 ns after the fall of scan_en on clk_core and 55.0 ns on clk_adc.
-Keep scan_en low for at least the 80 ns that it verifies.
+With clk_core at 6.4 ns (runs/controller_sim_156.txt) the second pulse on
+clk_core ends at most 35.2 ns after the fall. Keep scan_en low for at
+least the 80 ns that it verifies.
 
 Supplies and IR drop
 ====================

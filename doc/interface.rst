@@ -24,7 +24,7 @@ complement.
      - in
      - 1
      -
-     - 140 MHz core clock
+     - 140 MHz core clock, 156.25 MHz in the release 1.3 grade
    * - rst_core_n
      - in
      - 1

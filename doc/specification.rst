@@ -1404,3 +1404,229 @@ does not count as a change there. The ECO's own targets are goals:
    * - nets_rerouted
      - recorded
      - The router also reroutes neighbours of the changed nets
+
+Release 1.3, the 156.25 MHz grade
+=================================
+
+A derivative of the chip clocks its demodulator, and with it clk_core, at
+156.25 MHz (6.4 ns). Release 1.3 is the block closed at that rate, with
+the function of release 1.2, so that it takes release 1.2's place in the
+chip unchanged: the same die, the same macro positions and orientations
+and the same pin positions. Every other figure of this specification holds
+as it stands, clk_adc, clk_ring and clk_scan, the three modes, the port
+budgets in ns, insertion, skew, IR drop, layers and throughput among them.
+Cycle counts keep their values (the weight loop in five cycles, the error
+latency of 8 to 32 cycles, a sweep in about 66,000/L cycles), so they take
+less time. Setup uncertainty on clk_core is 3% of 6.4 ns, 0.192 ns.
+
+You build the grade with ``make GRADE=156`` and a target, in
+build/grade_156. Its sources are those of release 1.2, rtl/ with
+eco/rtl.patch as make assembles them, and its bench is the release 1.2
+bench, run at 6.4 ns because the grade's design file gives clk_core that
+period. Its hand-off views are in build/grade_156/views, and its sign-off
+configuration is signoff/cuyahoga_ifc_156.toml.
+
+Constraints of the grade
+------------------------
+
+sdc/period_156.tcl sets the one variable, core_period, to 6.4. The
+grade's mode files (sdc/func_156.sdc, shift_156.sdc, capture_156.sdc and
+flow_156.sdc) read it and then the block's own mode files. Every bound
+that follows clk_core derives from it: the clock's period, its setup
+uncertainty (3% of the period rounded up to the picosecond) and the
+crossing bound, which is one clk_core period. The grade's design file is
+written from the same file by flow/grade_design.py.
+
+Budgets at 6.4 ns
+-----------------
+
+The table gives each binding path's budget and its slack at the slow
+corner in the grade's functional mode, from the timing reports of the
+views (runs/timing_156_func.txt), against release 1.2's at 7.142 ns
+(runs/timing_eco_func.txt). Both builds are those of the working tree
+recorded in runs/release_1p3.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Path
+     - Budget at 6.4 ns
+     - Release 1.2
+     - Grade
+   * - SRAM read, clock to registered DOUT
+     - 6.4 - 0.192 - 5.33 (2P) - 0.27 (5% late derate) - 0.25 to 0.40
+       (flop setup) = 0.21 to 0.36 ns for wire and skew, plus the advance
+       of the macro clock
+     - 1.056 ns
+     - 0.480 ns
+   * - Farrow filter, worst path from its registers
+     - 6.208 ns with setup
+     - 0.443 ns
+     - 0.361 ns
+   * - Error input pins to the first register
+     - 6.4 - 3.6 - 0.192 - setup, about 2.3 ns
+     - 0.649 ns
+     - 0.302 ns
+   * - Output registers to dem_out pins
+     - 6.4 - 3.2 - 0.192 = 3.0 ns
+     - 1.321 ns
+     - 1.027 ns
+   * - Clock-gate enable, register to GATE pin
+     - 6.4 - 0.192 - 0.20 (GATE setup) - 0.29 (CLK to GCLK of the gate)
+       = 5.72 ns, about 5.2 ns of logic after clock-to-output and derate
+     - 2.576 ns
+     - 2.424 ns
+   * - Crossing bound between clocks
+     - one clk_core period, 6.4 ns
+     - 7.142 ns
+     - 6.4 ns
+
+The worst path of the grade, 0.088 ns at the slow corner in func and
+capture, runs from the supervisor's state register to a product register
+of correlator lane 1, through the enable of its bank. Synthesis at 6.4 ns
+built the Farrow filter and the combiner faster than at 7.142 ns, so the
+Farrow path kept more slack than the 0 ns that its release 1.1 figure
+predicted.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Each gate's enable check is an ordinary setup endpoint, so release 1.2's
+sign-off gives its starting slack. At 6.4 ns each gate was expected to
+keep its release 1.2 slack less 0.72 ns, the 0.742 ns of shorter period
+less the 0.023 ns of smaller uncertainty. The worst gate of each mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Release 1.2
+     - Expected, less 0.72 ns
+     - Grade
+   * - func
+     - 2.576 ns
+     - 1.856 ns
+     - 2.424 ns
+   * - capture
+     - 2.576 ns
+     - 1.856 ns
+     - 2.424 ns
+   * - shift
+     - 15.049 ns
+     - 15.049 ns (clk_scan is unchanged)
+     - 15.616 ns
+
+Floorplan of the grade
+----------------------
+
+The grade's floorplan stage takes the die from the block's floorplan
+DEF instead of sizing it from the netlist's area. The macros and pins are
+placed from the die by the block's own settings, so they come out where
+the block has them. The floorplan check compares the grade's placed
+layout with the block's: the die, each macro's location and orientation,
+and every pin's position and layer, supply pins included. It rejects a
+copy with dem_err_i[0] moved by ten tracks (make GRADE=156
+floorplan-check, run in CI).
+
+The error input leaves about 2.3 ns of the cycle to the first register,
+where release 1.2 placed its error registers in the logic they feed. The
+grade fixes the 21 registers behind dem_err_i, dem_err_q and dem_err_valid
+10 um inside the core in the rows of their pins through global placement,
+which draws the negation logic in front of them to the east edge, and then
+frees them for legalization.
+
+Each macro's constant pins (BIST, delay select and bit mask) get tie
+cells of their own. They are grouped within 40 um, at most eight pins to
+a tie, and the tie is placed at the middle of its group, outside the
+macro's halo. Release 1.2 shared its ties with the logic, up to 80 um of
+pins apart. The tie report (runs/macro_ties_156.txt) measures the nets
+that reach a macro on both layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tie nets that reach a macro
+     - Release 1.2
+     - Grade
+   * - Nets, and nets that also reach logic
+     - 155, 46
+     - 162, 0
+   * - Longest net, half perimeter of its pins
+     - 101.9 um
+     - 65.1 um
+   * - Farthest macro pin from its tie
+     - 74.0 um
+     - 49.3 um
+
+Clock trees of the grade
+------------------------
+
+The trees are built as in the block (section Clock trees), with one
+change. The SRAM clock pins on clk_core (B_CLK of the bulk-delay macros,
+A_CLK of the snapshot macros) are delayed only up to 0.25 ns before the
+earliest register of the tree, where the block delays them up to that
+register. The read registers gain that time, and the address and write
+paths into the macros, which have several ns to spare, give it up. The
+tree builder already hangs the macros early, so none of them needed a
+delay cell in the grade, and they came out 0.10 to 0.20 ns ahead of the
+earliest register. The registers of clk_core spread by 0.197 ns, within
+the trees' own 0.30 ns target, and the whole tree with the macros by
+0.395 ns, within 0.55 ns (the target and the advance) and within the
+0.6 ns skew limit. Insertion on clk_core is 2.130 ns at the slow corner
+with the late derate, against the limit of 2.7 ns (runs/clock_insertion_156.txt,
+runs/clock_tree_156.txt).
+
+Repair and power recovery
+-------------------------
+
+Setup repair runs at the grade's period, only where a path fails. At
+placement the worst path was -0.717 ns, and the repair left 0.23 ns.
+After the tree no path failed. Power recovery after global routing keeps
+0.40 ns of setup slack, the block's margin, which rests on the extracted
+layout reading up to 0.25 ns less slack than the global routes. At the
+grade's global route the worst path had 0.237 ns, below that margin, so
+the recovery found nothing to take and was undone, and the grade's cells
+keep the sizes of the repair. The extracted layout then read 0.088 ns at
+sign-off.
+
+Area and power against release 1.2
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Grade
+   * - Cells, routed, without macros and fill
+     - 38,020
+     - 38,545
+   * - Cell area (sign-off's cell_area_um2)
+     - 685,649 um2
+     - 689,510 um2, 0.6% more
+   * - Utilization of the final layout
+     - 53.19%
+     - 53.38%
+   * - Cells of synthesis
+     - 31,966 (7.142 ns, wire-priced)
+     - 33,571 (6.4 ns)
+   * - Power, workload, typical corner
+     - 54.589 mW
+     - 57.868 mW
+   * - Clock / sequential / combinational / macro
+     - 10.800 / 23.241 / 7.582 / 12.967 mW
+     - 11.669 / 25.292 / 8.151 / 12.757 mW
+   * - Static IR drop, worst rail
+     - 0.084%
+     - 0.078%
+
+The grade's cap on cell area is at most 3% over release 1.2, 706,200 um2,
+a goal of its sign-off configuration, so that timing is not bought with
+area. The utilization goal of 52% to 54% binds first, at about
+702,000 um2 on this outline. The workload run lasts 720.5 us at 6.4 ns
+against 767.6 us at 7.142 ns and takes 41,694 nJ against 41,904 nJ, so
+the power rises because about the same work is done in less time.

@@ -230,6 +230,16 @@ fill and taps.
      - 0
      - 685,649
      - signoff_7.rst
+   * - Release 1.3 grade, first build, working tree
+     - 4b074ea
+     - GDS, SIGNOFF FAIL on record alone (29 passed); the record run with --record followed
+     - 0.088
+     - 0
+     - 0.075
+     - 0
+     - 0
+     - 689,510
+     - release_1p3.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -266,3 +276,10 @@ did), ``timing_func.txt``, ``timing_shift.txt`` and ``timing_capture.txt``
 timing-reports; ``timing_eco_*.txt`` for release 1.2, written by make
 eco-timing-reports), ``eco_output_registers.txt`` (slacks into the 32
 output registers of both releases, written by make eco-timing-reports).
+The 156.25 MHz grade of release 1.3 has its own ``timing_156_*.txt``,
+``clock_insertion_156.txt``, ``clock_tree_156.txt``,
+``cell_origins_156.txt`` and ``controller_sim_156.txt``, written by the
+same targets with ``GRADE=156``, ``macro_ties_156.txt`` (the ties of the
+macros' constant pins on release 1.2 and on the grade, written by make
+GRADE=156 tie-report) and ``release_1p3.rst`` (its build and what it
+decided).

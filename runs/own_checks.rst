@@ -57,6 +57,25 @@ on copies and never on the build's own files.
      - a capture window shortened to 50 ns, outside the repository
      - clk_adc pulses cut to 0.001 ns, caught; the protocol's window was
        then set to 80 ns
+   * - ``tests/floorplan_check.tcl`` against a reference layout
+     - ``damage_floorplan.tcl`` with ``DAMAGE_MOVE_PIN='dem_err_i[0]'``:
+       that pin moved ten tracks (4.2 um) along the east edge of the
+       grade's placed layout, checked against the block's placed layout
+     - ``FAIL reference pins: 134 ports, 134 in the reference, 1 differ:
+       dem_err_i[0] ...``, exit 1. ``make GRADE=156 floorplan-check``
+       repeats this in CI and fails if the copy passes.
+   * - ``tests/clock_insertion.tcl``, trees' own target with the macro
+       clock advance
+     - the grade's final layout judged with the block's settings, which
+       give the SRAM clock pins no advance
+     - ``func slow clk_core 5188 1.735 2.130 0.395 pass pass FAIL`` and
+       ``CLOCK INSERTION FAIL: 1 figures over their limits in func``
+       (runs/release_1p3.rst)
+   * - ``tests/controller/run.sh`` at a given period
+     - the bench run with clk_core at 7.142 ns while its checks expect
+       6.4 ns (``+core_expect_ns=6.4``)
+     - ``FAIL ... core pulses 7.142 ns apart`` in each of 18 captures and
+       ``CONTROLLER SIM FAIL (20 errors)``, exit 1
 
 Each script also fails when its simulator, a file, or a section of its
 input is missing. These runs were made on the layouts of the day they were

@@ -29,3 +29,18 @@ cuyahoga_ifc-eco,setup_slack_ns,0.443729
 cuyahoga_ifc-eco,synth_cells,31966
 cuyahoga_ifc-eco,timed_endpoints,43493
 cuyahoga_ifc-eco,wire_length_um,1.76723e+06
+cuyahoga_ifc_156,bench_output_msps,99.997
+cuyahoga_ifc_156,cell_area_um2,689510
+cuyahoga_ifc_156,core_area_um2,2.02317e+06
+cuyahoga_ifc_156,die_area_um2,2.08662e+06
+cuyahoga_ifc_156,die_aspect,1.5002
+cuyahoga_ifc_156,excepted_endpoints,9518
+cuyahoga_ifc_156,exceptions,27
+cuyahoga_ifc_156,hold_slack_ns,0.075449
+cuyahoga_ifc_156,max_delays_ns,26.4
+cuyahoga_ifc_156,period_ns,6.4
+cuyahoga_ifc_156,power_mw,57.8682
+cuyahoga_ifc_156,setup_slack_ns,0.087708
+cuyahoga_ifc_156,synth_cells,33571
+cuyahoga_ifc_156,timed_endpoints,43493
+cuyahoga_ifc_156,wire_length_um,1.75679e+06
