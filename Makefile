@@ -188,9 +188,7 @@ layout-checks eco-layout-checks:
 	  PLACED_DEF=$(CHECK_PLACED) $(if $(CHECK_REFERENCE),FLOORPLAN_REFERENCE=$(CHECK_REFERENCE)) \
 	    openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
 	fi; \
-	if [ -n "$(CHECK_CONTROLLER)" ]; then \
-	  $(CHECK_CONTROLLER) || failed="$$failed controller"; \
-	fi; \
+	$(if $(strip $(CHECK_CONTROLLER)),$(CHECK_CONTROLLER) || failed="$$failed controller";) \
 	tests/scan_shift.sh $(CHECK_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
 	tests/four_state.sh --netlist $(CHECK_NETLIST) || failed="$$failed four_state"; \
 	python3 tests/weight_loop_depth.py $(CHECK_NETLIST) || failed="$$failed weight_loop_depth"; \
