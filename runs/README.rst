@@ -240,6 +240,16 @@ fill and taps.
      - 0
      - 689,510
      - release_1p3.rst
+   * - Releases 1.1, 1.2 and 1.3, clean clone
+     - a68b1ed (61350e4 for the ECO's own checks)
+     - GDS, make signoff SIGNOFF PASS for all three (30, 31, 30 checks); all three --release SIGNOFF PASS; the ECO's own checks stopped on a recipe error, then passed
+     - 0.088 (grade)
+     - 0
+     - 0.075 (grade)
+     - 0
+     - 0
+     - 689,510 (grade)
+     - signoff_8.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced

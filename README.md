@@ -12,13 +12,77 @@ bank finds the differential delay by a sweep of +/-128 lags and then tracks
 it with early and late correlators; a supervisor freezes both loops in a
 fade. Settings and status are reached over a serial register ring. The block
 is one flat level, `cuyahoga_ifc`, with six SRAM macros, four clocks and
-three modes (func, shift, capture).
+three modes (func, shift, capture). Release 1.3 adds a grade of the block
+with clk_core at 156.25 MHz for a derivative chip, on the same die and pins.
 
 ![Routed layout of release 1.2: bulk-delay macros in the west corners, snapshot pairs in the east corners, and the 37 cells that the output hold ECO added marked in green near the centre-east](doc/layout.png)
 
+## Release 1.3, the 156.25 MHz grade
+
+Release 1.3 is the block closed with clk_core at 6.4 ns (156.25 MHz), for
+a derivative chip whose demodulator runs at that rate. It has release
+1.2's function, RTL and bench, and release 1.2's die, macro positions and
+orientations and pin positions, so it takes release 1.2's place in the
+chip unchanged. You build it with `make GRADE=156` and a target, in
+`build/grade_156/`, and it signs off with its own configuration,
+`signoff/cuyahoga_ifc_156.toml`, whose limits are the block's with clk_core
+at 6.4 ns and 0.192 ns of setup uncertainty. Its constraints take clk_core's
+period, the uncertainty and the crossing bound from one variable
+(`sdc/period_156.tcl`). The floorplan takes the block's die, the error
+registers stand at the east pins, each macro's constant pins have ties of
+their own, and the SRAM clk_core pins come 0.10 to 0.20 ns before the
+earliest register (specification, section Release 1.3, the 156.25 MHz
+grade). rtl/, tb/, the model, tests/cases and the patches in `eco/` are
+unchanged, and make still builds releases 1.1 and 1.2 with their final
+DEFs byte for byte.
+
+Release 1.3 is signed off. In a fresh clone of commit a68b1ed with an
+empty build folder, `make signoff` built and signed off release 1.1, the
+release 1.2 ECO and the grade, and all three sign-off runs gave **SIGNOFF
+PASS** (30, 31 and 30 checks). The release runs of the three
+configurations, each with its own output folder, followed and gave
+**SIGNOFF PASS** too. The three final DEFs are byte for byte those of earlier
+runs: release 1.1's 46a30fbe..., release 1.2's d14705f9... and the
+working tree's grade, 79f79be4.... make signoff itself ended with an
+error, because the recipe of release 1.2's own layout checks stopped on a
+shell syntax error before running them. Commit 61350e4 fixes the recipe,
+and those checks then passed on the same clone's build; a whole make
+signoff of 61350e4 was not run (`runs/signoff_8.rst`). Every project check
+passed on release 1.1 and on the grade in the run itself. signoff/pending
+holds no row.
+
+### Release 1.2 against the grade
+
+| Figure | Release 1.2 (3383ef1) | Release 1.3 grade (a68b1ed) |
+|---|---|---|
+| clk_core | 7.142 ns, 140 MHz | 6.4 ns, 156.25 MHz |
+| Worst setup slack, func, slow / typ / fast | 0.444 / 1.693 / 2.258 ns | 0.088 / 1.185 / 1.689 ns |
+| Worst setup slack, capture, slow / typ / fast | 0.444 / 1.693 / 2.258 ns | 0.088 / 1.185 / 1.689 ns |
+| Worst setup slack, shift, slow / typ / fast | 1.791 / 3.876 / 5.095 ns | 1.819 / 3.587 / 4.601 ns |
+| Worst hold slack, func and capture, slow / typ / fast | 0.238 / 0.158 / 0.078 ns | 0.253 / 0.169 / 0.075 ns |
+| Worst hold slack, shift, slow / typ / fast | 0.238 / 0.158 / 0.068 ns | 0.253 / 0.169 / 0.075 ns |
+| SRAM read, setup slack, func, slow | 1.056 ns | 0.480 ns |
+| Error input, setup / hold slack, func | 0.649 / 0.589 ns | 0.302 / 0.583 ns |
+| Insertion, slow, late derate: clk_core / clk_adc | 2.216 / 1.252 ns | 2.130 / 1.187 ns |
+| Skew, slow: clk_core, all sinks (registers) / clk_scan in shift | 0.230 (0.230) / 0.247 ns | 0.395 (0.197) / 0.395 ns |
+| Routed cells, without macros and fill; cell area | 38,020; 685,649 um2 | 38,545; 689,510 um2 (goal at most 706,200) |
+| Utilization of the final layout | 53.19% | 53.38% |
+| Power, workload, typical corner | 54.589 mW | 57.868 mW |
+| Power by group: clock / sequential / combinational / macro | 10.800 / 23.241 / 7.582 / 12.967 mW | 11.669 / 25.292 / 8.151 / 12.757 mW |
+| Static IR drop, worst rail | 0.084% | 0.078% |
+| Die | 1769.28 x 1179.36 um, 2,086,618 um2 | the same, with the same macro and pin positions |
+
+The slacks over the corners, cells, area, power and IR drop are sign-off's;
+the SRAM read and error input slacks come from the timing reports of each
+layout's views (`runs/timing_eco_func.txt`, `runs/timing_156_func.txt`),
+and insertion and skew from the project's clock check
+(`runs/clock_insertion_eco.txt`, `runs/clock_insertion_156.txt`). The grade's
+layout picture is `doc/layout_156.png`. `runs/release_1p3.rst` records the
+grade's build and `runs/signoff_8.rst` the clean-clone runs.
+
 ## Release 1.2
 
-This is release 1.2 of the block for chip integration. It is release 1.1's
+Release 1.2 is the release to integrate at 140 MHz. It is release 1.1's
 routed layout with one change of function, made as an ECO: dem_out_i and
 dem_out_q hold the last combined sample while dem_out_valid is low, and
 are 0 from the release of rst_core_n until the first sample. In release
@@ -42,8 +106,9 @@ project check passed on both layouts (`runs/signoff_7.rst`). The final
 DEFs are release 1.1's (sha256 46a30fbe...) and the working tree's ECO
 layout (d14705f9...), byte for byte. The bench's new check, that the
 outputs hold while dem_out_valid is low, fails on the frozen RTL in 11 of
-its 12 runs (`runs/release_1p2.rst`). Later commits change only documents
-and run records.
+its 12 runs (`runs/release_1p2.rst`). The clean clone of release 1.3
+rebuilt both DEFs byte for byte and signed both off again
+(`runs/signoff_8.rst`).
 
 ### Release 1.1 against 1.2
 
@@ -83,9 +148,10 @@ checks passed, and every project check on the final layout passed
 (`runs/signoff_6.rst`). Its final DEF is the same file, byte for byte, as
 that of the first clean-clone run of release 1.1 (commit 81c6c3f,
 `runs/signoff_5.rst`), and every release 1.1 figure below is the same in
-both runs. The later commits add release 1.2 and leave every input of the
-base as it was; the clean clone of release 1.2 rebuilt the same release
-1.1 DEF and signed it off again (`runs/signoff_7.rst`).
+both runs. The later commits add release 1.2 and the grade and give the
+scripts variables that leave the base's values as they were; the clean
+clones of releases 1.2 and 1.3 rebuilt the same release 1.1 DEF and
+signed it off again (`runs/signoff_7.rst`, `runs/signoff_8.rst`).
 
 The specification's goal on die area now holds the release 1.1 outline,
 2,066,000 to 2,107,000 um2, where it held release 1.0's outline before
@@ -134,52 +200,57 @@ that only shift times for hold (specification, section Size).
 
 ## Targets and results
 
-The figures are release 1.2's, from the ECO layout's sign-off. The port
-rows quote the per-mode timing reports of the same build
-(`runs/timing_eco_func.txt`, `runs/timing_eco_shift.txt`,
-`runs/timing_eco_capture.txt`); release 1.1's are in
-`runs/timing_func.txt` and its neighbours. The slow corner is 1.08 V, 125 C; the fast
-corner 1.32 V, -40 C; 5% OCV.
+The figures are release 1.2's, from the ECO layout's sign-off, and the
+grade's, from its own. The port rows quote the per-mode timing reports of
+the same builds (`runs/timing_eco_MODE.txt` and `runs/timing_156_MODE.txt`
+for MODE func, shift and capture); release 1.1's are in
+`runs/timing_MODE.txt`. The slow corner is 1.08 V, 125 C; the fast corner
+1.32 V, -40 C; 5% OCV. The grade is held to the same limits with clk_core
+at 6.4 ns.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.444 / 0.444 / 1.792 ns |
-| Hold, slow and fast corners, all modes | slack >= 0 | 0.068 ns worst (shift, fast) |
-| Uncertainty | setup 3% of each period, hold 50 ps | in `sdc/clocks.tcl`; sign-off's sdc check passes |
-| Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.216 ns (slow, late derate) |
-| Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.252 ns (slow, late derate) |
-| Skew within each domain, every mode | <= 0.6 ns | 0.247 ns worst (clk_scan in shift); the trees' own 0.30 ns target is met by every clock in every mode |
-| Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 3.988 ns, hold slack 0.593 ns |
-| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.649 ns, hold slack 0.589 ns |
-| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.321 ns, hold slack 0.216 ns |
-| Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: setup slack 15.865 ns, hold slack 0.148 ns; test modes: 10.380 and 0.083 ns |
-| Scan in and out, every mode | 40% of clk_scan | setup slack 3.764 ns, hold slack 0.154 ns |
-| Weight loop, error pins to weight register | <= 5 clk_core cycles | 4 edges (`tests/weight_loop_depth.py`) |
-| Utilization of the final layout | 53% | 53.19% |
-| Outline | 1.5:1, die area 2,066,000 to 2,107,000 um2 | 1769.28 x 1179.36 um die, 1.5002:1, 2,086,618 um2 |
-| Pin sides | converter west, demodulator east, ring and test north | all 134 port bits on their edge |
-| Routing layers | Metal1 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
-| Static IR drop, each rail | <= 2% | 0.084% worst rail (VSS), fed every 200 um |
-| Sustained output rate | >= 99.9 MS/s | 99.998 MS/s |
-| Scan | full scan, 8 balanced chains | 5,893 scan flops in 8 chains of 736 and 737; the clock controllers' 10 flops are the only plain flops |
-| Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) |
-| DRC; LVS; router | clean | 0 markers; clean; 0 violations |
-| Size | planned 37,983 routed cells at L = 2 | 37,983 routed in release 1.1 (`runs/cell_origins.txt`) and 38,020 in release 1.2; the ECO's synthesis of the patched RTL has 31,966 cells, the base's 32,982 |
+| Target | Limit | Release 1.2 | Release 1.3 grade |
+|---|---|---|---|
+| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.444 / 0.444 / 1.792 ns | 0.088 / 0.088 / 1.819 ns |
+| Hold, slow and fast corners, all modes | slack >= 0 | 0.068 ns worst (shift, fast) | 0.075 ns worst (shift, fast) |
+| Uncertainty | setup 3% of each period, hold 50 ps | in `sdc/clocks.tcl`; sign-off's sdc check passes | the same, 0.192 ns on clk_core |
+| Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.216 ns (slow, late derate) | 2.130 ns |
+| Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.252 ns (slow, late derate) | 1.187 ns |
+| Skew within each domain, every mode | <= 0.6 ns | 0.247 ns worst (clk_scan in shift); the trees' own 0.30 ns target is met by every clock in every mode | 0.395 ns worst (clk_core with the advanced SRAM pins, and clk_scan in shift); registers within the trees' 0.30 ns, whole trees within 0.55 ns |
+| Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 3.988 ns, hold slack 0.593 ns | 3.825 ns, 0.628 ns |
+| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.649 ns, hold slack 0.589 ns | 0.302 ns, 0.583 ns |
+| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.321 ns, hold slack 0.216 ns | 1.027 ns, 0.225 ns |
+| Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: setup slack 15.865 ns, hold slack 0.148 ns; test modes: 10.380 and 0.083 ns | func: 15.934 and 0.112 ns; test modes: 10.445 and 0.081 ns |
+| Scan in and out, every mode | 40% of clk_scan | setup slack 3.764 ns, hold slack 0.154 ns | 2.644 ns, 0.219 ns |
+| Weight loop, error pins to weight register | <= 5 clk_core cycles | 4 edges (`tests/weight_loop_depth.py`) | 4 edges |
+| Utilization of the final layout | 53% | 53.19% | 53.38% |
+| Outline | 1.5:1, die area 2,066,000 to 2,107,000 um2 | 1769.28 x 1179.36 um die, 1.5002:1, 2,086,618 um2 | the same die |
+| Pin sides | converter west, demodulator east, ring and test north | all 134 port bits on their edge | every pin where release 1.2 has it (floorplan check) |
+| Routing layers | Metal1 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 | 0 um on TopMetal2 |
+| Static IR drop, each rail | <= 2% | 0.084% worst rail (VSS), fed every 200 um | 0.078% |
+| Sustained output rate | >= 99.9 MS/s | 99.998 MS/s | 99.997 MS/s |
+| Scan | full scan, 8 balanced chains | 5,893 scan flops in 8 chains of 736 and 737; the clock controllers' 10 flops are the only plain flops | the same |
+| Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) | pass at 6.4 ns (`runs/controller_sim_156.txt`) |
+| DRC; LVS; router | clean | 0 markers; clean; 0 violations | the same |
+| Cell area, the grade's own goal | at most 3% over release 1.2, 706,200 um2 | 685,649 um2 | 689,510 um2 |
+| Size | planned 37,983 routed cells at L = 2 | 37,983 routed in release 1.1 (`runs/cell_origins.txt`) and 38,020 in release 1.2; the ECO's synthesis of the patched RTL has 31,966 cells, the base's 32,982 | 38,545 routed; 33,571 synthesized at 6.4 ns |
 
 Each port row gives the worst slack over both corners and the modes that
 it names, from the per-mode reports. In shift every data port is held to
-40% of the clk_scan period instead, and those slacks are in
-`runs/timing_shift.txt`. The reports time a path to an output port from
+40% of the clk_scan period instead, and those slacks are in the shift
+excerpts. The reports time a path to an output port from
 another clock arrival at its reference register than sign-off does, so
 those paths can read less slack there (`tools/README.rst`); the worst
 slack of each mode and corner agrees with sign-off's within 2 ps.
 
 ## Status
 
-Closed: every target of the specification is met at release 1.1 and at
-release 1.2, both signed off with SIGNOFF PASS in make signoff and in
-their release runs; the clock trees meet the flow's own
-0.30 ns skew in every mode at the slow corner; ties are shared, up to
+Closed: every target of the specification is met at release 1.1, at
+release 1.2 and by the release 1.3 grade at 6.4 ns, each signed off with SIGNOFF PASS in make signoff and in its release run from a fresh clone of a68b1ed; the
+grade keeps release 1.2's die, macros and pins, its cell area is within
+its own 3% cap, and its macro ties reach no logic; the clock trees of
+releases 1.1 and 1.2 meet the flow's own 0.30 ns skew in every mode at
+the slow corner, and so do the grade's registers, with its whole trees
+within 0.55 ns once the SRAM pins' advance is counted; ties are shared, up to
 eight pins each, and no later repair splits them; the cells of the
 layout are traced by origin and the power by group is measured for each
 recovery step. The ECO stage of the base flow runs after detailed
@@ -191,6 +262,31 @@ configuration, and meets its own targets: 37 cells added against at most
 
 Open or weak points, each with its record:
 
+- make signoff of the clean clone (a68b1ed) ended with an error: the
+  recipe of release 1.2's own layout checks stopped on a shell syntax
+  error. The fix (61350e4) was checked by running those checks on that
+  clone's build, not by a second whole make signoff
+  (`runs/signoff_8.rst`).
+
+- The grade's SRAM clk_core pins came 0.10 to 0.20 ns before the earliest
+  register, not the 0.25 ns that the settings allow, because the tree
+  builder hangs them that early and the flow only adds delay. The read
+  path met with 0.48 ns, so the pins were not tapped higher in the tree
+  (`runs/release_1p3.rst`).
+- The grade's power recovery found nothing above its 0.40 ns margin,
+  since the global routes read 0.24 ns at worst, so the grade keeps the
+  cell sizes of its repair. Its power, 57.9 mW, is 6% above release 1.2's,
+  about as the same work in less time gives.
+- One more mutant survives on the grade than on release 1.2 (26 of 30
+  caught, exactly the 26 needed): number 28, which inverts bit 7 of one
+  weight-history entry. The frozen bench catches it at 7.142 ns; why it
+  shows at no port at 6.4 ns was not traced.
+- The grade's ties stand outside the macros' 20 um halos, so the farthest
+  macro pin is 49 um from its tie (65 um half perimeter), against 74 and
+  102 um in release 1.2.
+- The grade's cell count by origin is six cells and 44 um2 above
+  sign-off's count, which was not traced; in release 1.1 they agree.
+
 - The hold buffers did not fall with the narrower spread (478 to 524).
   Most of them hold up direct register-to-register crossings between the
   ring and core trees, timed for hold only in shift, against the flow's
@@ -200,8 +296,9 @@ Open or weak points, each with its record:
   0.48 ns of the 2.7 ns limit left. The new trees gave 2.115 ns on the
   release 1.0 outline (build D of `runs/release_1p1.rst`) and 2.2 ns on
   the derived one; why was not traced.
-- The shared tie nets run up to 80 um of half perimeter into the SRAMs'
-  constant BIST pins. Their crosstalk was not analysed, and the repair
+- In releases 1.1 and 1.2 the shared tie nets run up to 80 um of half
+  perimeter among their pins, and 102 um with the tie, into the SRAMs'
+  constant pins (`runs/macro_ties_156.txt`). Their crosstalk was not analysed, and the repair
   after global routing warns that 153 of them hold more pins or wire than
   its own limits, which it leaves as they are.
 - The power recovery gave 0.14 mW on the release 1.0 outline for 0.3 ns
@@ -257,14 +354,15 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, and the four-state reset check. It ends with a line of checks passed and failed. |
+| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, the four-state reset check, and for the grade its bench at 6.4 ns, its flow through placement with equivalence and the early sign-off, and its floorplan check against the block's layout. It ends with a line of checks passed and failed. |
 | `make synth`, `make place`, `make final` | Synthesis, and the layout flow to detailed placement or to the ECO round after detailed routing. Each stage is redone only when the content of its inputs changes. |
 | `make gds views` | The merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/`. |
 | `make timing-reports` | A timing report for each mode at the slow and fast corners from the views, in `build/reports/`, and their excerpts in `runs/`. |
 | `make eco`, `make eco-gds eco-views` | Release 1.2: patches a copy of the RTL and bench, synthesizes it, runs the ECO on the routed release 1.1 database, and writes its GDS and views into `build/eco/`. |
 | `make eco-timing-reports` | The per-mode timing reports of the ECO layout, their excerpts `runs/timing_eco_MODE.txt`, and the slacks into the output registers before and after (`runs/eco_output_registers.txt`). |
 | `make eco-layout-image` | The layout picture of release 1.2 with the added cells marked (`doc/layout.png`). |
-| `make signoff` | Rebuilds everything to GDS from a clean checkout, release 1.1 and the release 1.2 ECO on it, runs the whole sign-off of each (`signoff/cuyahoga_ifc.toml`, `signoff/cuyahoga_ifc_eco.toml`), runs the project's own checks on both final layouts, and writes the cells by origin (`runs/cell_origins.txt`) and the clock tree report (`runs/clock_tree.txt`). |
+| `make GRADE=156 TARGET` | The same targets for the release 1.3 grade at 6.4 ns, in `build/grade_156/`: `synth`, `place`, `final`, `gds views`, `timing-reports`, `layout-checks`, `floorplan-check`, `tie-report` (`runs/macro_ties_156.txt`) and `layout-image` (`doc/layout_156.png`). |
+| `make signoff` | Rebuilds everything to GDS from a clean checkout, release 1.1, the release 1.2 ECO on it and the release 1.3 grade, runs the whole sign-off of each (`signoff/cuyahoga_ifc.toml`, `signoff/cuyahoga_ifc_eco.toml`, `signoff/cuyahoga_ifc_156.toml`), runs the project's own checks on every final layout, and writes the cells by origin and the clock tree report of release 1.1 and of the grade (`runs/cell_origins.txt`, `runs/clock_tree.txt` and their `_156` twins). |
 
 `build/` is a scratch folder; nothing in it is committed.
 
@@ -280,6 +378,6 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 | `sdc/` | Constraints by mode |
 | `flow/` | Layout flow, one Tcl script per stage |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/` | The RTL and bench patches of release 1.2 |
-| `signoff/` | Sign-off configurations of both releases and the specification's limits |
+| `eco/` | The RTL and bench patches of release 1.2, which the grade builds on too |
+| `signoff/` | Sign-off configurations of the three releases and the specification's limits for the block and the grade |
 | `runs/` | Run table and run records |
