@@ -2,7 +2,9 @@
 
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 FLOW_DIR := $(BUILD)/flow
-LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+# The flow reaches laypnr's own commands through the hooks
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 
 # A grade takes its die from the block's floorplan, which the block's own
 # build keeps up to date
