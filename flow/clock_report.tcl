@@ -36,7 +36,7 @@ proc read_mode {mode} {
     read_spef $::env(REPORT_SPEF)
   } else {
     source $::platform_dir/setRC.tcl
-    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+    use_extraction_rules $::platform_dir/rcx_patterns.rules
     estimate_parasitics -placement
   }
 }

@@ -8,7 +8,7 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
 # Estimate wires by the extraction rules
 # The delays are matched on these estimates, which then come nearer to the
 # routed trees than the platform's layer values.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -204,7 +204,7 @@ foreach quadrant {south_west south_east north_west north_east} {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+  {*}[clock_tree_skew_options $cts_max_skew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 record_cells clock_tree trees
@@ -270,10 +270,10 @@ proc match_delay {name loads measured target {measure mean_arrival}} {
   while {[set error [expr {$target - [$measure $measured]}]] > $::clock_match_tolerance} {
     set best ""
     foreach cell_name $::clock_delay_cells {
-      begin_trial
+      start_trial
       add_clock_cell $cell_name ${name}_delay_$added $loads [centroid $loads]
       set trial_error [expr {$target - [$measure $measured]}]
-      end_trial -undo
+      undo_trial
       set ::clock_cells [lrange $::clock_cells 0 end-1]
       if {$trial_error < -$::clock_match_tolerance} {
         continue

@@ -1,6 +1,7 @@
 # Shared layout steps
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 
 # Read the libraries of the corners
 proc read_corners {{corners ""}} {

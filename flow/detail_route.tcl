@@ -10,15 +10,14 @@ detailed_route -output_drc $results_dir/route_drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
 
 # Repair setup and hold on extracted wires, routing the changes
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed $setup_margin $hold_margin $platform_dir/rcx_patterns.rules
 check_antennas
 record_cells detail_route routed_repair
 
 save_stage detail_route
 
 # Report timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -31,7 +31,7 @@ proc report_eco_status {title status} {
 }
 
 # Time on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 set before [eco_status]
 report_eco_status before $before
 
@@ -146,6 +146,6 @@ write_def $results_dir/final.def
 write_verilog $results_dir/final.v
 
 # Report the repaired layout on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_eco_status before $before
 report_eco_status after [eco_status]

@@ -203,7 +203,7 @@ dict for {cell entry} $new_cells {
 puts "eco: [dict size $new_cells] new cells: $counts"
 
 # Time the layout as it stands on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 set target_pins {}
 dict for {register cell} $targets {
   lappend target_pins [get_pins [[dict get $layout_registers $register] getName]/D]
@@ -513,7 +513,7 @@ write_def $results_dir/final.def
 write_verilog $results_dir/final.v
 
 # Report the paths into the changed registers on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 lassign [endpoint_slacks] setup_after hold_after
 puts [format "eco after: output registers setup %.3f ns hold %.3f ns, design setup %.3f ns hold %.3f ns" \
   $setup_after $hold_after {*}[design_slacks]]

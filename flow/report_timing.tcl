@@ -12,7 +12,7 @@ if {$stage in {setup floorplan scan_swap power_grid global_place scan_stitch det
 } elseif {$stage in {global_route fill}} {
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing $platform_dir/rcx_patterns.rules
 }
 
 # Report the slow corner
