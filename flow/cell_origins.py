@@ -46,8 +46,14 @@ def fail(message):
     sys.exit(f"cell_origins: FAIL, {message}")
 
 
+# Masters of class CORE SPACER, read from the cell LEF
+# The routed repair refills its gaps with any spacer, decap cells included,
+# and sign-off counts none of them as placed cells.
+SPACERS = set()
+
+
 def is_fill(master):
-    return "_fill_" in master
+    return "_fill_" in master or master in SPACERS
 
 
 def is_macro(master):
@@ -172,6 +178,8 @@ def read_lef_areas(path):
             fields = line.split()
             if fields[:1] == ["MACRO"]:
                 master = fields[1]
+            elif fields[:3] == ["CLASS", "CORE", "SPACER"] and master:
+                SPACERS.add(master)
             elif fields[:1] == ["SIZE"] and master:
                 areas[master] = float(fields[1]) * float(fields[3])
                 master = None
@@ -210,7 +218,8 @@ def main():
     masters = set()
     reused = 0
     for stage, step, path in snapshots:
-        listed = read_snapshot(path)
+        listed = {name: master for name, master in read_snapshot(path).items()
+                  if not is_fill(master)}
         cells = {name: master for name, master in listed.items() if not is_macro(master)}
         masters.update(cells.values())
         added = [name for name in cells if name not in previous]
@@ -271,7 +280,7 @@ def main():
     header = (f"Cells of the routed layout by the layout step that made them, written by"
               f" flow/cell_origins.py from {arguments.cells}, {arguments.final_def}"
               f" (sha256 {digest}) and sg13g2_stdcell.lef. {arguments.note}")
-    legend = (f"Macros ({macro_count}) and fill cells ({fill_count}) are left out. Final counts"
+    legend = (f"Macros ({macro_count}) and fill and decap cells ({fill_count}) are left out. Final counts"
               " the step's cells in the final layout, with their area at the final master."
               " Changed counts the cells that the step resized or swapped, and kept those"
               " still at that master at the end. Post-CTS is the clock-tree stage's timing"

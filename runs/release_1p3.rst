@@ -55,7 +55,7 @@ The grade's plan was carried out as it stood, in one build:
    * - Detailed route, extracted
      - 0.148
      - 0.102
-     - 17 cells of routed repair; the ECO stage found nothing
+     - 11 cells of routed repair; the ECO stage found nothing
    * - Views, slow / fast corner
      - 0.088
      - 0.076
@@ -170,15 +170,19 @@ From runs/cell_origins_156.txt (routed cells, macros and fill aside):
      - 477
    * - Routed repair
      - 0
-     - 17
+     - 11
    * - Total
      - 38,020, 685,649 um2
-     - 38,551, 689,554 um2
+     - 38,545, 689,510 um2
 
 The release 1.2 column is release 1.1's table (runs/cell_origins.txt)
-with the ECO's 37 cells. The grade's total is six cells and 44 um2
-above sign-off's count of 38,545 cells and 689,510 um2. In release 1.1
-the two counts agree, and the difference was not traced.
+with the ECO's 37 cells. The grade's total equals sign-off's count.
+The first table of the grade counted six cells and 44 um2 more: the
+routed repair refills the gaps that it opens with any spacer cell of the
+kit, and took sg13g2_decap_4 in six of them, which the table counted as
+logic and sign-off as fill. The table now leaves out every cell of class
+CORE SPACER. The flow's own fill has no decap cells, because they can
+break rule M1.b next to the rails; sign-off's DRC passed on these six.
 
 Clock trees
 -----------

@@ -284,8 +284,11 @@ Open or weak points, each with its record:
 - The grade's ties stand outside the macros' 20 um halos, so the farthest
   macro pin is 49 um from its tie (65 um half perimeter), against 74 and
   102 um in release 1.2.
-- The grade's cell count by origin is six cells and 44 um2 above
-  sign-off's count, which was not traced; in release 1.1 they agree.
+- The routed repair of the grade refilled six of its gaps with
+  sg13g2_decap_4, which the flow's own fill leaves out because decap
+  cells can break rule M1.b next to the rails. Sign-off's DRC passed on
+  them, and they stay. The table of cells by origin now counts them as
+  fill, as sign-off does, and agrees with its count (`runs/release_1p3.rst`).
 
 - The hold buffers did not fall with the narrower spread (478 to 524).
   Most of them hold up direct register-to-register crossings between the
