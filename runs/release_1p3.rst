@@ -249,7 +249,55 @@ Other checks of the build
   the 26 that it needs. The survivors are those of release 1.2 (6, 14,
   24 and 102) and one more, 28, which inverts bit 7
   of one weight-history entry's sample. At 7.142 ns the bench caught it.
-  Why it shows at no port at 6.4 ns was not traced, and the frozen bench
-  was not changed.
+  The frozen bench was not changed. The section Mutant 28 at 6.4 ns
+  traces it.
 - Nothing was tuned on the grade after this build, so a second or third
   attempt was not needed.
+
+Mutant 28 at 6.4 ns
+-------------------
+
+Mutant 28 inverts bit 7 of the I sample stored in weight-history entry
+11. Aimed runs of the bench's weight test (``+test=edges_weight``, seeds 1
+and 2) at both periods, with the bit inverted by hand in a copy of the
+weight loop and the loop's state printed, showed that the LMS
+accumulator's saturation absorbs it at 6.4 ns. The programmed latency is
+32 at both periods.
+
+Entry 11 is read with a valid sample, a nonzero error and LMS running
+only in the test's last part, which sends an error of 200 with every
+output at step 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weight test, last part
+     - 7.142 ns
+     - 6.4 ns
+   * - Outputs sent with an error
+     - 91
+     - 400
+   * - Reads of entry 11 with a valid sample and error, LMS running
+     - 2
+     - 5
+   * - WEIGHT_I at the end, mutant / expected
+     - ec69 / ec37
+     - 8000 / 8000
+
+At 6.4 ns the core and converter clocks stand exactly 25 to 16, so the
+outputs keep one pattern, and some history entries wait about ten passes
+of 64 cycles for a valid output. The test therefore sends 400 outputs
+before every entry has been read, against 91 at 7.142 ns. Each read of
+the inverted entry moves the weight by 25 LSB. At 7.142 ns the two reads
+leave the weight 50 LSB off, and the bench fails at 1,575.145 us. At
+6.4 ns the I accumulator reaches -2^31 after about 375 errors, so the
+mutant only saturates one error later, and both runs end at 0x8000,
+which the bench's own model also expects. The ports differ for 151
+outputs (1,449.252 to 1,450.749 us), while the bench's output check is
+off for the sweep.
+
+A test that would catch it keeps the accumulator out of saturation for
+400 outputs (an error of at most 120 at step 6, or a restart and a check
+of the weight after each pass of 64 cycles), or checks dem_out against
+the model during the sweep. The bench is frozen for the grade, so the
+mutant stays listed as a survivor.

@@ -279,8 +279,13 @@ Open or weak points, each with its record:
   about as the same work in less time gives.
 - One more mutant survives on the grade than on release 1.2 (26 of 30
   caught, exactly the 26 needed): number 28, which inverts bit 7 of one
-  weight-history entry. The frozen bench catches it at 7.142 ns; why it
-  shows at no port at 6.4 ns was not traced.
+  weight-history entry. The frozen bench catches it at 7.142 ns. At
+  6.4 ns its weight test saturates the LMS accumulator before the
+  inverted entry is read often enough to show, and the ports differ
+  only while the bench's output check is off. A smaller error in that
+  test, or an output check during it, would catch it, but the bench is
+  frozen for the grade (`runs/release_1p3.rst`, section Mutant 28 at
+  6.4 ns).
 - The grade's ties stand outside the macros' 20 um halos, so the farthest
   macro pin is 49 um from its tie (65 um half perimeter), against 74 and
   102 um in release 1.2.
