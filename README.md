@@ -36,24 +36,23 @@ grade). rtl/, tb/, the model, tests/cases and the patches in `eco/` are
 unchanged, and make still builds releases 1.1 and 1.2 with their final
 DEFs byte for byte.
 
-Release 1.3 is signed off. In a fresh clone of commit a68b1ed with an
+Release 1.3 is signed off. In a fresh clone of commit 5b5809e with an
 empty build folder, `make signoff` built and signed off release 1.1, the
-release 1.2 ECO and the grade, and all three sign-off runs gave **SIGNOFF
-PASS** (30, 31 and 30 checks). The release runs of the three
-configurations, each with its own output folder, followed and gave
-**SIGNOFF PASS** too. The three final DEFs are byte for byte those of earlier
-runs: release 1.1's 46a30fbe..., release 1.2's d14705f9... and the
-working tree's grade, 79f79be4.... make signoff itself ended with an
-error, because the recipe of release 1.2's own layout checks stopped on a
-shell syntax error before running them. Commit 61350e4 fixes the recipe,
-and those checks then passed on the same clone's build; a whole make
-signoff of 61350e4 was not run (`runs/signoff_8.rst`). Every project check
-passed on release 1.1 and on the grade in the run itself. signoff/pending
-holds no row.
+release 1.2 ECO and the grade, ran the project's checks on all three
+layouts and ended with exit status 0. All three sign-off runs gave
+**SIGNOFF PASS** (30, 31 and 30 checks), and so did the release runs of
+the three configurations that followed, each with its own output folder
+(`runs/signoff_9.rst`). The three final DEFs are byte for byte those of
+every earlier run: release 1.1's 46a30fbe..., release 1.2's d14705f9...
+and the grade's 79f79be4.... The first clean clone of release 1.3
+(a68b1ed) gave the same DEFs and the same three passes, but its make
+signoff ended with an error in the recipe of release 1.2's own checks,
+which 61350e4 mends (`runs/signoff_8.rst`). signoff/pending holds no
+row.
 
 ### Release 1.2 against the grade
 
-| Figure | Release 1.2 (3383ef1) | Release 1.3 grade (a68b1ed) |
+| Figure | Release 1.2 (3383ef1) | Release 1.3 grade (a68b1ed, rebuilt by 5b5809e) |
 |---|---|---|
 | clk_core | 7.142 ns, 140 MHz | 6.4 ns, 156.25 MHz |
 | Worst setup slack, func, slow / typ / fast | 0.444 / 1.693 / 2.258 ns | 0.088 / 1.185 / 1.689 ns |
@@ -78,7 +77,10 @@ layout's views (`runs/timing_eco_func.txt`, `runs/timing_156_func.txt`),
 and insertion and skew from the project's clock check
 (`runs/clock_insertion_eco.txt`, `runs/clock_insertion_156.txt`). The grade's
 layout picture is `doc/layout_156.png`. `runs/release_1p3.rst` records the
-grade's build and `runs/signoff_8.rst` the clean-clone runs.
+grade's build, and `runs/signoff_8.rst` and `runs/signoff_9.rst` the
+clean-clone runs. The grade's figures come from the working tree's build
+at a68b1ed; the clean clone of 5b5809e rebuilt the same final DEF, and
+its sign-off passed the same record check.
 
 ## Release 1.2
 
@@ -245,7 +247,7 @@ slack of each mode and corner agrees with sign-off's within 2 ps.
 ## Status
 
 Closed: every target of the specification is met at release 1.1, at
-release 1.2 and by the release 1.3 grade at 6.4 ns, each signed off with SIGNOFF PASS in make signoff and in its release run from a fresh clone of a68b1ed; the
+release 1.2 and by the release 1.3 grade at 6.4 ns, each signed off with SIGNOFF PASS in make signoff, which ended with exit status 0, and in its release run from a fresh clone of 5b5809e; the
 grade keeps release 1.2's die, macros and pins, its cell area is within
 its own 3% cap, and its macro ties reach no logic; the clock trees of
 releases 1.1 and 1.2 meet the flow's own 0.30 ns skew in every mode at
@@ -262,12 +264,12 @@ configuration, and meets its own targets: 37 cells added against at most
 
 Open or weak points, each with its record:
 
-- make signoff of the clean clone (a68b1ed) ended with an error: the
-  recipe of release 1.2's own layout checks stopped on a shell syntax
-  error. The fix (61350e4) was checked by running those checks on that
-  clone's build, not by a second whole make signoff
-  (`runs/signoff_8.rst`).
-
+- Sign-off's RTL check leaves 485 to 487 of 18,943 compare points of
+  each layout, most of them product bits of the combiner's multipliers,
+  to 20,000 random cycles instead of a proof. Its equivalence check of
+  the routed against the synthesized netlist and the project's own
+  equivalence runs of the synthesized and placed netlists against the
+  RTL are full proofs (`runs/signoff_9.rst`).
 - The grade's SRAM clk_core pins came 0.10 to 0.20 ns before the earliest
   register, not the 0.25 ns that the settings allow, because the tree
   builder hangs them that early and the flow only adds delay. The read
