@@ -208,10 +208,10 @@ layout-checks eco-layout-checks:
 	echo "make: every check of the final layout passed"
 
 # Checks of every landing, each a target of its own so that CI can count
-# them: bench, the patched bench of release 1.2, the flow through
+# them: bench, the patched bench of release 1.2, the unit benches, the flow through
 # placement, equivalence of its last netlist, the constraints on the
 # placed layout, and the four-state reset check
-CI_CHECKS := ci-bench ci-eco-bench synth equiv place equiv-layout ci-early floorplan-check ci-four-state \
+CI_CHECKS := ci-bench ci-eco-bench unit synth equiv place equiv-layout ci-early floorplan-check ci-four-state \
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
@@ -227,6 +227,10 @@ ci-early: $(EARLY_INPUT)
 
 ci-four-state:
 	tests/four_state.sh
+
+# Unit testbenches of the RTL modules and the top-level wiring check
+unit:
+	tests/unit/run.sh
 
 # The grade's bench at its own period, its flow through placement with
 # equivalence and the early sign-off, and its floorplan against the block's
@@ -246,7 +250,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-bench ci-early ci-four-state cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
+.PHONY: ci-bench ci-early ci-four-state unit cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check tie-report
 
 clean:

@@ -416,7 +416,7 @@ captured while the first is swept.
      - 35,088
      - 250.6 us
    * - Measured by the correlator bank's unit testbench
-       (tests/unit/run_acquisition.sh)
+       (tests/unit/run.sh)
      - 33,166
      - 236.9 us
 

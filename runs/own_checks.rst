@@ -76,6 +76,13 @@ on copies and never on the build's own files.
        6.4 ns (``+core_expect_ns=6.4``)
      - ``FAIL ... core pulses 7.142 ns apart`` in each of 18 captures and
        ``CONTROLLER SIM FAIL (20 errors)``, exit 1
+   * - ``tests/unit/run.sh``
+     - ``UNIT_RTL`` pointed at a copy of ``rtl/`` in which bit 7 of the I
+       sample read from weight-history entry 11 is inverted, outside the
+       repository (runs/unit_benches.rst)
+     - ``FAIL edge 159: weight 4838,-7907 expected 4838,-7908`` and
+       ``FAIL weight_loop: exit status 1``, ``unit testbenches: 1 passed,
+       1 failed``, exit 1, at seeds 1, 2 and 3
 
 Each script also fails when its simulator, a file, or a section of its
 input is missing. These runs were made on the layouts of the day they were

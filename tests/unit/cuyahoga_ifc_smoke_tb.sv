@@ -14,9 +14,9 @@ module cuyahoga_ifc_smoke_tb;
   logic clk_adc = 1'b0;
   logic clk_ring = 1'b0;
   logic clk_scan = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_adc_n = 1'b0;
-  logic rst_ring_n = 1'b0;
+  logic rst_core_n;
+  logic rst_adc_n;
+  logic rst_ring_n;
   logic [11:0] adc_main_i = '0;
   logic [11:0] adc_main_q = '0;
   logic adc_main_valid = 1'b0;
@@ -156,6 +156,12 @@ module cuyahoga_ifc_smoke_tb;
     bit found;
 
     $display("Top-level wiring check");
+
+    // Assert the resets by assignment, since an initial value makes no
+    // falling edge and the asynchronous clears would wait for a clock
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_ring_n = 1'b0;
     #100;
     rst_core_n = 1'b1;
     rst_adc_n = 1'b1;

@@ -275,6 +275,17 @@ module ifc_bulk_read_tb;
     farrow_main_known = 1'b0;
   endtask
 
+  // Pulse the restart for one core edge, and mark it only at the next
+  // falling edge, because the checker takes that edge's output, which
+  // left before the restart, at the same rising edge
+  task automatic pulse_restart();
+    restart <= 1'b1;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    mark_restart(1'b0);
+    restart <= 1'b0;
+  endtask
+
   // Report the backlog of each phase and start the next
   string phase_name = "reset";
   int    phase_limit = BACKLOG_LIMIT;
@@ -363,7 +374,11 @@ module ifc_bulk_read_tb;
     apply(20, 21);
     delay = 21;
     for (int count = 0; count < 300; count++) begin
-      delay = delay + $urandom_range(0, 2) - 1;
+      int change;
+
+      // Keep the walk between 3 and 40, since a negative delay wraps to 255 on the 8-bit port
+      change = $urandom_range(0, 2) - 1;
+      if (delay + change >= 3 && delay + change <= 40) delay = delay + change;
       apply(20, delay);
       run_core($urandom_range(6, 20));
     end
@@ -373,19 +388,13 @@ module ifc_bulk_read_tb;
     phase("restart pulse", BACKLOG_LIMIT);
     apply(60, 200);
     run_core(500);
-    restart <= 1'b1;
-    @(posedge clk_core);
-    mark_restart(1'b0);
-    restart <= 1'b0;
+    pulse_restart();
     run_core(600);
 
     phase("delay lowered soon after a restart", BACKLOG_LIMIT);
     apply(8, 200);
     run_core(300);
-    restart <= 1'b1;
-    @(posedge clk_core);
-    mark_restart(1'b0);
-    restart <= 1'b0;
+    pulse_restart();
     run_core(100);
     apply(8, 10);
     run_core(600);

@@ -287,7 +287,9 @@ Open or weak points, each with its record:
   only while the bench's output check is off. A smaller error in that
   test, or an output check during it, would catch it, but the bench is
   frozen for the grade (`runs/release_1p3.rst`, section Mutant 28 at
-  6.4 ns).
+  6.4 ns). The weight loop's unit testbench, which `make ci` runs, fails
+  on the same change in a copy of the RTL at three seeds, but sign-off's
+  score counts only the top-level bench (`runs/unit_benches.rst`).
 - The grade's ties stand outside the macros' 20 um halos, so the farthest
   macro pin is 49 um from its tie (65 um half perimeter), against 74 and
   102 um in release 1.2.
@@ -364,7 +366,8 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, the four-state reset check, and for the grade its bench at 6.4 ns, its flow through placement with equivalence and the early sign-off, and its floorplan check against the block's layout. It ends with a line of checks passed and failed. |
+| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, the unit testbenches, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, the four-state reset check, and for the grade its bench at 6.4 ns, its flow through placement with equivalence and the early sign-off, and its floorplan check against the block's layout. It ends with a line of checks passed and failed. |
+| `make unit` | The unit testbenches of the RTL modules and the top-level wiring check, 18 runs through the simulator (`tests/unit/run.sh`; `UNIT_SEED` sets the seed). |
 | `make synth`, `make place`, `make final` | Synthesis, and the layout flow to detailed placement or to the ECO round after detailed routing. Each stage is redone only when the content of its inputs changes. |
 | `make gds views` | The merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/`. |
 | `make timing-reports` | A timing report for each mode at the slow and fast corners from the views, in `build/reports/`, and their excerpts in `runs/`. |
