@@ -82,7 +82,9 @@ on copies and never on the build's own files.
        repository (runs/unit_benches.rst)
      - ``FAIL edge 159: weight 4838,-7907 expected 4838,-7908`` and
        ``FAIL weight_loop: exit status 1``, ``unit testbenches: 1 passed,
-       1 failed``, exit 1, at seeds 1, 2 and 3
+       1 failed``, exit 1, at seeds 1, 2 and 3. The reader's new strobe
+       checks failed in the same way on two more changed copies
+       (runs/unit_benches.rst, section The other survivors)
 
 Each script also fails when its simulator, a file, or a section of its
 input is missing. These runs were made on the layouts of the day they were

@@ -46,7 +46,10 @@ came out. Each was fixed in its bench.
      - The walk is held between 3 and 40, as the phase with a step every
        few outputs holds its own.
 
-After the fixes all 18 benches pass at seeds 1 to 12. Verilator's runs of
+After the fixes all 18 benches pass at seeds 1 to 12. The bulk-delay
+reader's bench and the wiring check now assert their resets with a
+nonblocking assignment at time 0, so that the falling edge reaches every
+asynchronous clear. Verilator's runs of
 the data-path and control benches, with the two older scripts, also passed
 after the first two fixes; they were not run after the third.
 
@@ -90,3 +93,55 @@ The unit bench is single-clock, so its result does not depend on the
 clk_core period. Sign-off's mutant score counts only the top-level bench,
 so it stays at 26 of 30 on the grade. The unit bench was not run against
 the other sign-off mutants that survive.
+
+The other survivors
+-------------------
+
+Four mutants of the block's own draw survive sign-off's top-level bench
+(27 of 30 and 19 of 20 caught). Their changes, as sign-off's mutant list of
+a CI run names them, were made in copies of ``rtl/`` in the same way and
+the whole unit set was run on each at seed 1. Two of them showed that the
+reader's bench did not check its strobes in reset or after a clear, so it
+now checks that pair_valid, div_push and taps_reload are low after every
+edge that took the clear, and that those three and both read enables are
+low at every edge in reset. It checked 24 or 25 edges in reset and 19
+after a clear at seeds 1 to 3, and it fails if it checked none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Unit set
+     - Why
+   * - 24
+     - div_push set to 1 instead of 0 under the reader's clear
+     - FAIL, ``output after a clear: pair 0 push 1 reload 0`` at 68 ns,
+       seeds 1 to 3
+     - new check
+   * - 102
+     - taps_reload left out of the reader's reset
+     - FAIL, ``strobe not low in reset: pair 0 push 0 reload x`` at 4 ns,
+       seeds 1 to 3
+     - new check. The flop is unknown from power-up until the first edge
+       out of reset, which only a four-state run shows. In a two-state run
+       it would be caught only if the reset came while a reload was on its
+       way.
+   * - 14
+     - the clock of the gate of weight-history entry 59, bits 8 to 15 of
+       the stored word (I bits 8 to 11, Q bits 0 to 3), inverted
+     - pass
+     - That group then takes the sample at the falling edge in the middle
+       of its write cycle instead of the rising edge at its end. The
+       sample is the same in a simulation without delays, and the entry is
+       read at least seven cycles later, so no RTL test can tell them
+       apart. This follows from reading the gate's model and was not
+       proved.
+   * - 6
+     - the cancel of a sweep's last magnitude removed
+     - pass
+     - It moves by one core cycle a boundary at which the specification
+       allows either outcome (runs/signoff_4.rst).
+
+Sign-off's mutant scores are unchanged by these checks, since it runs
+only the top-level bench.

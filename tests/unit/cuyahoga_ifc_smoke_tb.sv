@@ -157,11 +157,11 @@ module cuyahoga_ifc_smoke_tb;
 
     $display("Top-level wiring check");
 
-    // Assert the resets by assignment, since an initial value makes no
+    // Assert the resets as events, since an initial value makes no
     // falling edge and the asynchronous clears would wait for a clock
-    rst_core_n = 1'b0;
-    rst_adc_n = 1'b0;
-    rst_ring_n = 1'b0;
+    rst_core_n <= 1'b0;
+    rst_adc_n <= 1'b0;
+    rst_ring_n <= 1'b0;
     #100;
     rst_core_n = 1'b1;
     rst_adc_n = 1'b1;

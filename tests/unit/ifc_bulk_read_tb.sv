@@ -8,8 +8,8 @@ module ifc_bulk_read_tb;
 
   logic        clk_core = 1'b0;
   logic        clk_adc = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_adc_n = 1'b0;
+  logic        rst_core_n;
+  logic        rst_adc_n;
   logic        restart = 1'b0;
   logic        clear;
   logic        adc_reset_sync_n;
@@ -184,6 +184,9 @@ module ifc_bulk_read_tb;
   int pushes = 0;
   int reloads = 0;
   int restarts_checked = 0;
+  int resets_checked = 0;
+  int clears_checked = 0;
+  bit clear_seen = 1'b0;
   int max_backlog = 0;
   int max_wait = 0;
   int errors = 0;
@@ -263,7 +266,20 @@ module ifc_bulk_read_tb;
         farrow_main = unwrap(main_i);
         farrow_main_known = 1'b1;
       end
+
+      // Check that nothing leaves after an edge that took the clear
+      if (clear_seen && (pair_valid !== 1'b0 || div_push !== 1'b0 || taps_reload !== 1'b0)) begin
+        fail($sformatf("output after a clear: pair %b push %b reload %b", pair_valid, div_push, taps_reload));
+      end
+      if (clear_seen) clears_checked++;
+    end else begin
+      // Check that the reset holds every strobe low
+      if (pair_valid !== 1'b0 || div_push !== 1'b0 || taps_reload !== 1'b0 || main_read_enable !== 1'b0 || div_read_enable !== 1'b0) begin
+        fail($sformatf("strobe not low in reset: pair %b push %b reload %b reads %b%b", pair_valid, div_push, taps_reload, main_read_enable, div_read_enable));
+      end
+      resets_checked++;
     end
+    clear_seen = rst_core_n && clear;
   end
 
   // Mark a restart for the checker
@@ -306,6 +322,10 @@ module ifc_bulk_read_tb;
   initial begin
     int delay;
     $display("ifc_bulk_read_tb: %s", phase_name);
+
+    // Assert the resets as events, since initial values make no falling edge
+    rst_core_n <= 1'b0;
+    rst_adc_n <= 1'b0;
     apply(8, 8);
     repeat (4) @(posedge clk_adc);
     rst_adc_n <= 1'b1;
@@ -432,6 +452,8 @@ module ifc_bulk_read_tb;
     $display("ifc_bulk_read_tb: longest wait after a restart %0d samples beyond the delay", max_wait);
     if (max_wait > RESTART_SLACK) fail($sformatf("restart wait %0d above %0d", max_wait, RESTART_SLACK));
     if (restarts_checked != 6) fail($sformatf("%0d restarts checked, expected 6", restarts_checked));
+    $display("ifc_bulk_read_tb: strobes checked low at %0d edges in reset and %0d edges after a clear", resets_checked, clears_checked);
+    if (resets_checked == 0 || clears_checked == 0) fail("no edge in reset or after a clear was checked");
     if (errors == 0) begin
       $display("PASS ifc_bulk_read_tb");
     end else begin

@@ -327,6 +327,12 @@ Open or weak points, each with its record:
   no port shows those two. The reasons come from reading the RTL and
   from aimed runs, not from a proof (`runs/signoff_4.rst`,
   `runs/release_1p2.rst`).
+  The bulk-delay reader's unit testbench now checks that no strobe
+  leaves in reset or after a clear, and fails on both reader mutants in
+  a copy of the RTL. The unit benches pass on the other two: the gate
+  mutant takes the same sample half a cycle early, which a simulation
+  without delays can't see, and the cancel is a free outcome
+  (`runs/unit_benches.rst`).
 - The patched bench's new hold check is disarmed during scan shift, and
   that path never runs, since the bench parks clk_scan while scan_en is
   high. In the capture run release 1.1 passes the new checks too; the
