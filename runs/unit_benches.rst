@@ -98,8 +98,10 @@ The other survivors
 -------------------
 
 Four mutants of the block's own draw survive sign-off's top-level bench
-(27 of 30 and 19 of 20 caught). Their changes, as sign-off's mutant list of
-a CI run names them, were made in copies of ``rtl/`` in the same way and
+(27 of 30 and 19 of 20 caught). The draws of release 1.2 and of the grade
+hold the same four under the same numbers, with 28 beside them on the
+grade (the sign-off runs of runs/signoff_9.rst). Their changes, as
+sign-off's mutant list names them, were made in copies of ``rtl/`` in the same way and
 the whole unit set was run on each at seed 1. Two of them showed that the
 reader's bench did not check its strobes in reset or after a clear, so it
 now checks that pair_valid, div_push and taps_reload are low after every
