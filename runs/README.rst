@@ -260,6 +260,16 @@ fill and taps.
      - 0
      - 689,510 (grade)
      - signoff_9.rst
+   * - Releases 1.1, 1.2 and 1.3, clean clone with the unit testbenches in CI
+     - 0e59e4f
+     - GDS, make signoff exit 0 with SIGNOFF PASS for all three (30, 31, 30 checks) and every project check passed; all three --release SIGNOFF PASS; final DEFs as before
+     - 0.088 (grade)
+     - 0
+     - 0.075 (grade)
+     - 0
+     - 0
+     - 689,510 (grade)
+     - signoff_10.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -302,5 +312,7 @@ The 156.25 MHz grade of release 1.3 has its own ``timing_156_*.txt``,
 same targets with ``GRADE=156``, ``macro_ties_156.txt`` (the ties of the
 macros' constant pins on release 1.2 and on the grade, written by make
 GRADE=156 tie-report) and ``release_1p3.rst`` (its build and what it
-decided). ``signoff_8.rst`` and ``signoff_9.rst`` record the clean-clone
-sign-off runs of release 1.3.
+decided). ``signoff_8.rst``, ``signoff_9.rst`` and ``signoff_10.rst``
+record the clean-clone sign-off runs of release 1.3. ``unit_benches.rst``
+records the unit testbenches' move into CI and their runs on the
+surviving mutants.

@@ -47,8 +47,11 @@ every earlier run: release 1.1's 46a30fbe..., release 1.2's d14705f9...
 and the grade's 79f79be4.... The first clean clone of release 1.3
 (a68b1ed) gave the same DEFs and the same three passes, but its make
 signoff ended with an error in the recipe of release 1.2's own checks,
-which 61350e4 mends (`runs/signoff_8.rst`). signoff/pending holds no
-row.
+which 61350e4 mends (`runs/signoff_8.rst`). A fresh clone of 0e59e4f,
+which adds the unit testbenches to CI, gave the same DEFs, make signoff
+ended with exit status 0 with the same three passes, and the three
+release runs passed again (`runs/signoff_10.rst`). signoff/pending holds
+no row.
 
 ### Release 1.2 against the grade
 
@@ -247,7 +250,7 @@ slack of each mode and corner agrees with sign-off's within 2 ps.
 ## Status
 
 Closed: every target of the specification is met at release 1.1, at
-release 1.2 and by the release 1.3 grade at 6.4 ns, each signed off with SIGNOFF PASS in make signoff, which ended with exit status 0, and in its release run from a fresh clone of 5b5809e; the
+release 1.2 and by the release 1.3 grade at 6.4 ns, each signed off with SIGNOFF PASS in make signoff, which ended with exit status 0, and in its release run from fresh clones of 5b5809e and 0e59e4f; the
 grade keeps release 1.2's die, macros and pins, its cell area is within
 its own 3% cap, and its macro ties reach no logic; the clock trees of
 releases 1.1 and 1.2 meet the flow's own 0.30 ns skew in every mode at
