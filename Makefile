@@ -61,6 +61,28 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 
+# Release 1.4 adds spare cells to the routed release 1.2 layout, and
+# release 1.4.1 makes the first-snapshot fix on them in metal only. The
+# RTL and bench of release 1.4.1 are patches on those of release 1.2.
+SPARES_DIR := $(BASE_BUILD)/spares
+SPARES_FLOW_DIR := $(SPARES_DIR)/flow
+SPARES_VIEWS_DIR := $(SPARES_DIR)/views
+SPARES_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
+METAL_DIR := $(BASE_BUILD)/metal
+METAL_SOURCES := $(METAL_DIR)/src
+METAL_DESIGN := $(METAL_SOURCES)/design.json
+METAL_PATCHES := eco/first_snapshot_rtl.patch eco/first_snapshot_bench.patch
+METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_SOURCES)/rtl/%,$(BASE_RTL_FILES))
+METAL_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
+METAL_FLOW_DIR := $(METAL_DIR)/flow
+METAL_VIEWS_DIR := $(METAL_DIR)/views
+
+# The sha256 of release 1.4's final DEF, which the metal stage checks its
+# start against
+RELEASE_1P4_SHA256 := flow/release_1p4.sha256
+
 # The grade's sources are those of release 1.2, and its design file gives
 # clk_core the period of the grade's constraints
 ifneq ($(GRADE),)
@@ -88,6 +110,22 @@ $(ECO_DESIGN): design.json $(BASE_RTL_FILES) tb/cuyahoga_ifc_tb.sv $(ECO_PATCHES
 	python3 flow/eco_design.py design.json $(ECO_SOURCES) $@
 $(ECO_RTL_FILES): $(ECO_DESIGN)
 
+# Copy release 1.2's patched RTL and bench, and patch the copy again
+metal-sources: $(METAL_DESIGN)
+$(METAL_DESIGN): $(ECO_DESIGN) $(METAL_PATCHES) flow/eco_design.py
+	rm -rf $(METAL_SOURCES)
+	mkdir -p $(METAL_SOURCES)
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(METAL_SOURCES)/
+	for patch in $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCES) < $$patch; done
+	python3 flow/eco_design.py design.json $(METAL_SOURCES) $@
+$(METAL_RTL_FILES): $(METAL_DESIGN)
+
+# Record the sha256 of release 1.4's final DEF, the start of release 1.4.1
+release-1p4-record: $(SPARES_FLOW_DIR)/final.def
+	{ echo "# sha256 of release 1.4's final DEF, written by make release-1p4-record"; \
+	  sha256sum $< | sed 's| .*|  build/spares/flow/final.def|'; } > $(RELEASE_1P4_SHA256)
+	cat $(RELEASE_1P4_SHA256)
+
 # Merge the routed layout with the kit's cell and SRAM layouts
 gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/write_gds.py
@@ -97,6 +135,14 @@ eco-gds: $(ECO_FLOW_DIR)/final.gds
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def flow/write_gds.py
 	python3 flow/write_gds.py $< $@
 
+spares-gds: $(SPARES_FLOW_DIR)/final.gds
+$(SPARES_FLOW_DIR)/final.gds: $(SPARES_FLOW_DIR)/final.def flow/write_gds.py
+	python3 flow/write_gds.py $< $@
+
+metal-gds: $(METAL_FLOW_DIR)/final.gds
+$(METAL_FLOW_DIR)/final.gds: $(METAL_FLOW_DIR)/final.def flow/write_gds.py
+	python3 flow/write_gds.py $< $@
+
 # Hand-off views: GDS, abstract, timing per corner, netlist, parasitics, SDC
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEW_FILES)
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
@@ -104,6 +150,12 @@ $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 $(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/final.gds
 	mkdir -p $(ECO_VIEWS_DIR)
+	cp $< $@
+$(SPARES_VIEWS_DIR)/$(TOP).gds: $(SPARES_FLOW_DIR)/final.gds
+	mkdir -p $(SPARES_VIEWS_DIR)
+	cp $< $@
+$(METAL_VIEWS_DIR)/$(TOP).gds: $(METAL_FLOW_DIR)/final.gds
+	mkdir -p $(METAL_VIEWS_DIR)
 	cp $< $@
 
 # Feed points of the supplies where the chip's straps cross the block's
@@ -115,22 +167,40 @@ $(POWER_CONFIG): $(FLOW_DIR)/final.def flow/feed_points.py
 bench: $(DESIGN_FILE)
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff_bench
 
-# Whole sign-off from a rebuilt layout, of release 1.1 and then of the
-# release 1.2 ECO on it, then the project's own checks on both, each of
-# which runs even when an earlier one fails, the table of the base
-# layout's cells by origin and the report of its clock trees, and then
-# the same for each grade
+# Whole sign-off from rebuilt layouts: release 1.1, the release 1.2 ECO
+# on it, the spares of release 1.4 and the metal-only fix of release
+# 1.4.1, then the project's own checks on each, each of which runs even
+# when an earlier one fails, the tables of cells by origin and the reports
+# of the clock trees, and the same for each grade. The sign-off runs go
+# in two lanes beside the grade's build, each at its own out folder.
 ifeq ($(GRADE),)
 GRADES := 156
-signoff: gds views timing-reports $(POWER_CONFIG) eco-gds eco-views eco-timing-reports
+RELEASE_TARGETS := gds views timing-reports $(POWER_CONFIG) eco-gds eco-views eco-timing-reports \
+  spares-gds spares-views spares-timing-reports metal-synth metal-gds metal-views metal-timing-reports
+signoff: $(RELEASE_TARGETS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco || status=1; \
+	{ signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.rc; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco > $(BUILD)/signoff_eco.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_eco.rc; } & \
+	{ signoff run $(SPARES_SIGNOFF_CONFIG) --out $(BUILD)/signoff_spares > $(BUILD)/signoff_spares.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_spares.rc; \
+	  signoff run $(METAL_SIGNOFF_CONFIG) --out $(BUILD)/signoff_metal > $(BUILD)/signoff_metal.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_metal.rc; } & \
+	for grade in $(GRADES); do \
+	  { $(MAKE) GRADE=$$grade signoff > $(BUILD)/signoff_grade_$$grade.log 2>&1; echo $$? > $(BUILD)/signoff_grade_$$grade.rc; } & \
+	done; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) eco-layout-checks || status=1; \
+	$(MAKE) spares-layout-checks || status=1; \
+	$(MAKE) metal-layout-checks || status=1; \
+	$(MAKE) metal-start-check || status=1; \
 	$(MAKE) cell-origins || status=1; \
 	$(MAKE) clock-tree-report || status=1; \
-	for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff || status=1; done; \
+	wait; \
+	for run in signoff signoff_eco signoff_spares signoff_metal $(foreach grade,$(GRADES),signoff_grade_$(grade)); do \
+	  tail -n 3 $(BUILD)/$$run.log; \
+	  test "$$(cat $(BUILD)/$$run.rc)" = 0 || { echo "make: $$run failed"; status=1; }; \
+	done; \
 	exit $$status
 else
 signoff: gds views timing-reports $(POWER_CONFIG)
@@ -182,12 +252,38 @@ eco-layout-checks: CHECK_CLOCK_DIR = $(ECO_DIR)/clock
 eco-layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion_eco.txt
 eco-layout-checks: CHECK_REFERENCE =
 eco-layout-checks: CHECK_CONTROLLER =
-layout-checks eco-layout-checks:
+
+# Releases 1.4 and 1.4.1 keep release 1.2's placement, but add spares, so
+# their floorplan and scan check reads the final layout, and the spare
+# distance check runs on both
+SPARE_TYPES := sg13g2_inv_1,sg13g2_buf_1,sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_a21oi_1,sg13g2_o21ai_1,sg13g2_xor2_1,sg13g2_mux2_1
+spares-layout-checks: $(SPARES_FLOW_DIR)/final.def $(SPARES_FLOW_DIR)/final.v $(SPARES_VIEW_FILES)
+spares-layout-checks: CHECK_FLOW_DIR = $(SPARES_FLOW_DIR)
+spares-layout-checks: CHECK_VIEWS = $(SPARES_VIEWS_DIR)
+spares-layout-checks: CHECK_CLOCK_DIR = $(SPARES_DIR)/clock
+spares-layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion_spares.txt
+metal-layout-checks: $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/final.v $(METAL_VIEW_FILES)
+metal-layout-checks: CHECK_FLOW_DIR = $(METAL_FLOW_DIR)
+metal-layout-checks: CHECK_VIEWS = $(METAL_VIEWS_DIR)
+metal-layout-checks: CHECK_CLOCK_DIR = $(METAL_DIR)/clock
+metal-layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion_metal.txt
+spares-layout-checks metal-layout-checks: CHECK_PLACED = $(CHECK_FLOW_DIR)/final.def
+spares-layout-checks metal-layout-checks: CHECK_DEF = $(CHECK_FLOW_DIR)/final.def
+spares-layout-checks metal-layout-checks: CHECK_NETLIST = $(CHECK_FLOW_DIR)/final.v
+spares-layout-checks metal-layout-checks: CHECK_ROUTED = 1
+spares-layout-checks metal-layout-checks: CHECK_REFERENCE =
+spares-layout-checks metal-layout-checks: CHECK_CONTROLLER = tests/controller/run.sh
+spares-layout-checks metal-layout-checks: CHECK_SPARES = python3 tests/spare_distance.py --flop \
+  --types $(SPARE_TYPES) $(CHECK_FLOW_DIR)/final.def
+
+layout-checks eco-layout-checks spares-layout-checks metal-layout-checks:
 	@failed=""; \
 	if [ -n "$(CHECK_PLACED)" ]; then \
 	  PLACED_DEF=$(CHECK_PLACED) $(if $(CHECK_REFERENCE),FLOORPLAN_REFERENCE=$(CHECK_REFERENCE)) \
+	    $(if $(CHECK_ROUTED),FLOORPLAN_ROUTED=1) \
 	    openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
 	fi; \
+	$(if $(strip $(CHECK_SPARES)),$(CHECK_SPARES) || failed="$$failed spare_distance";) \
 	$(if $(strip $(CHECK_CONTROLLER)),$(CHECK_CONTROLLER) || failed="$$failed controller";) \
 	tests/scan_shift.sh $(CHECK_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
 	tests/four_state.sh --netlist $(CHECK_NETLIST) || failed="$$failed four_state"; \
@@ -212,7 +308,8 @@ layout-checks eco-layout-checks:
 # placement, equivalence of its last netlist, the constraints on the
 # placed layout, and the four-state reset check
 CI_CHECKS := ci-bench ci-eco-bench unit synth equiv place equiv-layout ci-early floorplan-check ci-four-state \
-  grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check
+  grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check \
+  ci-metal-bench ci-first-snapshot-miss ci-spare-distance
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 ci-bench:
@@ -221,6 +318,27 @@ ci-bench:
 # Run the patched bench and its coverage on the patched RTL of release 1.2
 ci-eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage --out $(BUILD)/signoff_eco_ci
+
+# Run release 1.4.1's patched bench on its patched RTL, and see the same
+# bench fail on release 1.2's RTL at the converter reset phases where the
+# first snapshot starts late
+ci-metal-bench: $(METAL_DESIGN)
+	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff_metal_ci
+
+ci-first-snapshot-miss: $(ECO_DESIGN)
+	tests/first_snapshot_miss.sh
+
+# See the spare distance check pass on islands at the grid points of the
+# placed layout, and fail on a copy with one island left out
+ci-spare-distance: $(PLACED_DEF)
+	mkdir -p $(BUILD)/checks/spare_distance
+	python3 tests/cases/grid_spares.py $(PLACED_DEF) $(BUILD)/checks/spare_distance/grid.def
+	python3 tests/spare_distance.py --flop --types $(SPARE_TYPES) $(BUILD)/checks/spare_distance/grid.def
+	python3 tests/cases/drop_island.py $(BUILD)/checks/spare_distance/grid.def $(BUILD)/checks/spare_distance/dropped.def
+	@if python3 tests/spare_distance.py --flop --types $(SPARE_TYPES) $(BUILD)/checks/spare_distance/dropped.def \
+	    > $(BUILD)/checks/spare_distance/dropped.log 2>&1; then \
+	  echo "make: the spare distance check passed a layout with an island left out"; exit 1; fi
+	@grep 'SPARE DISTANCE FAIL' $(BUILD)/checks/spare_distance/dropped.log
 
 ci-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
@@ -251,6 +369,8 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: ci-bench ci-early ci-four-state unit cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
+  metal-sources release-1p4-record spares-gds metal-gds spares-layout-checks metal-layout-checks \
+  ci-metal-bench ci-first-snapshot-miss ci-spare-distance \
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check tie-report
 
 clean:

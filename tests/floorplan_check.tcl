@@ -76,11 +76,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The placed cells are grown by the measured growth to the final layout
+# The placed cells are grown by the measured growth to the final layout.
+# A routed layout (FLOORPLAN_ROUTED=1) is taken as it stands.
+if {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED)} {
+  set final_growth 1.0
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set final_utilization [expr {100.0 * ($cell_area * $final_growth + $macro_area) / ($core_width * $core_height)}]
+set stage_text [expr {$final_growth == 1.0 ? "routed" : "placed"}]
 check utilization [expr {abs($final_utilization - 100.0 * $core_utilization) <= 1.0}] \
-  [format "%.2f%% expected after the tree and repair, %.2f%% placed (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), target %.0f%%" \
+  [format "%.2f%% expected after the tree and repair, %.2f%% $stage_text (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), target %.0f%%" \
     $final_utilization $utilization $cell_area $macro_area $core_width $core_height [expr {100.0 * $core_utilization}]]
 
 # Check the aspect of the die
@@ -242,7 +247,17 @@ foreach {edge patterns} [list west $pins_west east $pins_east north $pins_north]
 set layers_ok [expr {$min_signal_layer eq "Metal1" && $max_signal_layer eq "TopMetal1"}]
 set def_channel [open $def_file]
 set top_metal_lines 0
+# A routed DEF names every layer in its clock rule, which draws nothing
+set in_rules 0
 while {[gets $def_channel line] >= 0} {
+  if {[string match "NONDEFAULTRULES *" $line]} {
+    set in_rules 1
+  } elseif {[string match "END NONDEFAULTRULES*" $line]} {
+    set in_rules 0
+  }
+  if {$in_rules} {
+    continue
+  }
   foreach layer $forbidden_layers {
     if {[string first $layer $line] >= 0} {
       incr top_metal_lines
@@ -254,11 +269,22 @@ check "routing layers" [expr {$layers_ok && $top_metal_lines == 0}] \
   "signals on $min_signal_layer to $max_signal_layer, $top_metal_lines DEF lines on $forbidden_layers"
 
 # Check that every flop but the controllers' is a scan flop
+# A spare flop whose clock is still tied (to a spare_* tie net) is unused
+# and belongs in no chain. A spare flop that a change has wired to a clock
+# counts as any other.
 set plain {}
 set controller {}
 set scan_flops {}
+set unused_spares {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]] && $master_name in $scan_cells} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [string match spare_* [$clock_net getName]]} {
+      lappend unused_spares [$inst getName]
+      continue
+    }
+  }
   if {[dict exists $scan_swap $master_name]} {
     if {[string match $scan_exclude_pattern [$inst getName]]} {
       lappend controller [$inst getName]
@@ -270,7 +296,8 @@ foreach inst [$block getInsts] {
   }
 }
 check "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
-  "[llength $scan_flops] scan flops, [llength $controller] controller flops, [llength $plain] other plain flops [lrange $plain 0 4]"
+  "[llength $scan_flops] scan flops, [llength $controller] controller flops, [llength $plain] other plain flops [lrange $plain 0 4],\
+ [llength $unused_spares] unused spare flops"
 
 # Follow a chain net through buffers and inverters to its next chain pin
 # Timing repair may rebuild a scan path with an inverter pair, so each
