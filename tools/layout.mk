@@ -79,6 +79,97 @@ $(ECO_FLOW_DIR)/final.def: FORCE
 	$(MAKE) --no-print-directory GRADE= $@
 endif
 
+# Spare islands of release 1.4 on the routed release 1.2 layout: place
+# them on free sites, route their tie nets with every other net held,
+# splice those wires into the layout, and read it back for the views
+ifeq ($(GRADE),)
+SPARES_SCRIPTS := flow/spares.tcl flow/spare_settings.tcl flow/held_route.tcl flow/splice_routes.py flow/read_final.tcl
+$(SPARES_FLOW_DIR)/spares.sig: $(ECO_FLOW_DIR)/eco.sig FORCE
+	@$(call signature,$@,$(SPARES_SCRIPTS) $(LAYOUT_SETTINGS) $(ECO_FLOW_DIR)/eco.sig,$(LAYOUT_VERSION))
+
+$(SPARES_FLOW_DIR)/eco.odb: $(SPARES_FLOW_DIR)/spares.sig | $(ECO_FLOW_DIR)/eco.odb
+	rm -f $@ $(SPARES_FLOW_DIR)/final.def
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	SPARE_BASE=$(ECO_FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(SPARES_FLOW_DIR) \
+	  laypnr -no_splash -exit flow/spares.tcl 2>&1 | tee $(SPARES_FLOW_DIR)/spares.log
+	FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(SPARES_FLOW_DIR) \
+	  laypnr -no_splash -exit flow/held_route.tcl 2>&1 | tee $(SPARES_FLOW_DIR)/held_route.log
+	python3 flow/splice_routes.py $(SPARES_FLOW_DIR)/spares_placed.def $(SPARES_FLOW_DIR)/held_routed.def \
+	  $(SPARES_FLOW_DIR)/spare_nets.txt $(SPARES_FLOW_DIR)/final.def
+	FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(SPARES_FLOW_DIR) \
+	  laypnr -no_splash -exit flow/read_final.tcl 2>&1 | tee $(SPARES_FLOW_DIR)/read_final.log
+	@test -f $@
+
+$(SPARES_FLOW_DIR)/final.def $(SPARES_FLOW_DIR)/final.v: $(SPARES_FLOW_DIR)/eco.odb
+
+# The first-snapshot fix of release 1.4.1 on spare gates of release 1.4:
+# check the start against the sha256 that release 1.4 recorded, write the
+# edits, apply them, and route the touched nets with every other net held
+METAL_SCRIPTS := flow/first_snapshot_edits.tcl flow/metal_edit.tcl flow/held_route.tcl flow/splice_routes.py \
+  flow/read_final.tcl flow/spare_settings.tcl $(RELEASE_1P4_SHA256)
+$(METAL_FLOW_DIR)/metal.sig: $(SPARES_FLOW_DIR)/spares.sig FORCE
+	@$(call signature,$@,$(METAL_SCRIPTS) $(LAYOUT_SETTINGS) $(SPARES_FLOW_DIR)/spares.sig,$(LAYOUT_VERSION))
+
+$(METAL_FLOW_DIR)/eco.odb: $(METAL_FLOW_DIR)/metal.sig | $(SPARES_FLOW_DIR)/eco.odb
+	rm -f $@ $(METAL_FLOW_DIR)/final.def
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	mkdir -p $(METAL_FLOW_DIR)
+	METAL_START_DEF=$(SPARES_FLOW_DIR)/final.def FLOW_RESULTS=$(METAL_FLOW_DIR) \
+	  laypnr -no_splash -exit flow/first_snapshot_edits.tcl 2>&1 | tee $(METAL_FLOW_DIR)/edits.log
+	METAL_START_DEF=$(SPARES_FLOW_DIR)/final.def METAL_START_SHA256=$(RELEASE_1P4_SHA256) FLOW_RESULTS=$(METAL_FLOW_DIR) \
+	  laypnr -no_splash -exit flow/metal_edit.tcl 2>&1 | tee $(METAL_FLOW_DIR)/metal_edit.log
+	HELD_ROUTE_DEF=$(METAL_FLOW_DIR)/edited.def HELD_ROUTE_NETS=$(METAL_FLOW_DIR)/edited_nets.txt \
+	  HELD_ROUTE_OUTPUT=$(METAL_FLOW_DIR)/held_routed.def FLOW_RESULTS=$(METAL_FLOW_DIR) \
+	  laypnr -no_splash -exit flow/held_route.tcl 2>&1 | tee $(METAL_FLOW_DIR)/held_route.log
+	python3 flow/splice_routes.py $(METAL_FLOW_DIR)/edited.def $(METAL_FLOW_DIR)/held_routed.def \
+	  $(METAL_FLOW_DIR)/edited_nets.txt $(METAL_FLOW_DIR)/final.def
+	FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(METAL_FLOW_DIR) \
+	  laypnr -no_splash -exit flow/read_final.tcl 2>&1 | tee $(METAL_FLOW_DIR)/read_final.log
+	@test -f $@
+
+$(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/final.v: $(METAL_FLOW_DIR)/eco.odb
+
+# See the metal stage stop on a start that is not the released layout
+metal-start-check: $(SPARES_FLOW_DIR)/final.def
+	mkdir -p $(METAL_DIR)/start_check
+	{ cat $(SPARES_FLOW_DIR)/final.def; echo "# changed copy"; } > $(METAL_DIR)/start_check/start.def
+	@if METAL_START_DEF=$(METAL_DIR)/start_check/start.def METAL_START_SHA256=$(RELEASE_1P4_SHA256) \
+	    FLOW_RESULTS=$(METAL_DIR)/start_check laypnr -no_splash -exit flow/metal_edit.tcl \
+	    > $(METAL_DIR)/start_check/metal_edit.log 2>&1; then \
+	  echo "make: the metal stage took a changed start"; exit 1; fi
+	@grep -q 'the released layout has' $(METAL_DIR)/start_check/metal_edit.log
+	@grep -h 'metal edit:' $(METAL_DIR)/start_check/metal_edit.log
+
+# One island on a copy of release 1.2, as placed and with its flop wired
+# to a small clk_core leaf, scan_en and a chain, for the trial that
+# decided whether the islands carry a flop
+TRIAL_DIR := $(BASE_BUILD)/spare_trial
+spare-trial: $(ECO_FLOW_DIR)/eco.odb
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)/placed $(TRIAL_DIR)/wired
+	SPARE_ISLANDS=one SPARE_BASE=$(ECO_FLOW_DIR) FLOW_RESULTS=$(TRIAL_DIR)/placed \
+	  laypnr -no_splash -exit flow/spares.tcl 2>&1 | tee $(TRIAL_DIR)/placed/spares.log
+	FLOW_RESULTS=$(TRIAL_DIR)/placed laypnr -no_splash -exit flow/held_route.tcl 2>&1 | tee $(TRIAL_DIR)/placed/held_route.log
+	python3 flow/splice_routes.py $(TRIAL_DIR)/placed/spares_placed.def $(TRIAL_DIR)/placed/held_routed.def \
+	  $(TRIAL_DIR)/placed/spare_nets.txt $(TRIAL_DIR)/placed/final.def
+	METAL_START_DEF=$(TRIAL_DIR)/placed/final.def FLOW_RESULTS=$(TRIAL_DIR)/wired \
+	  laypnr -no_splash -exit flow/spare_flop_trial.tcl 2>&1 | tee $(TRIAL_DIR)/wired/edits.log
+	METAL_START_DEF=$(TRIAL_DIR)/placed/final.def FLOW_RESULTS=$(TRIAL_DIR)/wired \
+	  laypnr -no_splash -exit flow/metal_edit.tcl 2>&1 | tee $(TRIAL_DIR)/wired/metal_edit.log
+	HELD_ROUTE_DEF=$(TRIAL_DIR)/wired/edited.def HELD_ROUTE_NETS=$(TRIAL_DIR)/wired/edited_nets.txt \
+	  HELD_ROUTE_OUTPUT=$(TRIAL_DIR)/wired/held_routed.def FLOW_RESULTS=$(TRIAL_DIR)/wired \
+	  laypnr -no_splash -exit flow/held_route.tcl 2>&1 | tee $(TRIAL_DIR)/wired/held_route.log
+	python3 flow/splice_routes.py $(TRIAL_DIR)/wired/edited.def $(TRIAL_DIR)/wired/held_routed.def \
+	  $(TRIAL_DIR)/wired/edited_nets.txt $(TRIAL_DIR)/wired/final.def
+	for layout in placed wired; do python3 flow/write_gds.py $(TRIAL_DIR)/$$layout/final.def $(TRIAL_DIR)/$$layout/final.gds; done
+
+spares: $(SPARES_FLOW_DIR)/eco.odb
+metal: $(METAL_FLOW_DIR)/eco.odb
+spares-views: $(SPARES_VIEWS_DIR)/$(TOP).gds $(SPARES_VIEW_FILES)
+metal-views: $(METAL_VIEWS_DIR)/$(TOP).gds $(METAL_VIEW_FILES)
+endif
+
 floorplan: $(FLOW_DIR)/power_grid.odb
 place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/placed_func.rpt
 cts: $(FLOW_DIR)/clock_tree.odb
@@ -157,6 +248,14 @@ ifeq ($(GRADE),)
 $(eval $(call view_rules,$(ECO_FLOW_DIR),$(ECO_VIEWS_DIR)))
 endif
 
+# The views of the layouts of releases 1.4 and 1.4.1
+SPARES_VIEW_FILES := $(call view_files,$(SPARES_VIEWS_DIR))
+METAL_VIEW_FILES := $(call view_files,$(METAL_VIEWS_DIR))
+ifeq ($(GRADE),)
+$(eval $(call view_rules,$(SPARES_FLOW_DIR),$(SPARES_VIEWS_DIR)))
+$(eval $(call view_rules,$(METAL_FLOW_DIR),$(METAL_VIEWS_DIR)))
+endif
+
 # The placed DEF and netlist come with the detailed placement
 $(PLACED_DEF) $(LAYOUT_NETLIST): $(FLOW_DIR)/detail_place.odb
 
@@ -209,4 +308,5 @@ eco-layout-image: $(ECO_FLOW_DIR)/final.def
 	  openroad -gui -no_splash -exit flow/layout_image.tcl
 	pngquant --quality 40-80 --speed 1 --force --output doc/layout.png $(ECO_FLOW_DIR)/layout.png
 
-.PHONY: final floorplan-check layout-image eco eco-views eco-layout-image
+.PHONY: final floorplan-check layout-image eco eco-views eco-layout-image spares metal spares-views metal-views \
+  metal-start-check spare-trial

@@ -72,6 +72,61 @@ runs/eco_output_registers.txt: $(ECO_REGISTER_REPORTS)
 	  sed -n '/^Startpoint/,/slack/p' $(ECO_REPORTS_DIR)/registers_eco_func_slow.rpt | sed -n '1,/slack/p'; \
 	} > $@
 
+
+# Timing reports of the layouts of releases 1.4 and 1.4.1, and the paths
+# that the first-snapshot fix changes, before it on release 1.4 and after
+# it on release 1.4.1
+SPARES_REPORTS_DIR := $(SPARES_DIR)/reports
+METAL_REPORTS_DIR := $(METAL_DIR)/reports
+SPARES_TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(SPARES_REPORTS_DIR)/timing_$(mode)_$(corner).rpt))
+METAL_TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(METAL_REPORTS_DIR)/timing_$(mode)_$(corner).rpt))
+METAL_REGISTERS := u_snapshot.capture_active* u_snapshot.sample_count* u_snapshot.snapshot_ready* \
+  u_supervisor.capture_start* u_supervisor.phase*
+METAL_REGISTER_REPORTS := $(foreach layout,spares metal,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(METAL_REPORTS_DIR)/registers_$(layout)_$(mode)_$(corner).rpt)))
+
+.PHONY: spares-timing-reports metal-timing-reports
+spares-timing-reports: $(SPARES_TIMING_REPORTS) $(foreach mode,$(TIMING_MODES),runs/timing_spares_$(mode).txt)
+metal-timing-reports: $(METAL_TIMING_REPORTS) $(foreach mode,$(TIMING_MODES),runs/timing_metal_$(mode).txt) \
+  runs/metal_changed_paths.txt
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_report,$(mode),$(corner),$(SPARES_VIEWS_DIR),$(SPARES_REPORTS_DIR)))))
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_report,$(mode),$(corner),$(METAL_VIEWS_DIR),$(METAL_REPORTS_DIR)))))
+
+runs/timing_spares_%.txt: $(SPARES_REPORTS_DIR)/timing_%_slow.rpt $(SPARES_REPORTS_DIR)/timing_%_fast.rpt flow/timing_excerpt.tcl
+	tclsh flow/timing_excerpt.tcl $* $(SPARES_REPORTS_DIR)/timing_$*_slow.rpt $(SPARES_REPORTS_DIR)/timing_$*_fast.rpt \
+	  spares-timing-reports > $@
+runs/timing_metal_%.txt: $(METAL_REPORTS_DIR)/timing_%_slow.rpt $(METAL_REPORTS_DIR)/timing_%_fast.rpt flow/timing_excerpt.tcl
+	tclsh flow/timing_excerpt.tcl $* $(METAL_REPORTS_DIR)/timing_$*_slow.rpt $(METAL_REPORTS_DIR)/timing_$*_fast.rpt \
+	  metal-timing-reports > $@
+
+# $(call changed_report,MODE,CORNER,VIEWS_DIR,REPORT)
+define changed_report
+$4: $3/$(TOP).v $3/$(TOP)_$1.sdc $3/$(TOP)_drive.sdc $3/$(TOP)_$2.spef flow/register_timing.tcl $(LAYOUT_SETTINGS)
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	mkdir -p $(METAL_REPORTS_DIR)
+	TIMING_MODE=$1 TIMING_CORNER=$2 TIMING_REPORT=$$@ VIEWS_DIR=$3 TIMING_REGISTERS="$(METAL_REGISTERS)" \
+	  laypnr -no_splash -exit flow/register_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@test -s $$@
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call changed_report,$(mode),$(corner),$(SPARES_VIEWS_DIR),$(METAL_REPORTS_DIR)/registers_spares_$(mode)_$(corner).rpt))))
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call changed_report,$(mode),$(corner),$(METAL_VIEWS_DIR),$(METAL_REPORTS_DIR)/registers_metal_$(mode)_$(corner).rpt))))
+
+# Gather the slacks of every mode and corner, and the worst setup and
+# hold paths of the functional mode after the fix
+runs/metal_changed_paths.txt: $(METAL_REGISTER_REPORTS)
+	{ echo "# Setup and hold slack (ns) into the capture and supervisor registers whose inputs the"; \
+	  echo "# first-snapshot fix changes, on release 1.4 (spares) and release 1.4.1 (metal),"; \
+	  echo "# written by make metal-timing-reports (flow/register_timing.tcl) from each layout's views"; \
+	  for report in $(METAL_REGISTER_REPORTS); do \
+	    line=$$(head -1 $$report); test -n "$$line"; \
+	    echo "$$(basename $$report | cut -d_ -f2) $$line"; \
+	  done; \
+	  for corner in slow fast; do \
+	    echo; echo "# Worst setup path after the fix, functional mode, $$corner corner"; \
+	    sed -n '/^Startpoint/,/slack/p' $(METAL_REPORTS_DIR)/registers_metal_func_$$corner.rpt | sed -n '1,/slack/p'; \
+	  done; \
+	} > $@
+
 endif
 
 # Clock tree report of the final layout on its slow parasitics, one mode
@@ -94,3 +149,26 @@ $(BUILD)/clock/tree_%.txt: $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(TOP)_slow.spef f
 runs/clock_tree$(GRADE_TAG).txt: $(CLOCK_REPORTS)
 	{ echo "# Clock trees of the final layout, written by make $(if $(GRADE),GRADE=$(GRADE) )clock-tree-report (flow/clock_report.tcl)"; \
 	  for report in $^; do echo; cat $$report; done; } > $@
+
+# Clock tree reports of the layouts of releases 1.4 and 1.4.1
+# $(call clock_tree_rules,NAME,FLOW_DIR,VIEWS_DIR,CLOCK_DIR)
+define clock_tree_rules
+$4/tree_%.txt: $2/final.def $3/$(TOP)_slow.spef flow/clock_report.tcl $(LAYOUT_SETTINGS)
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	mkdir -p $4
+	REPORT_MODE=$$* REPORT_DEF=$2/final.def REPORT_SPEF=$3/$(TOP)_slow.spef \
+	  REPORT_FILE=$$@ laypnr -no_splash -exit flow/clock_report.tcl > $4/tree_$$*.log 2>&1 \
+	  || { tail -20 $4/tree_$$*.log; exit 1; }
+	@test -s $$@
+
+runs/clock_tree_$1.txt: $(foreach mode,$(CLOCK_REPORT_MODES),$4/tree_$(mode).txt)
+	{ echo "# Clock trees of the release $1 layout, written by make $1-clock-tree-report (flow/clock_report.tcl)"; \
+	  for report in $$^; do echo; cat $$$$report; done; } > $$@
+
+$1-clock-tree-report: runs/clock_tree_$1.txt
+.PHONY: $1-clock-tree-report
+endef
+ifeq ($(GRADE),)
+$(eval $(call clock_tree_rules,spares,$(SPARES_FLOW_DIR),$(SPARES_VIEWS_DIR),$(SPARES_DIR)/clock))
+$(eval $(call clock_tree_rules,metal,$(METAL_FLOW_DIR),$(METAL_VIEWS_DIR),$(METAL_DIR)/clock))
+endif

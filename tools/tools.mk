@@ -32,6 +32,19 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sig
 	  2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	@grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
 
+# Synthesize release 1.4.1's patched RTL in the same way, as the netlist
+# that equivalence compares its layout with
+metal-synth: $(METAL_SYNTH_NETLIST)
+
+$(METAL_SYNTH_DIR)/inputs.sig: $(METAL_DESIGN) FORCE
+	@$(call signature,$@,$(METAL_RTL_FILES) sdc/func.sdc $(SDC_PARTS) tools/synth.tcl,$(SYNTH_VERSION) wire_price $(ECO_WIRE_PRICE))
+
+$(METAL_SYNTH_NETLIST): $(METAL_SYNTH_DIR)/inputs.sig
+	@test -n "$(SYNTH_VERSION)" || { echo "make: gatesyn is not on PATH"; exit 1; }
+	SYNTH_WIRE_PRICE=$(ECO_WIRE_PRICE) gatesyn tools/synth.tcl $(TOP) $(METAL_SYNTH_DIR) sdc/func.sdc $(METAL_RTL_FILES) \
+	  2>&1 | tee $(METAL_SYNTH_DIR)/synth.log
+	@grep -h 'FLOW-040' $(METAL_SYNTH_DIR)/synth.log
+
 $(EQUIV_DIR)/synth/inputs.sig: $(SYNTH_NETLIST) FORCE
 	@$(call signature,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v tools/equiv.sh,$(EQUIV_VERSION))
 
@@ -55,4 +68,4 @@ $(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/inputs.sig
 	  --remove scan_out
 	touch $@
 
-.PHONY: equiv-layout eco-synth
+.PHONY: equiv-layout eco-synth metal-synth
