@@ -195,7 +195,11 @@ signoff: $(RELEASE_TARGETS)
 	$(MAKE) metal-layout-checks || status=1; \
 	$(MAKE) metal-start-check || status=1; \
 	$(MAKE) cell-origins || status=1; \
+	$(MAKE) spares-cell-origins || status=1; \
+	$(MAKE) metal-cell-origins || status=1; \
 	$(MAKE) clock-tree-report || status=1; \
+	$(MAKE) spares-clock-tree-report || status=1; \
+	$(MAKE) metal-clock-tree-report || status=1; \
 	wait; \
 	for run in signoff signoff_eco signoff_spares signoff_metal $(foreach grade,$(GRADES),signoff_grade_$(grade)); do \
 	  tail -n 3 $(BUILD)/$$run.log; \
@@ -223,6 +227,15 @@ runs/macro_ties$(GRADE_TAG).txt: $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def
 # cell lists that each step records
 cell-origins: $(FLOW_DIR)/final.def
 	python3 flow/cell_origins.py $(FLOW_DIR)/cells $(FLOW_DIR)/final.def runs/cell_origins$(GRADE_TAG).txt
+
+# Cells of releases 1.4 and 1.4.1 by origin, from the flow's cell lists,
+# the release 1.2 ECO's and the spare stage's. The metal change adds no
+# cell, so release 1.4.1 takes release 1.4's lists.
+CELL_LISTS_SPARES := $(FLOW_DIR)/cells $(ECO_FLOW_DIR)/cells $(SPARES_FLOW_DIR)/cells
+spares-cell-origins: $(SPARES_FLOW_DIR)/final.def
+	python3 flow/cell_origins.py $(CELL_LISTS_SPARES) $< runs/cell_origins_spares.txt
+metal-cell-origins: $(METAL_FLOW_DIR)/final.def
+	python3 flow/cell_origins.py $(CELL_LISTS_SPARES) $< runs/cell_origins_metal.txt
 
 # Project checks on the final layout: floorplan and chains of the placed
 # layout, scan shift, four-state and weight-loop depth on the routed
@@ -370,7 +383,7 @@ ci:
 
 .PHONY: ci-bench ci-early ci-four-state unit cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
   metal-sources release-1p4-record spares-gds metal-gds spares-layout-checks metal-layout-checks \
-  ci-metal-bench ci-first-snapshot-miss ci-spare-distance \
+  ci-metal-bench ci-first-snapshot-miss ci-spare-distance spares-cell-origins metal-cell-origins \
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check tie-report
 
 clean:

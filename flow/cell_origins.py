@@ -39,7 +39,15 @@ STAGE_ORIGINS = {
     "global_route": "routing",
     "detail_route": "routing",
     "eco": "routing",
+    "eco_output_hold": "ECO",
+    "spares": "spares",
 }
+
+# Stages that run on a routed layout after the flow's own, in the order
+# in which their scripts append them to the stage order, with the origins
+# that only their layouts show
+LATER_STAGES = ["eco_output_hold", "spares"]
+LATER_ORIGINS = ["ECO", "spares"]
 
 
 def fail(message):
@@ -79,23 +87,24 @@ def read_stage_order():
     found = re.search(r"^set stage_order \{([^}]*)\}", open(path).read(), re.M)
     if not found:
         fail(f"no stage_order in {path}")
-    return found.group(1).split()
+    return found.group(1).split() + LATER_STAGES
 
 
-def list_snapshots(directory, stage_order):
-    if not os.path.isdir(directory):
-        fail(f"no snapshot folder {directory}")
+def list_snapshots(directories, stage_order):
     by_stage = defaultdict(list)
-    for name in sorted(os.listdir(directory)):
-        found = SNAPSHOT_NAME.match(name)
-        if not found:
-            fail(f"{directory}/{name} is not named SSNN_STEP.txt")
-        index, number, step = int(found.group(1)), int(found.group(2)), found.group(3)
-        if index >= len(stage_order):
-            fail(f"{name} has stage index {index}, beyond the {len(stage_order)} stages")
-        by_stage[index].append((number, step, os.path.join(directory, name)))
+    for directory in directories:
+        if not os.path.isdir(directory):
+            fail(f"no snapshot folder {directory}")
+        for name in sorted(os.listdir(directory)):
+            found = SNAPSHOT_NAME.match(name)
+            if not found:
+                fail(f"{directory}/{name} is not named SSNN_STEP.txt")
+            index, number, step = int(found.group(1)), int(found.group(2)), found.group(3)
+            if index >= len(stage_order):
+                fail(f"{name} has stage index {index}, beyond the {len(stage_order)} stages")
+            by_stage[index].append((number, step, os.path.join(directory, name)))
     if not by_stage:
-        fail(f"no snapshots in {directory}")
+        fail(f"no snapshots in {' '.join(directories)}")
 
     # Check the numbering within each stage
     snapshots = []
@@ -190,7 +199,7 @@ def read_lef_areas(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Routed cells by the layout step that made them")
-    parser.add_argument("cells", help="folder of the cell snapshots")
+    parser.add_argument("cells", nargs="+", help="folders of the cell snapshots, the flow's first")
     parser.add_argument("final_def", help="final DEF of the layout")
     parser.add_argument("output", help="table to write")
     parser.add_argument("--note", default="", help="line on the origin of the inputs")
@@ -201,7 +210,7 @@ def main():
     # Read the inputs
     stage_order = read_stage_order()
     snapshots = list_snapshots(arguments.cells, stage_order)
-    print(f"cell_origins: {len(snapshots)} snapshots in {arguments.cells}")
+    print(f"cell_origins: {len(snapshots)} snapshots in {' '.join(arguments.cells)}")
     print(f"cell_origins: reading {lef_path}")
     areas = read_lef_areas(lef_path)
     print(f"cell_origins: reading {arguments.final_def}")
@@ -278,7 +287,7 @@ def main():
 
     # Write the tables
     header = (f"Cells of the routed layout by the layout step that made them, written by"
-              f" flow/cell_origins.py from {arguments.cells}, {arguments.final_def}"
+              f" flow/cell_origins.py from {', '.join(arguments.cells)}, {arguments.final_def}"
               f" (sha256 {digest}) and sg13g2_stdcell.lef. {arguments.note}")
     legend = (f"Macros ({macro_count}) and fill and decap cells ({fill_count}) are left out. Final counts"
               " the step's cells in the final layout, with their area at the final master."
@@ -298,16 +307,17 @@ def main():
                      f"{record['changed']:>9}{record['changes_kept']:>6}")
     lines.append(f"{'total':<32}{total['added']:>6}{total['kept']:>7}{total['area']:>10.0f}"
                  f"{total['removed']:>9}{total['changed']:>9}{total['changes_kept']:>6}")
-    lines += ["", f"{'kind':<14}" + "".join(f"{origin:>11}" for origin in ORIGINS)
-              + f"{'total':>8}"]
-    for kind, _ in KINDS:
-        row = table[kind]
-        lines.append(f"{kind:<14}" + "".join(f"{row[origin]:>11}" for origin in ORIGINS)
-                     + f"{sum(row.values()):>8}")
     sums = Counter()
     for row in table.values():
         sums.update(row)
-    lines.append(f"{'total':<14}" + "".join(f"{sums[origin]:>11}" for origin in ORIGINS)
+    shown = ORIGINS + [origin for origin in LATER_ORIGINS if sums[origin]]
+    lines += ["", f"{'kind':<14}" + "".join(f"{origin:>11}" for origin in shown)
+              + f"{'total':>8}"]
+    for kind, _ in KINDS:
+        row = table[kind]
+        lines.append(f"{kind:<14}" + "".join(f"{row[origin]:>11}" for origin in shown)
+                     + f"{sum(row.values()):>8}")
+    lines.append(f"{'total':<14}" + "".join(f"{sums[origin]:>11}" for origin in shown)
                  + f"{sum(sums.values()):>8}")
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")

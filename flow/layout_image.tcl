@@ -22,6 +22,18 @@ if {[info exists ::env(IMAGE_MARK)]} {
     error "no instance matches $::env(IMAGE_MARK)"
   }
   puts "marked $marked instances"
+
+  # Mark the nets that a change rewired, in a second colour
+  if {[info exists ::env(IMAGE_NETS)]} {
+    set marked_nets 0
+    foreach pattern $::env(IMAGE_NETS) {
+      incr marked_nets [select -type Net -name $pattern -highlight 1]
+    }
+    if {$marked_nets == 0} {
+      error "no net matches $::env(IMAGE_NETS)"
+    }
+    puts "marked $marked_nets nets"
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]

@@ -474,6 +474,8 @@ foreach gap $refill {
 puts "spares: $fill_number fill cells close the cleared gaps"
 global_connect
 check_placement -verbose
+lappend stage_order eco_output_hold spares
+record_cells spares islands
 
 # Write the placed islands and the nets to route
 set listing [open $results_dir/spare_nets.txt w]

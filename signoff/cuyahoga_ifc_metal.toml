@@ -3,8 +3,6 @@ include = ["signoff/cuyahoga_ifc.limits.toml", "signoff/cuyahoga_ifc.power.toml"
 name = "cuyahoga_ifc-metal"
 design = "$sources/design.json"
 
-# The sources, start and layout folders can be set for a trial
-# (signoff run -D sources=DIR -D synth=DIR -D start=DIR -D layout=DIR)
 [vars]
 sources = "build/metal/src"
 synth = "build/metal/synth"
@@ -103,8 +101,7 @@ max = 54.0
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_*"]
-reason = "the change rewires spare cells, whose names begin with spare_, and reroutes the nets whose pins it moves; no cell or fill cell is added, moved or removed"
+reason = "the change rewires spare cells and reroutes the nets whose pins it moves; no cell or fill cell is added, moved or removed, and TopVia1 and TopMetal1 keep every shape"
 
 # Targets of a change in metal only
 [[goal]]

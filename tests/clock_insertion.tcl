@@ -180,13 +180,21 @@ close $csv
 puts "wrote $csv_file"
 
 # Allow only the clock controllers' own flops to go without a clock, in
-# shift, where their fast clock is held still
+# shift, where their fast clock is held still, and the unused spare flops,
+# whose clock is tied on a spare tie net
 puts "[llength $unclocked] clock pins get no clock in this mode"
+set unused_spares 0
 foreach pin $unclocked {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {[string match spare_* $pin] && $net ne "" && [string match spare_* [get_full_name $net]]} {
+    incr unused_spares
+    continue
+  }
   if {$mode ne "shift" || ![string match *u_occ_* $pin]} {
     fail "$pin gets no clock in $mode"
   }
 }
+puts "$unused_spares of them are unused spare flops"
 
 # Judge each clock at each corner
 # Skew compares late arrivals at one corner, so that the derate is not

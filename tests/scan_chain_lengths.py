@@ -128,8 +128,13 @@ def main():
         instances, loads = read_netlist(arguments.netlist)
     except OSError as error:
         fail(str(error))
-    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
-    print("%s: %d instances, %d scan flops" % (arguments.netlist, len(instances), len(scan_flops)))
+    # A spare flop whose clock is still on a spare tie net is unused and in
+    # no chain; a spare flop wired to a clock counts as any other
+    unused = {name for name, (cell, pins) in instances.items() if SCAN_FLOP.match(cell)
+              and name.startswith("spare_") and pins.get("CLK", "").startswith("spare_")}
+    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)} - unused
+    print("%s: %d instances, %d scan flops, %d unused spare flops"
+          % (arguments.netlist, len(instances), len(scan_flops), len(unused)))
     if not scan_flops:
         fail("no scan flop in %s: is the netlist stitched?" % arguments.netlist)
     traced = {}
