@@ -153,7 +153,7 @@ spare-trial: $(ECO_FLOW_DIR)/eco.odb
 	FLOW_RESULTS=$(TRIAL_DIR)/placed laypnr -no_splash -exit flow/held_route.tcl 2>&1 | tee $(TRIAL_DIR)/placed/held_route.log
 	python3 flow/splice_routes.py $(TRIAL_DIR)/placed/spares_placed.def $(TRIAL_DIR)/placed/held_routed.def \
 	  $(TRIAL_DIR)/placed/spare_nets.txt $(TRIAL_DIR)/placed/final.def
-	METAL_START_DEF=$(TRIAL_DIR)/placed/final.def FLOW_RESULTS=$(TRIAL_DIR)/wired \
+	METAL_START_DEF=$(TRIAL_DIR)/placed/final.def SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt FLOW_RESULTS=$(TRIAL_DIR)/wired \
 	  laypnr -no_splash -exit flow/spare_flop_trial.tcl 2>&1 | tee $(TRIAL_DIR)/wired/edits.log
 	METAL_START_DEF=$(TRIAL_DIR)/placed/final.def FLOW_RESULTS=$(TRIAL_DIR)/wired \
 	  laypnr -no_splash -exit flow/metal_edit.tcl 2>&1 | tee $(TRIAL_DIR)/wired/metal_edit.log
@@ -308,5 +308,21 @@ eco-layout-image: $(ECO_FLOW_DIR)/final.def
 	  openroad -gui -no_splash -exit flow/layout_image.tcl
 	pngquant --quality 40-80 --speed 1 --force --output doc/layout.png $(ECO_FLOW_DIR)/layout.png
 
+# Draw release 1.4 with its islands marked, and release 1.4.1 with the
+# spares that it uses and the nets that it rewired
+spares-layout-image: $(SPARES_FLOW_DIR)/final.def
+	@command -v pngquant > /dev/null || { echo "make: pngquant is not installed (apt-get install pngquant)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SPARES_FLOW_DIR)/final.def IMAGE_FILE=$(SPARES_FLOW_DIR)/layout.png \
+	  IMAGE_MARK="spare_*" openroad -gui -no_splash -exit flow/layout_image.tcl
+	pngquant --quality 40-80 --speed 1 --force --output doc/layout_spares.png $(SPARES_FLOW_DIR)/layout.png
+
+metal-layout-image: $(METAL_FLOW_DIR)/final.def
+	@command -v pngquant > /dev/null || { echo "make: pngquant is not installed (apt-get install pngquant)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(METAL_FLOW_DIR)/final.def IMAGE_FILE=$(METAL_FLOW_DIR)/layout.png \
+	  IMAGE_MARK="$$(awk '$$1 == "connect" && $$2 ~ /^spare_/ {print $$2}' $(METAL_FLOW_DIR)/edits.txt | sort -u)" \
+	  IMAGE_NETS="$$(grep -v '^spare_.*_low[0-9]*$$' $(METAL_FLOW_DIR)/edited_nets.txt | sed 's/\\[[]/*/g; s/\\[]]/*/g')" \
+	  openroad -gui -no_splash -exit flow/layout_image.tcl
+	pngquant --quality 40-80 --speed 1 --force --output doc/layout_metal.png $(METAL_FLOW_DIR)/layout.png
+
 .PHONY: final floorplan-check layout-image eco eco-views eco-layout-image spares metal spares-views metal-views \
-  metal-start-check spare-trial
+  metal-start-check spare-trial spares-layout-image metal-layout-image

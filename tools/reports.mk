@@ -151,7 +151,7 @@ runs/clock_tree$(GRADE_TAG).txt: $(CLOCK_REPORTS)
 	  for report in $^; do echo; cat $$report; done; } > $@
 
 # Clock tree reports of the layouts of releases 1.4 and 1.4.1
-# $(call clock_tree_rules,NAME,FLOW_DIR,VIEWS_DIR,CLOCK_DIR)
+# $(call clock_tree_rules,NAME,FLOW_DIR,VIEWS_DIR,CLOCK_DIR,RELEASE)
 define clock_tree_rules
 $4/tree_%.txt: $2/final.def $3/$(TOP)_slow.spef flow/clock_report.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
@@ -162,13 +162,13 @@ $4/tree_%.txt: $2/final.def $3/$(TOP)_slow.spef flow/clock_report.tcl $(LAYOUT_S
 	@test -s $$@
 
 runs/clock_tree_$1.txt: $(foreach mode,$(CLOCK_REPORT_MODES),$4/tree_$(mode).txt)
-	{ echo "# Clock trees of the release $1 layout, written by make $1-clock-tree-report (flow/clock_report.tcl)"; \
+	{ echo "# Clock trees of the release $5 layout, written by make $1-clock-tree-report (flow/clock_report.tcl)"; \
 	  for report in $$^; do echo; cat $$$$report; done; } > $$@
 
 $1-clock-tree-report: runs/clock_tree_$1.txt
 .PHONY: $1-clock-tree-report
 endef
 ifeq ($(GRADE),)
-$(eval $(call clock_tree_rules,spares,$(SPARES_FLOW_DIR),$(SPARES_VIEWS_DIR),$(SPARES_DIR)/clock))
-$(eval $(call clock_tree_rules,metal,$(METAL_FLOW_DIR),$(METAL_VIEWS_DIR),$(METAL_DIR)/clock))
+$(eval $(call clock_tree_rules,spares,$(SPARES_FLOW_DIR),$(SPARES_VIEWS_DIR),$(SPARES_DIR)/clock,1.4))
+$(eval $(call clock_tree_rules,metal,$(METAL_FLOW_DIR),$(METAL_VIEWS_DIR),$(METAL_DIR)/clock,1.4.1))
 endif
