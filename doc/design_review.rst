@@ -226,3 +226,89 @@ the two minor findings G1 and G2 below.
        the crossing bound from the clk_core period.
      - The goals check of the grade's sign-off, and its exceptions
        record, which shows the 6.4 ns bound (runs/release_1p3.rst)
+
+Releases 1.4 and 1.4.1 add spare cells to the release 1.2 layout and then
+change the function in metal only on them. Their plan went through the
+same review, which worked the spares' sites, names, flops and the reset
+sweep of the new bench through the layout, the sign-off configurations
+and the clocks. It found four serious faults and the minor points of S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spares on fill sites short release 1.2's wires. Release 1.2 was
+       filled before detailed routing, so signal wires and vias on Metal1
+       and Via1 cross its fill. A spare on such a site puts its Metal1 on
+       a wire, and routing its ties either shorts or reroutes function
+       nets, which nothing in the spares configuration would show.
+     - serious
+     - Spares go only on sites where no other net has a Metal1 or Via1
+       shape, found by query, and where each pin has a free Metal2 track
+       above it. The tie nets are routed in a session of their own with
+       every other net held as special wiring, and only their wires are
+       copied into the layout. The frozen layers list names every
+       wiring and via layer, with spare_* excepted.
+     - The spares configuration's frozen check, and its nets_rerouted
+       figure, which counts the tie nets alone (runs/release_1p4.rst)
+   * - S2
+     - Spare exceptions in the wrong check. Entries for spares under
+       [[allow]] in the structure checks match nothing that the check
+       reports, and an entry that matches nothing fails. The added spare
+       flops meanwhile fail frozen's clock_tree and placement items.
+     - serious
+     - No structure entry. The spares configuration's [frozen] table has
+       except = ["spare_*"] with its reason.
+     - The structure and frozen checks of the spares configuration
+       (runs/release_1p4.rst)
+   * - S3
+     - A spare flop that cannot be used. A later fix that wires a spare
+       flop to a clk_core leaf fails frozen's clock_tree item in the
+       metal configuration, a leaf of eight sinks breaks the fanout limit
+       of 8, and a flop outside the chains fails the project's scan
+       check. A trial of the unused flop alone shows none of this, and
+       the flops take about a third of the area cap.
+     - serious
+     - The one-island trial also wires the flop in as a metal change
+       would (a clk_core leaf of six sinks, a scan enable net of three,
+       spliced into one of the shortest chains, which becomes 737 flops
+       long) and signs that copy off under a metal-only configuration
+       with spare_* excepted. The scan check takes a spare flop whose
+       clock is still tied as unused, and any other spare flop must be
+       chained.
+     - The trial's record (runs/spare_trial.rst)
+   * - S4
+     - The reset sweep reaches two of the five converter phases. clk_core
+       at 7.142 ns and clk_adc at 10 ns repeat their relative phase every
+       50 ns, so a converter's first sample can fall at five phases to the
+       core clock. A converter reset moved over one clk_core period is
+       released on at most two clk_adc edges.
+     - serious
+     - The acquire run releases the converter reset on each of the five
+       clk_adc edges in a 50 ns window, checks that the five phases fall
+       in five different fifths of the core period, and checks the start
+       at output 9 at each.
+     - The patched bench's acquire run on release 1.4.1, and its failure
+       on release 1.2's RTL at 4 of 5 phases (make ci-first-snapshot-miss,
+       runs/release_1p4p1.rst)
+   * - S5
+     - Minor points. The one-island trial needs sign-off's logic, gatesim
+       and timing groups, since gate simulation and timing also meet tied
+       clock pins and shared ties. The distance is measured along rows
+       and columns, about 200 um, and the area cap is 1% of 685,649 um2,
+       6,856 um2. The metal stage must judge its start against the
+       released release 1.4 DEF, not against a rebuild.
+     - minor
+     - The trial runs those three groups. tests/spare_distance.py measures
+       Manhattan distance between cell centres for each spare type, with a
+       limit of 200 um. The spare stage reports the islands' area against
+       the cap. flow/release_1p4.sha256 holds the released DEF's sha256,
+       and the metal stage stops on any other start.
+     - runs/spare_trial.rst, runs/release_1p4.rst, and make
+       metal-start-check in make signoff

@@ -158,6 +158,16 @@ they are 0 until the first sample. This holds from release 1.2 on. In
 release 1.1 they carry no defined value while dem_out_valid is low, and
 you must not read them then.
 
+The first sweep after an acquisition starts is computed on a snapshot of
+512 samples that begins with the ninth dem_out_valid pulse counted from
+the start, which for a converter reset is the first pulse after it. This
+holds at every phase of clk_adc to clk_core from release 1.4.1 on, and
+you see it in PEAK_LAG, PEAK_MAG, PEAK_PREV and PEAK_NEXT after the first
+sweep. In releases 1.1 to 1.4 the snapshot begins with the tenth pulse
+where the ninth comes in the clk_core cycle right after the eighth, and
+with the ninth otherwise. Later snapshots start in the same way in every
+release.
+
 If dem_out_valid is high in cycle c, the block expects the error for that
 sample in cycle c + ERR_LATENCY, with ERR_LATENCY clamped to 8 to 32. You
 must present dem_err_valid = 1 exactly in those cycles. CONTROL.err_negate = 1

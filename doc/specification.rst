@@ -339,13 +339,16 @@ output, ahead of the Farrow filter, from the pairs (m[k-Dm], d[k-Dd])
 rounded to 8 bits.
 
 The first snapshot starts with the ninth output counted from the start of
-acquisition, or with the tenth where the ninth leaves in the clk_core cycle
-right after the eighth. The capture is armed in the cycle after the eighth
-output, so an output in that cycle is not captured. Back-to-back outputs
+acquisition, at every phase of the converter clock to clk_core. The
+capture is armed in the clk_core cycle of the eighth output, so the ninth
+is captured even where it leaves in the next cycle. Back-to-back outputs
 come while the reader catches up after a tap reload, and also in steady
 flow, because clk_core is faster than the sample rate. After a converter
-reset the count starts with the first output after the reset, and the two
-cases can be told apart at dem_out_valid.
+reset the count starts with the first output after the reset. This is the
+rule of release 1.4.1. Releases 1.0 to 1.4 arm the capture one cycle
+later, so their first snapshot starts with the tenth output where the
+ninth leaves in the cycle right after the eighth (section Release 1.4.1).
+Every later snapshot starts as before in all releases.
 
 A snapshot is 512 consecutive pairs, written into the idle buffer of each
 ping-pong pair while the other buffer is swept. A sweep computes, for lags
@@ -401,8 +404,8 @@ Acquisition time
 L is 2 (``LANES`` in rtl/ifc_pkg.sv), the smallest lane count that the
 plan accepts, chosen because the first estimate of 32,000 cells was already
 exceeded at L = 2 (runs/lane_count.rst). A sweep takes ceil(257/2) = 129 passes of at most 256 + 16 core
-cycles. Confirmation needs the first snapshot (520 or 521 samples from the start,
-about 5.2 us) and at least two sweeps, since the second snapshot is
+cycles. Confirmation needs the first snapshot (520 samples from the start, or
+521 in releases before 1.4.1, about 5.2 us) and at least two sweeps, since the second snapshot is
 captured while the first is swept.
 
 .. list-table::
@@ -1630,3 +1633,206 @@ area. The utilization goal of 52% to 54% binds first, at about
 702,000 um2 on this outline. The workload run lasts 720.5 us at 6.4 ns
 against 767.6 us at 7.142 ns and takes 41,694 nJ against 41,904 nJ, so
 the power rises because about the same work is done in less time.
+
+Release 1.4, spare cells
+========================
+
+Release 1.4 is release 1.2, the function that integrates at 140 MHz, with
+islands of spare cells added to its routed layout, so that a fault found
+after tape-out can be mended in the metal masks alone. No cell of release
+1.2 is moved, resized or removed, fill aside, and the die, macros, pins,
+ports, clock trees and the wiring of every other net stay as they are.
+Every limit of this specification holds as for release 1.2. You build it
+with ``make spares``, in build/spares. The grade of release 1.3 carries no
+spares.
+
+Island grid
+-----------
+
+The islands stand on a staggered grid over the standard-cell area: rows
+200 um apart, points 280 um apart in a row, and every other row shifted
+by 140 um. Each point serves a diamond of the core, and the farthest
+logic cell of release 1.2 lies 182 um from the nearest point along rows
+and columns. The spread of an island's cells takes that to 197.6 um at
+most for any spare type (runs/release_1p4.rst), inside the target of
+about 200 um. Points beyond the core's edge are drawn in to it, and points
+on a macro are left out, which leaves 36 islands. The first row lies
+166.67 um above the core's lower edge, and the first point 70 um from its
+left edge. tests/spare_distance.py measures the distance for each spare
+type on the final layout.
+
+Mix
+---
+
+The mix follows the changes that the block has needed. Release 1.2 took
+32 two-input multiplexers, one inverter and four buffers to hold the
+output registers. The first-snapshot fix of release 1.4.1 takes an
+inverter, a NOR2 and an AOI21. Each island therefore carries two
+multiplexers, one of each small gate, an XOR2 for a parity or compare,
+and one scan flop with reset of the kind that the registers use, which
+the one-island trial showed can be wired in (runs/spare_trial.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 15 20
+
+   * - Kind
+     - Cell
+     - Each island
+     - Area (um2)
+   * - Multiplexer
+     - sg13g2_mux2_1
+     - 2
+     - 36.29
+   * - Inverter
+     - sg13g2_inv_1
+     - 1
+     - 5.44
+   * - Buffer
+     - sg13g2_buf_1
+     - 1
+     - 7.26
+   * - NAND2, NOR2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 1 each
+     - 14.52
+   * - AOI21, OAI21
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - 18.14
+   * - XOR2
+     - sg13g2_xor2_1
+     - 1
+     - 14.52
+   * - Scan flop with reset
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 63.50
+   * - Tie low, tie high
+     - sg13g2_tielo, sg13g2_tiehi
+     - 3 and 1
+     - 29.03
+   * - Island
+     -
+     - 14 cells
+     - 188.70
+
+The 36 islands hold 504 cells and 6,793.1 um2, 0.99% of release 1.2's
+cell area of 685,649 um2, against the cap of 1% (6,856 um2). A second
+buffer, inverter or NOR2 in each island would pass the cap, so the mix
+keeps one of each.
+
+Ties and names
+--------------
+
+Every spare input is tied through a tie cell of its island, at most eight
+inputs to a tie cell, and the outputs are left open. The flop's clock,
+data, scan data and scan enable are tied low and its reset high, so that
+it holds and belongs to no chain. Spare instances are named
+spare_iNN_KIND and their tie nets spare_iNN_lowK or spare_iNN_highK, and
+nothing else begins with spare\_. The fill that the spares free is
+closed with fill cells named island_fill_N. The project's scan check
+takes a spare flop whose clock is still on a spare tie net as unused.
+
+Placing and routing the spares
+------------------------------
+
+flow/spares.tcl opens release 1.2's routed database. A site is free for a
+spare where only fill stands and no other net has a Metal1 or Via1 shape
+within 0.3 um of the cell. Each signal pin of the spare must also have a
+point with no other net's Metal2 within 0.36 um (the Metal2 spacing and
+half a via pad), so that the router can reach it. A first placement
+without that rule left 45 shorts and spacing faults against held wires
+after routing (runs/release_1p4.rst). The cells of an island are placed from the widest
+on the free sites nearest the grid point within 60 um, and each tie cell
+near the middle of its inputs.
+
+flow/held_route.tcl routes the tie nets in a session of its own, read
+from DEF, in which every other net is turned into special wiring, which
+the router leaves where it is, on Metal1 to Metal4. flow/splice_routes.py
+then copies only the tie nets' wires into the layout's DEF, and
+flow/read_final.tcl reads that DEF back for the database, the netlist and
+the views. The stage fails on any violation that the router leaves.
+
+Sign-off of release 1.4
+-----------------------
+
+signoff/cuyahoga_ifc_spares.toml signs release 1.4 off against the
+block's limits, modes, macros, crossings and workload, with the design
+and synthesized netlist of release 1.2. Its frozen start is release 1.2's
+final DEF, and it keeps ports, pins, pin order, outline, clock trees and
+placement and every wiring and via layer, with spare_* excepted because
+the spares are added cells, flops and nets. Its goals are no cell moved
+or resized, at most 504 cells added and the utilization of 52% to 54%.
+
+Release 1.4.1, the first-snapshot fix in metal only
+===================================================
+
+The specification first gave the rule that the first snapshot after an
+acquisition starts begins with output 9. In releases 1.0 to 1.4 the
+supervisor raises capture_start one clk_core cycle after the eighth
+output, and the capture becomes active a cycle after that, so where
+output 9 leaves in the cycle right after output 8 the snapshot begins
+with output 10. The bench found this after RTL freeze. Release 1.4.1
+restores the single rule (section Acquisition). It is release 1.4 with
+only wires and vias changed: every cell and fill cell stays in its place.
+You build it with ``make metal``, in build/metal.
+
+The change
+----------
+
+The RTL change is eco/first_snapshot_rtl.patch on release 1.2's patched
+RTL. The supervisor keeps its register capture_start with the same next
+state, and drives the snapshot's capture start from a new signal::
+
+    capture_begin = settle_done | (capture_start & (phase != SNAPSHOT))
+
+settle_done is the register's next state in the settle phase, the
+condition that counts the eighth output. In the settle phase the
+register's own pulse comes a cycle late, when the phase is already
+SNAPSHOT, and is masked. Every later capture pulse comes in the sweep
+phase and passes unchanged. With the phase coded as SETTLE 0, SNAPSHOT 1
+and SWEEP 2, the layout builds the same function from the register's D
+and Q nets and the phase bits::
+
+    capture_begin = AOI21(A1 = phase[0], A2 = !phase[1], B1 = NOR2(Q, D))
+
+flow/first_snapshot_edits.tcl finds the registers by name, takes the
+island nearest the middle of the pins (spare_i10) and writes the edits:
+the inverter on phase[1], the NOR2 on the register's Q and D nets, the
+AOI21, and the three gates that read capture_start moved to the AOI21's
+output. The scan input of the next flop in the chain stays on the
+register. flow/metal_edit.tcl applies them, after checking that its start
+is release 1.4's final DEF by the sha256 in flow/release_1p4.sha256, and
+stops otherwise. The touched nets lose their wires and are routed on
+Metal1 to Metal4 with every other net held, as for the tie nets. No cell
+is added, so no buffer or antenna diode can be. The nets are short
+enough to need no spare buffer, and the antenna check finds no violation.
+
+The bench change is eco/first_snapshot_bench.patch on release 1.2's
+patched bench. Its acquire run releases the converter reset on each of
+the five clk_adc edges in a 50 ns window, over which clk_core (7.142 ns)
+and clk_adc (10 ns) repeat their relative phase, checks that the five
+releases fall in five different fifths of the core period, and checks at
+each that the first snapshot starts with output 9. On release 1.2's RTL
+it fails at 4 of the 5 phases (tests/first_snapshot_miss.sh).
+
+Layers
+------
+
+The new wires lie on Metal1 to Metal4. The net of the register's next
+state ran on Metal5 in release 1.4 and is rerouted, so Metal5 and Via4
+change as well. TopVia1 and TopMetal1 are unchanged, and the metal
+configuration holds them frozen (runs/release_1p4p1.rst).
+
+Sign-off of release 1.4.1
+-------------------------
+
+signoff/cuyahoga_ifc_metal.toml signs release 1.4.1 off against the
+block's limits. Its design is the fully patched RTL under build/metal/src
+and its synthesized netlist that RTL's synthesis, so that equivalence
+compares the layout with the changed function. Its frozen start is
+release 1.4's final DEF, keeping ports, pins, pin order, outline, clock
+trees, placement and base layers, with the unchanged layers listed. Its
+goals are no cell added, moved, resized or removed, and the utilization
+of 52% to 54%.

@@ -85,6 +85,31 @@ on copies and never on the build's own files.
        1 failed``, exit 1, at seeds 1, 2 and 3. The reader's new strobe
        checks failed in the same way on two more changed copies
        (runs/unit_benches.rst, section The other survivors)
+   * - ``tests/spare_distance.py``
+     - ``tests/cases/drop_island.py``: island i35 left out of a copy of
+       the islands that ``tests/cases/grid_spares.py`` lays at the grid
+       points of the placed layout; also release 1.2's DEF, with no
+       spares, and DEFs cut short in COMPONENTS and in NETS
+     - ``sg13g2_xor2_1: rebuffer12 is 327.7 um from the nearest,
+       spare_i30_xor20, over 200.0 um`` and ``SPARE DISTANCE FAIL: 9
+       findings``, exit 1; ``no spare cells in ...``; ``... ends inside
+       COMPONENTS``. ``make ci-spare-distance`` repeats the first in CI
+       and fails if the copy passes.
+   * - ``tests/floorplan_check.tcl``, scan chains with a wired spare flop
+     - the first one-island trial, whose spare flop was spliced into a
+       chain that was already 737 flops long (runs/spare_trial.rst)
+     - ``FAIL scan chains: 8 chains of 736 737 738 flops, 5894 of 5894
+       scan flops chained``, exit 1
+   * - the metal stage's start check (flow/metal_edit.tcl)
+     - release 1.4's final DEF with one comment line added
+     - ``metal edit: ... has sha256 ..., the released layout has
+       4bece04a...``, exit 1. ``make metal-start-check`` repeats this in
+       make signoff and fails if the stage takes the copy.
+   * - ``tests/first_snapshot_miss.sh``
+     - release 1.2's RTL with the first-snapshot fix applied, where the
+       patched bench passes, so the script must fail
+     - ``FIRST SNAPSHOT MISS FAIL: the bench passed, so no converter reset
+       phase missed output 9``, exit 1
 
 Each script also fails when its simulator, a file, or a section of its
 input is missing. These runs were made on the layouts of the day they were
