@@ -136,7 +136,13 @@ runs/signoff.csv had no row for the configuration yet:
 
 The 36 clock tree changes are the unused flops with tied clocks, and the
 144 changes a layer are the tie nets. nets_rerouted is 144, the tie nets
-alone. A second run with --record wrote the configuration's rows.
+alone. A second whole run, with --record, wrote the configuration's rows
+into runs/signoff.csv and passed every other check:
+
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cuyahoga_ifc-spares: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table:: Release 1.2 against release 1.4, sign-off's figures
    :header-rows: 1
@@ -173,5 +179,15 @@ alone. A second run with --record wrote the configuration's rows.
      - 116 (against release 1.1)
      - 144, the tie nets
 
-Not run on release 1.4 at this point: the project's layout checks, which
-make signoff runs on it.
+The project's checks passed on the layout (make spares-layout-checks):
+the floorplan and scan check with 36 unused spare flops and chains of 736
+and 737 flops, the spare distance check, the controller simulation, the
+scan shift through the eight chains, the four-state check, the weight
+loop depth of 4 edges, and clock insertion and skew in every mode
+(runs/clock_insertion_spares.txt: clk_core 2.216 ns and 0.229 ns, clk_adc
+1.252 ns, clk_scan in shift 0.247 ns at the slow corner). The scan chain
+and clock insertion checks failed on the first try, because they took
+the unused spare flops for flops that a chain or a clock had missed, and
+now take a spare flop whose clock is on a spare tie net as unused. The
+cell origins of release 1.4 were not written in this working tree,
+whose spare stage ran before the stage recorded its cell list.

@@ -157,7 +157,18 @@ runs/signoff.csv had no row for the configuration. Every other check
 passed, equiv among them, which compares the layout with the synthesis of
 the fully patched RTL, so the phase coding that the AOI21 assumes is the
 synthesized one. The mutants are 27 of 30 and 19 of 20, with the four
-survivors that release 1.2 and the grade have (6, 14, 24 and 102).
+survivors that release 1.2 and the grade have (6, 14, 24 and 102). A second whole run, without the exception and with
+--record, passed:
+
+::
+
+    PASS  frozen       11 of 11 items passed, 485 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cuyahoga_ifc-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's checks passed on the layout as on release 1.4
+(make metal-layout-checks), and make metal-start-check saw the stage stop
+on the changed start.
 
 .. list-table:: Release 1.4 against release 1.4.1, sign-off's figures
    :header-rows: 1

@@ -29,6 +29,36 @@ cuyahoga_ifc-eco,setup_slack_ns,0.443729
 cuyahoga_ifc-eco,synth_cells,31966
 cuyahoga_ifc-eco,timed_endpoints,43493
 cuyahoga_ifc-eco,wire_length_um,1.76723e+06
+cuyahoga_ifc-metal,bench_output_msps,99.998
+cuyahoga_ifc-metal,cell_area_um2,692442
+cuyahoga_ifc-metal,core_area_um2,2.02317e+06
+cuyahoga_ifc-metal,die_area_um2,2.08662e+06
+cuyahoga_ifc-metal,die_aspect,1.5002
+cuyahoga_ifc-metal,excepted_endpoints,9518
+cuyahoga_ifc-metal,exceptions,27
+cuyahoga_ifc-metal,hold_slack_ns,0.068225
+cuyahoga_ifc-metal,max_delays_ns,27.142
+cuyahoga_ifc-metal,period_ns,7.142
+cuyahoga_ifc-metal,power_mw,54.5918
+cuyahoga_ifc-metal,setup_slack_ns,0.443466
+cuyahoga_ifc-metal,synth_cells,31998
+cuyahoga_ifc-metal,timed_endpoints,43493
+cuyahoga_ifc-metal,wire_length_um,1.7717e+06
+cuyahoga_ifc-spares,bench_output_msps,99.998
+cuyahoga_ifc-spares,cell_area_um2,692442
+cuyahoga_ifc-spares,core_area_um2,2.02317e+06
+cuyahoga_ifc-spares,die_area_um2,2.08662e+06
+cuyahoga_ifc-spares,die_aspect,1.5002
+cuyahoga_ifc-spares,excepted_endpoints,9518
+cuyahoga_ifc-spares,exceptions,27
+cuyahoga_ifc-spares,hold_slack_ns,0.068225
+cuyahoga_ifc-spares,max_delays_ns,27.142
+cuyahoga_ifc-spares,period_ns,7.142
+cuyahoga_ifc-spares,power_mw,54.5911
+cuyahoga_ifc-spares,setup_slack_ns,0.443466
+cuyahoga_ifc-spares,synth_cells,31966
+cuyahoga_ifc-spares,timed_endpoints,43493
+cuyahoga_ifc-spares,wire_length_um,1.77108e+06
 cuyahoga_ifc_156,bench_output_msps,99.997
 cuyahoga_ifc_156,cell_area_um2,689510
 cuyahoga_ifc_156,core_area_um2,2.02317e+06

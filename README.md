@@ -14,8 +14,79 @@ fade. Settings and status are reached over a serial register ring. The block
 is one flat level, `cuyahoga_ifc`, with six SRAM macros, four clocks and
 three modes (func, shift, capture). Release 1.3 adds a grade of the block
 with clk_core at 156.25 MHz for a derivative chip, on the same die and pins.
+Release 1.4 adds islands of spare cells to release 1.2, and release 1.4.1
+makes the first change of function on them in metal only.
 
-![Routed layout of release 1.2: bulk-delay macros in the west corners, snapshot pairs in the east corners, and the 37 cells that the output hold ECO added marked in green near the centre-east](doc/layout.png)
+![Routed layout of release 1.4: bulk-delay macros in the west corners, snapshot pairs in the east corners, and the 36 spare islands marked in green on their staggered grid](doc/layout_spares.png)
+
+## Releases 1.4 and 1.4.1, spare cells and a fix in metal only
+
+Release 1.4 is release 1.2 with 36 islands of spare cells on its routed
+layout: on a staggered grid of 280 by 200 um, each island holds two
+multiplexers, an inverter, a buffer, NAND2, NOR2, AOI21, OAI21, XOR2 and a
+scan flop with reset, tied through three tie-low and one tie-high cells,
+504 cells and 6,793 um2 in all, 0.99% of release 1.2's cell area. They
+stand only on sites free of other nets' Metal1 and Via1 and with room on
+Metal2 above each pin, and only their tie nets were routed, with every
+other net held (`flow/spares.tcl`, `flow/held_route.tcl`). No cell of
+release 1.2 moved or changed, and the die, pins, trees and every other
+wire are as they were. Release 1.4.1 makes the first snapshot after an
+acquisition start begin with output 9 at every converter reset phase, as
+the specification first gave, by rewiring an inverter, a NOR2 and an
+AOI21 of island spare_i10 and three gate inputs, with no cell added,
+moved or removed (`flow/first_snapshot_edits.tcl`, `flow/metal_edit.tcl`).
+Its stage first checks its start against release 1.4's released sha256
+(`flow/release_1p4.sha256`). The RTL and bench changes are patches on
+release 1.2's (`eco/first_snapshot_rtl.patch`,
+`eco/first_snapshot_bench.patch`), and the new acquire run fails on
+release 1.2's RTL at 4 of the 5 converter reset phases. You build them
+with `make spares` and `make metal`, and their views with
+`make spares-views` and `make metal-views`. Release 1.4.1 is the release
+to integrate at 140 MHz. The grade of release 1.3 has neither the spares
+nor the fix.
+
+Releases 1.4 and 1.4.1 are signed off in the working tree of commit
+729cb31: the whole runs of both configurations with `--record` gave
+**SIGNOFF PASS** (30 checks each), after first runs that failed only on
+record, with no rows yet, and for release 1.4.1 on a frozen exception
+that matched no change, since moved to the trial's configuration. Every
+project check passed on both layouts, and CI passed 18 of 18 checks in a
+clean clone of that commit in 12 min 41 s. They are not yet declared: a
+fresh clone's `make signoff` and the release runs of all five
+configurations have still to run.
+
+### Release 1.2 against releases 1.4 and 1.4.1
+
+| Figure | Release 1.2 | Release 1.4 | Release 1.4.1 |
+|---|---|---|---|
+| Worst setup, func and capture, slow / typ / fast | 0.444 / 1.693 / 2.258 ns | 0.443 / 1.693 / 2.258 ns | 0.443 / 1.693 / 2.258 ns |
+| Worst setup, shift, slow / typ / fast | 1.791 / 3.876 / 5.095 ns | 1.791 / 3.876 / 5.094 ns | 1.807 / 3.885 / 5.099 ns |
+| Worst hold, func and capture, slow / typ / fast | 0.238 / 0.158 / 0.078 ns | 0.238 / 0.158 / 0.078 ns | 0.238 / 0.158 / 0.078 ns |
+| Worst hold, shift, slow / typ / fast | 0.238 / 0.158 / 0.068 ns | 0.238 / 0.158 / 0.068 ns | 0.238 / 0.158 / 0.068 ns |
+| Changed paths into the capture registers, setup / hold, func, slow | 1.753 / 0.712 ns (release 1.4) | 1.753 / 0.712 ns | 0.563 / 0.712 ns |
+| Insertion, slow, late derate: clk_core / clk_adc | 2.216 / 1.252 ns | 2.216 / 1.252 ns | 2.216 / 1.252 ns |
+| Skew, slow: clk_core / clk_scan in shift | 0.230 / 0.247 ns | 0.229 / 0.247 ns | 0.229 / 0.247 ns |
+| Placed cells; cell area | 38,020; 685,649 um2 | 38,524; 692,442 um2 | 38,524; 692,442 um2 |
+| Spares | none | 504 in 36 islands, 6,793 um2, every type within 197.6 um of every logic cell | 501 unused, 3 in use |
+| Utilization of the final layout | 53.19% | 53.53% | 53.53% |
+| Power, workload, typical | 54.589 mW | 54.591 mW | 54.592 mW |
+| Power by group: clock / sequential / combinational / macro | 10.800 / 23.241 / 7.582 / 12.967 mW | 10.800 / 23.242 / 7.582 / 12.967 mW | 10.801 / 23.242 / 7.582 / 12.967 mW |
+| Static IR drop, worst rail | 0.084% | 0.084% | 0.084% |
+| Layers changed against the start | | Metal1 to Metal4 and Via1 to Via3, the tie nets' wires only | Metal1 to Metal5 and Via1 to Via4; TopVia1 and TopMetal1 unchanged |
+| Nets rerouted against the start | 116, against release 1.1 | 144, the tie nets | 9: 3 new, capture_start, its D net, phase[0], phase[1] and 2 tie nets |
+
+The slacks, cells, power and IR drop are sign-off's; the changed paths
+come from each layout's views (`runs/metal_changed_paths.txt`), and
+insertion and skew from the project's clock check
+(`runs/clock_insertion_spares.txt`, `runs/clock_insertion_metal.txt`).
+Metal5 and Via4 change in release 1.4.1 because the D net of
+capture_start, which the NOR2 now reads, ran on Metal5 and was rerouted
+below it. `runs/spare_trial.rst` records the one-island trial that put
+a flop in each island, `runs/release_1p4.rst` the spare stage and
+`runs/release_1p4p1.rst` the fix. The layout picture of release 1.4.1,
+with the spares that the fix uses and the nets that it rewired marked, is
+`doc/layout_metal.png`, and release 1.2's, with the ECO's cells marked,
+`doc/layout.png`.
 
 ## Release 1.3, the 156.25 MHz grade
 
@@ -375,7 +446,7 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, the unit testbenches, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, the four-state reset check, and for the grade its bench at 6.4 ns, its flow through placement with equivalence and the early sign-off, and its floorplan check against the block's layout. It ends with a line of checks passed and failed. |
+| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, the unit testbenches, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, the four-state reset check, for the grade its bench at 6.4 ns, its flow through placement with equivalence and the early sign-off, and its floorplan check against the block's layout, and for release 1.4.1 its patched bench, that bench's failure on release 1.2's RTL and the spare distance check with its failing case. It ends with a line of checks passed and failed. |
 | `make unit` | The unit testbenches of the RTL modules and the top-level wiring check, 18 runs through the simulator (`tests/unit/run.sh`; `UNIT_SEED` sets the seed). |
 | `make synth`, `make place`, `make final` | Synthesis, and the layout flow to detailed placement or to the ECO round after detailed routing. Each stage is redone only when the content of its inputs changes. |
 | `make gds views` | The merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/`. |
@@ -383,8 +454,14 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 | `make eco`, `make eco-gds eco-views` | Release 1.2: patches a copy of the RTL and bench, synthesizes it, runs the ECO on the routed release 1.1 database, and writes its GDS and views into `build/eco/`. |
 | `make eco-timing-reports` | The per-mode timing reports of the ECO layout, their excerpts `runs/timing_eco_MODE.txt`, and the slacks into the output registers before and after (`runs/eco_output_registers.txt`). |
 | `make eco-layout-image` | The layout picture of release 1.2 with the added cells marked (`doc/layout.png`). |
+| `make spares`, `make spares-gds spares-views` | Release 1.4: places the spare islands on the routed release 1.2 database, routes their tie nets with every other net held, and writes its DEF, GDS and views into `build/spares/`. |
+| `make metal`, `make metal-gds metal-views` | Release 1.4.1: checks the start against `flow/release_1p4.sha256`, rewires three spares for the first-snapshot fix, routes the touched nets with every other net held, and writes its DEF, GDS and views into `build/metal/`. `make metal-sources metal-synth` patches and synthesizes its RTL, the netlist that its equivalence compares with. |
+| `make spares-timing-reports metal-timing-reports` | Their per-mode timing reports, the excerpts `runs/timing_spares_MODE.txt` and `runs/timing_metal_MODE.txt`, and the changed paths before and after the fix (`runs/metal_changed_paths.txt`). |
+| `make spares-layout-checks metal-layout-checks`, `make metal-start-check` | The project's checks on both layouts, with the spare distance check, and the metal stage seen to stop on a start that is not release 1.4's. |
+| `make spare-trial`, `make release-1p4-record` | The one-island trial's two layouts in `build/spare_trial/`, and the record of release 1.4's sha256. |
+| `make spares-layout-image metal-layout-image` | The layout pictures of releases 1.4 and 1.4.1 (`doc/layout_spares.png`, `doc/layout_metal.png`). |
 | `make GRADE=156 TARGET` | The same targets for the release 1.3 grade at 6.4 ns, in `build/grade_156/`: `synth`, `place`, `final`, `gds views`, `timing-reports`, `layout-checks`, `floorplan-check`, `tie-report` (`runs/macro_ties_156.txt`) and `layout-image` (`doc/layout_156.png`). |
-| `make signoff` | Rebuilds everything to GDS from a clean checkout, release 1.1, the release 1.2 ECO on it and the release 1.3 grade, runs the whole sign-off of each (`signoff/cuyahoga_ifc.toml`, `signoff/cuyahoga_ifc_eco.toml`, `signoff/cuyahoga_ifc_156.toml`), runs the project's own checks on every final layout, and writes the cells by origin and the clock tree report of release 1.1 and of the grade (`runs/cell_origins.txt`, `runs/clock_tree.txt` and their `_156` twins). |
+| `make signoff` | Rebuilds everything to GDS from a clean checkout, release 1.1, the release 1.2 ECO on it, releases 1.4 and 1.4.1 on that, and the release 1.3 grade, runs the whole sign-off of each (`signoff/cuyahoga_ifc.toml`, `signoff/cuyahoga_ifc_eco.toml`, `signoff/cuyahoga_ifc_spares.toml`, `signoff/cuyahoga_ifc_metal.toml`, `signoff/cuyahoga_ifc_156.toml`) in two lanes beside the grade's build, runs the project's own checks on every final layout, and writes the cells by origin and the clock tree reports (`runs/cell_origins*.txt`, `runs/clock_tree*.txt`). |
 
 `build/` is a scratch folder; nothing in it is committed.
 
@@ -400,6 +477,6 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 | `sdc/` | Constraints by mode |
 | `flow/` | Layout flow, one Tcl script per stage |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/` | The RTL and bench patches of release 1.2, which the grade builds on too |
-| `signoff/` | Sign-off configurations of the three releases and the specification's limits for the block and the grade |
+| `eco/` | The RTL and bench patches of release 1.2, which the grade builds on too, and those of release 1.4.1 |
+| `signoff/` | Sign-off configurations of the five releases and of the one-island trial, and the specification's limits for the block and the grade |
 | `runs/` | Run table and run records |
