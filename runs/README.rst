@@ -270,6 +270,46 @@ fill and taps.
      - 0
      - 689,510 (grade)
      - signoff_10.rst
+   * - One-island spare trial, placed and wired (three trials)
+     - working tree, before 3f1c012 to e4ece73
+     - sign-off's logic, gatesim and timing groups, 15 of 15 in each; the second wired copy failed the project's scan check on a 738-flop chain
+     - 0.4435
+     - 0
+     - 0.0682
+     - 0
+     - 0
+     - 685,838 (placed copy)
+     - spare_trial.rst
+   * - Release 1.4, first routing of the tie nets
+     - working tree before 3f1c012
+     - tie nets routed with every other net held: 45 violations after 24 rounds (32 shorts, 13 spacing at spare pins under Metal2)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 45
+     - 692,442
+     - release_1p4.rst
+   * - Release 1.4, spares
+     - 6c2df55, d2378c9
+     - GDS; SIGNOFF FAIL on record alone, then SIGNOFF PASS with --record (30 checks); every project check passed
+     - 0.4435
+     - 0
+     - 0.0682
+     - 0
+     - 0
+     - 692,442
+     - release_1p4.rst
+   * - Release 1.4.1, metal-only fix
+     - 6c2df55, d2378c9
+     - GDS; SIGNOFF FAIL on frozen (an exception that matched no change) and record, then SIGNOFF PASS with --record (30 checks); every project check passed
+     - 0.4435
+     - 0
+     - 0.0682
+     - 0
+     - 0
+     - 692,442
+     - release_1p4p1.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -313,6 +353,14 @@ same targets with ``GRADE=156``, ``macro_ties_156.txt`` (the ties of the
 macros' constant pins on release 1.2 and on the grade, written by make
 GRADE=156 tie-report) and ``release_1p3.rst`` (its build and what it
 decided). ``signoff_8.rst``, ``signoff_9.rst`` and ``signoff_10.rst``
-record the clean-clone sign-off runs of release 1.3. ``unit_benches.rst``
+record the clean-clone sign-off runs of release 1.3. Releases 1.4 and 1.4.1 have
+``spare_trial.rst`` (the one-island trial), ``release_1p4.rst`` and
+``release_1p4p1.rst`` (their builds and first sign-offs), and their own
+``timing_spares_*.txt``, ``timing_metal_*.txt``,
+``clock_insertion_spares.txt``, ``clock_insertion_metal.txt``,
+``clock_tree_spares.txt``, ``clock_tree_metal.txt``,
+``cell_origins_spares.txt``, ``cell_origins_metal.txt`` and
+``metal_changed_paths.txt``, written by the same targets with the
+``spares-`` and ``metal-`` prefixes. ``unit_benches.rst``
 records the unit testbenches' move into CI and their runs on the
 surviving mutants.

@@ -94,7 +94,9 @@ on copies and never on the build's own files.
        spare_i30_xor20, over 200.0 um`` and ``SPARE DISTANCE FAIL: 9
        findings``, exit 1; ``no spare cells in ...``; ``... ends inside
        COMPONENTS``. ``make ci-spare-distance`` repeats the first in CI
-       and fails if the copy passes.
+       and fails if the copy passes. On release 1.4's final layout with
+       island i35 left out the check failed with every type over 300 um
+       (runs/release_1p4.rst).
    * - ``tests/floorplan_check.tcl``, scan chains with a wired spare flop
      - the first one-island trial, whose spare flop was spliced into a
        chain that was already 737 flops long (runs/spare_trial.rst)

@@ -113,9 +113,13 @@ cell centres to the nearest spare of each type:
      - 172.6
      - hold6074
 
-The check fails on a copy without island i35, at 308 um (make
-ci-spare-distance, in CI, on islands laid at the grid points of the
-placed layout).
+The check fails on a copy of this layout without island i35, the north
+channel's (tests/cases/drop_island.py), with every type over 300 um, such
+as ``sg13g2_xor2_1: output4569 is 319.7 um from the nearest,
+spare_i30_xor20, over 200.0 um`` and ``SPARE DISTANCE FAIL: 9 findings``.
+make ci-spare-distance repeats the failing case in CI, on islands laid at
+the grid points of the placed layout, where i35's loss leaves a cell
+308 um away.
 
 Sign-off
 --------

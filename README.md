@@ -284,6 +284,12 @@ for MODE func, shift and capture); release 1.1's are in
 1.32 V, -40 C; 5% OCV. The grade is held to the same limits with clk_core
 at 6.4 ns.
 
+Releases 1.4 and 1.4.1 meet every row with release 1.2's figures: their
+port slacks lie within 5 ps of release 1.2's (`runs/timing_spares_MODE.txt`,
+`runs/timing_metal_MODE.txt`), insertion and skew are the same to 1 ps,
+and their utilization is 53.53% with 692,442 um2 of cells (section
+Releases 1.4 and 1.4.1 above).
+
 | Target | Limit | Release 1.2 | Release 1.3 grade |
 |---|---|---|---|
 | Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.444 / 0.444 / 1.792 ns | 0.088 / 0.088 / 1.819 ns |
