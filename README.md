@@ -45,15 +45,26 @@ with `make spares` and `make metal`, and their views with
 to integrate at 140 MHz. The grade of release 1.3 has neither the spares
 nor the fix.
 
-Releases 1.4 and 1.4.1 are signed off in the working tree of commit
-729cb31: the whole runs of both configurations with `--record` gave
-**SIGNOFF PASS** (30 checks each), after first runs that failed only on
-record, with no rows yet, and for release 1.4.1 on a frozen exception
-that matched no change, since moved to the trial's configuration. Every
-project check passed on both layouts, and CI passed 18 of 18 checks in a
-clean clone of that commit in 12 min 41 s. They are not yet declared: a
-fresh clone's `make signoff` and the release runs of all five
-configurations have still to run.
+Releases 1.4 and 1.4.1 are signed off. In a fresh clone of commit
+d2378c9 with an empty build folder, `make signoff` built and signed off
+releases 1.1, 1.2, 1.3, 1.4 and 1.4.1, ran the project's checks on all
+five layouts and ended with exit status 0 in 1 h 59 min. All five
+sign-off runs gave **SIGNOFF PASS** (30, 31, 30, 31 and 31 checks), and
+so did the release runs of releases 1.4 and 1.4.1 that followed, each
+with its own output folder (`runs/signoff_11.rst`). The release runs of
+releases 1.1, 1.2 and 1.3 in that clone had not ended when these figures
+were written; their release runs passed in the fresh clone of 0e59e4f on
+the same three DEFs (`runs/signoff_10.rst`). The five final DEFs
+are release 1.1's 46a30fbe..., release 1.2's d14705f9..., the grade's
+79f79be4..., release 1.4's 4bece04a... and release 1.4.1's 0facfdbd...,
+the first three byte for byte those of every earlier run. The working
+tree's first runs of the two new configurations failed only on record,
+with no rows yet, and for release 1.4.1 on a frozen exception that
+matched no change, since moved to the trial's configuration
+(`runs/release_1p4.rst`, `runs/release_1p4p1.rst`). CI passed 18 of 18
+checks in a clean clone of 6452d50 in 13 min 50 s. The figures below
+come from the working tree's sign-off runs, whose DEFs the fresh clone
+rebuilt byte for byte, and whose figures its sign-off gave again.
 
 ### Release 1.2 against releases 1.4 and 1.4.1
 
@@ -121,8 +132,9 @@ signoff ended with an error in the recipe of release 1.2's own checks,
 which 61350e4 mends (`runs/signoff_8.rst`). A fresh clone of 0e59e4f,
 which adds the unit testbenches to CI, gave the same DEFs, make signoff
 ended with exit status 0 with the same three passes, and the three
-release runs passed again (`runs/signoff_10.rst`). signoff/pending holds
-no row.
+release runs passed again (`runs/signoff_10.rst`). A fresh clone of
+d2378c9, which adds releases 1.4 and 1.4.1, gave the same three DEFs and
+the same passes in make signoff (`runs/signoff_11.rst`). signoff/pending holds no row.
 
 ### Release 1.2 against the grade
 
@@ -327,7 +339,10 @@ slack of each mode and corner agrees with sign-off's within 2 ps.
 ## Status
 
 Closed: every target of the specification is met at release 1.1, at
-release 1.2 and by the release 1.3 grade at 6.4 ns, each signed off with SIGNOFF PASS in make signoff, which ended with exit status 0, and in its release run from fresh clones of 5b5809e and 0e59e4f; the
+release 1.2, by the release 1.3 grade at 6.4 ns and at releases 1.4 and
+1.4.1, each signed off with SIGNOFF PASS in make signoff, which ended
+with exit status 0, and in its release run from a fresh clone of d2378c9
+(releases 1.1 to 1.3 also from fresh clones of 5b5809e and 0e59e4f); the
 grade keeps release 1.2's die, macros and pins, its cell area is within
 its own 3% cap, and its macro ties reach no logic; the clock trees of
 releases 1.1 and 1.2 meet the flow's own 0.30 ns skew in every mode at
@@ -340,7 +355,12 @@ routing in every build, and on this layout it found nothing to repair.
 RTL freeze is at commit 6802f96, the last change to `rtl/`. Release 1.2's
 change of function is an ECO with its own patches, script and sign-off
 configuration, and meets its own targets: 37 cells added against at most
-64, none moved or resized.
+64, none moved or resized. Release 1.4's spares meet theirs: 504 cells and
+6,793 um2 against at most 6,856, every spare type within 197.6 um of
+every logic cell, no cell moved or resized, the tie nets the only wires
+added. Release 1.4.1 changes only wires and vias, with no cell added,
+moved, resized or removed, from a start that matches release 1.4's
+recorded sha256.
 
 Open or weak points, each with its record:
 
@@ -427,9 +447,28 @@ Open or weak points, each with its record:
   between builds, and the quieter inputs of the demodulator lie outside
   the block, so the power gain that the change aims at is not measured.
 - The bench found that the first snapshot after the start of acquisition
-  can begin one output later than the specification gave. The RTL is
-  frozen and unchanged; the specification states the RTL's rule, and
-  the bench checks both cases (`runs/bench_time.rst`).
+  can begin one output later than the specification gave. Releases 1.1
+  to 1.4 keep that behaviour, and their bench checks both cases
+  (`runs/bench_time.rst`). Release 1.4.1 restores the single rule in
+  metal only, and its bench checks the start at output 9 at each of the
+  five converter reset phases (`runs/release_1p4p1.rst`).
+- Release 1.4.1 changes Metal1 to Metal5 and Via1 to Via4, not only the
+  lower layers, because the D net of capture_start that the fix reads
+  ran on Metal5 and was rerouted whole below it. Routing only the new
+  branch onto the old wire would have kept Metal5 and Via4, and was not
+  tried (`runs/release_1p4p1.rst`).
+- The one-island trial's wired flop was signed off with sign-off's logic,
+  gatesim and timing groups and the project's floorplan and scan check;
+  its DRC, LVS, power and a scan shift simulation through the lengthened
+  chain were not run. The islands' flops are unused in releases 1.4 and
+  1.4.1 (`runs/spare_trial.rst`).
+- The spare distance is measured between cell centres, through macros
+  and halos, so a real wire to the farthest cell can be longer than the
+  197.6 um that the check reports (`tests/spare_distance.py`).
+- Release 1.4.1's bench runs take about 52 s in sign-off against 45 s for
+  release 1.2's, because its acquire run now makes five converter resets,
+  and sign-off notes the time as slow for gatesim and mutants
+  (`runs/signoff_11.rst`).
 - The bench's twelve runs take 25 to 52 s together, depending on the
   load, against an aim of about 25 s (`runs/bench_time.rst`,
   `runs/signoff_6.rst`, `runs/signoff_7.rst`).
@@ -437,7 +476,7 @@ Open or weak points, each with its record:
   fill, and the SRAM macros are black boxes to DRC and LVS. The IR drop
   rests on assumed chip TopMetal2 straps every 200 um, which the chip
   integrator must confirm (integration notes, section Supplies and IR drop).
-- Power (54.6 mW in both releases) comes from a simulation without cell delays, so glitch
+- Power (54.6 mW in releases 1.1 to 1.4.1) comes from a simulation without cell delays, so glitch
   power is left out.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
