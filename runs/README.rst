@@ -310,6 +310,16 @@ fill and taps.
      - 0
      - 692,442
      - release_1p4p1.rst
+   * - Releases 1.1 to 1.4.1, clean clone
+     - d2378c9
+     - GDS, make signoff exit 0 in 1 h 59 min with SIGNOFF PASS for all five (30, 31, 30, 31, 31 checks) and every project check passed; all five --release SIGNOFF PASS; final DEFs as in the working tree
+     - 0.088 (grade), 0.4435 (1.4, 1.4.1)
+     - 0
+     - 0.068 (1.4, 1.4.1)
+     - 0
+     - 0
+     - 692,442 (1.4, 1.4.1)
+     - signoff_11.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -353,7 +363,8 @@ same targets with ``GRADE=156``, ``macro_ties_156.txt`` (the ties of the
 macros' constant pins on release 1.2 and on the grade, written by make
 GRADE=156 tie-report) and ``release_1p3.rst`` (its build and what it
 decided). ``signoff_8.rst``, ``signoff_9.rst`` and ``signoff_10.rst``
-record the clean-clone sign-off runs of release 1.3. Releases 1.4 and 1.4.1 have
+record the clean-clone sign-off runs of release 1.3, and ``signoff_11.rst``
+that of releases 1.4 and 1.4.1. Releases 1.4 and 1.4.1 have
 ``spare_trial.rst`` (the one-island trial), ``release_1p4.rst`` and
 ``release_1p4p1.rst`` (their builds and first sign-offs), and their own
 ``timing_spares_*.txt``, ``timing_metal_*.txt``,

@@ -121,7 +121,34 @@ load to 92 on its 15 cores. Those three were stopped to spare the two new
 runs the time-outs of an overloaded machine, and started again once the
 two had passed.
 
-The release runs of cuyahoga_ifc, cuyahoga_ifc_eco and cuyahoga_ifc_156,
-started again side by side at 09:02, had not ended when this record was
-written. Their make signoff runs above passed, on the DEFs whose release
-runs passed in signoff_10.rst.
+The release runs of the other three configurations, started again side
+by side at 09:02, passed too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Checks passed
+     - Run time
+   * - cuyahoga_ifc, release 1.1
+     - SIGNOFF PASS
+     - 30
+     - 1,856 s
+   * - cuyahoga_ifc_eco, release 1.2
+     - SIGNOFF PASS
+     - 31
+     - 1,859 s
+   * - cuyahoga_ifc_156, the grade
+     - SIGNOFF PASS
+     - 30
+     - 1,854 s
+
+::
+
+   SIGNOFF PASS cuyahoga_ifc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc_156: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+So make signoff and the release runs of all five configurations gave
+SIGNOFF PASS from the fresh clone of d2378c9.

@@ -50,11 +50,8 @@ d2378c9 with an empty build folder, `make signoff` built and signed off
 releases 1.1, 1.2, 1.3, 1.4 and 1.4.1, ran the project's checks on all
 five layouts and ended with exit status 0 in 1 h 59 min. All five
 sign-off runs gave **SIGNOFF PASS** (30, 31, 30, 31 and 31 checks), and
-so did the release runs of releases 1.4 and 1.4.1 that followed, each
-with its own output folder (`runs/signoff_11.rst`). The release runs of
-releases 1.1, 1.2 and 1.3 in that clone had not ended when these figures
-were written; their release runs passed in the fresh clone of 0e59e4f on
-the same three DEFs (`runs/signoff_10.rst`). The five final DEFs
+so did the release runs of the five configurations that followed, each
+with its own output folder (`runs/signoff_11.rst`). The five final DEFs
 are release 1.1's 46a30fbe..., release 1.2's d14705f9..., the grade's
 79f79be4..., release 1.4's 4bece04a... and release 1.4.1's 0facfdbd...,
 the first three byte for byte those of every earlier run. The working
@@ -134,7 +131,8 @@ which adds the unit testbenches to CI, gave the same DEFs, make signoff
 ended with exit status 0 with the same three passes, and the three
 release runs passed again (`runs/signoff_10.rst`). A fresh clone of
 d2378c9, which adds releases 1.4 and 1.4.1, gave the same three DEFs and
-the same passes in make signoff (`runs/signoff_11.rst`). signoff/pending holds no row.
+the same passes in make signoff and in the release runs
+(`runs/signoff_11.rst`). signoff/pending holds no row.
 
 ### Release 1.2 against the grade
 
