@@ -7,7 +7,11 @@ file mkdir $out_dir
 
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The four-SRAM derivative names its own macros
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SYNTH_MACROS)]} {
+  set macros $::env(SYNTH_MACROS)
+}
 
 # Read the slow corner, cells first since the first library sets the units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -3,6 +3,10 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) sdc/func$(GRADE_TAG).sdc $(SDC_PARTS) tools/synth.tcl
+# The derivative's macros, for its synthesis
+ifeq ($(GRADE),4sram)
+export SYNTH_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+endif
 EQUIV_OPTIONS := --clock clk_core --clock clk_adc --clock clk_ring --clock clk_scan \
   --reset rst_core_n=0 --reset rst_adc_n=0 --reset rst_ring_n=0 --const scan_en=0
 
@@ -10,7 +14,7 @@ synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_DIR)/synth/pass
 
 $(SYNTH_DIR)/inputs.sig: $(DESIGN_FILE) $(RTL_FILES) FORCE
-	@$(call signature,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+	@$(call signature,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_MACROS))
 
 # Synthesize the top at the slow corner under the functional constraints
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sig
