@@ -10,7 +10,9 @@ BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 
 # A grade of the block (make GRADE=156 TARGET) builds the patched sources of
 # release 1.2 at its own clk_core period, in a folder of its own, with its
-# own constraints, layout settings and sign-off configuration. Without
+# own constraints, layout settings and sign-off configuration. The
+# four-SRAM derivative of release 2.0 (make GRADE=4sram TARGET) builds in
+# the same way from release 1.4.1's sources with its own patch. Without
 # GRADE, make builds the block itself.
 GRADE ?=
 GRADE_TAG := $(if $(GRADE),_$(GRADE))
@@ -30,7 +32,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_TAG).toml
 MODE_SDC := $(foreach mode,func shift capture,sdc/$(mode)$(GRADE_TAG).sdc)
 FLOW_SDC := sdc/flow$(GRADE_TAG).sdc
 SDC_PARTS := sdc/clocks.tcl sdc/interfaces.tcl sdc/crossings.tcl /opt/signoff/sdc.tcl \
-  $(if $(GRADE),sdc/period$(GRADE_TAG).tcl)
+  $(if $(filter 156,$(GRADE)),sdc/period$(GRADE_TAG).tcl) $(if $(filter 4sram,$(GRADE)),sdc/snapshot_read.tcl)
 
 SYNTH_DIR := $(BUILD)/synth
 VIEWS_DIR := $(BUILD)/views
@@ -83,9 +85,25 @@ METAL_VIEWS_DIR := $(METAL_DIR)/views
 # start against
 RELEASE_1P4_SHA256 := flow/release_1p4.sha256
 
+# Release 2.0 takes release 1.4.1's patched RTL and bench and patches the
+# RTL again: one 512-word snapshot macro per branch, read over two cycles
+DERIVATIVE_PATCHES := derivative/rtl.patch
+ifeq ($(GRADE),4sram)
+RTL_FILES := $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(BASE_RTL_FILES))
+CORE_PERIOD := 7.142
+$(DESIGN_FILE): $(METAL_DESIGN) $(DERIVATIVE_PATCHES) flow/derivative_design.py
+	rm -rf $(BUILD)/src
+	mkdir -p $(BUILD)/src
+	cp -r $(METAL_SOURCES)/rtl $(METAL_SOURCES)/tb $(BUILD)/src/
+	for patch in $(DERIVATIVE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(BUILD)/src < $$patch; done
+	python3 flow/derivative_design.py design.json $(BUILD)/src $@
+$(RTL_FILES): $(DESIGN_FILE)
+derivative-sources: $(DESIGN_FILE)
+.PHONY: derivative-sources
+
 # The grade's sources are those of release 1.2, and its design file gives
 # clk_core the period of the grade's constraints
-ifneq ($(GRADE),)
+else ifneq ($(GRADE),)
 RTL_FILES := $(ECO_RTL_FILES)
 CORE_PERIOD := $(shell sed -n 's/^set core_period //p' sdc/period$(GRADE_TAG).tcl)
 $(DESIGN_FILE): $(ECO_DESIGN) sdc/period$(GRADE_TAG).tcl flow/grade_design.py
