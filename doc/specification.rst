@@ -1836,3 +1836,472 @@ release 1.4's final DEF, keeping ports, pins, pin order, outline, clock
 trees, placement and base layers, with the unchanged layers listed. Its
 goals are no cell added, moved, resized or removed, and the utilization
 of 52% to 54%.
+
+Release 2.0, the four-SRAM derivative
+=====================================
+
+Release 2.0 is the block for a chip that needs it smaller. Each branch
+keeps its snapshot ping-pong in one RM_IHPSG13_1P_512x32_c2_bm_bist in
+place of two 256-word macros, so the block carries four macros instead of
+six and the macro area falls from 390,487 to 351,973 um2. The function is
+release 1.4.1's, with the output hold of release 1.2 and the single
+first-snapshot rule, now built into the logic, and the layout carries
+spare cells from its first placement. Clocks, modes, ports, pin sides and
+every limit of this specification but the die area are those of the
+block, with clk_core at 7.142 ns. The sign-off name is
+``cuyahoga_ifc_4sram``.
+
+You build the derivative with ``make GRADE=4sram`` and a target, in
+build/grade_4sram. ``make GRADE=4sram derivative-sources`` writes its
+sources into build/grade_4sram/src: release 1.4.1's fully patched RTL
+with derivative/rtl.patch applied on top, and release 1.4.1's bench
+unchanged. rtl/, tb/ and the patches in eco/ stay as they are, so
+releases 1.1 to 1.4.1 still rebuild byte for byte.
+
+Memories of the derivative
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 20 24
+
+   * - Instance
+     - Macro
+     - Ports and clocks
+     - Content
+   * - u_bulk_main, u_bulk_div
+     - RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um)
+     - A writes on clk_adc, B reads on clk_core
+     - 256 samples of 12-bit I/Q, as in the block
+   * - u_snap_main, u_snap_div
+     - RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34 um)
+     - One port on clk_core
+     - Both snapshot buffers of one branch, 512 samples of 8-bit I/Q
+       each, two a word
+
+In the flat netlist the snapshot macros are u_snapshot.u_snap_main.u_macro
+and u_snapshot.u_snap_div.u_macro. Address bit 8 selects the buffer of
+the ping-pong. The sweep reads the half that the swap last selected, and
+the capture writes the other half. Within a half, word j holds samples 2j
+and 2j+1 as in the block (section Memories). The wrapper ties the BIST
+inputs inactive and A_DLY to 1, as in the block.
+
+A read is a clk_core cycle with A_MEN and A_REN high and A_WEN low, and a
+write a cycle with A_MEN and A_WEN high and A_REN low. The wrapper drives
+A_REN as the inverse of A_WEN, so A_REN is also high in idle cycles, and
+it never drives the two high together, so no write-through is issued.
+
+A read and a write on one port
+------------------------------
+
+The sweep reads a snapshot macro at most once in two clk_core cycles,
+because two samples share a word. The capture writes a word at most once
+in two cycles, because a word takes two valid samples and the core
+pipeline carries at most one a cycle. A read and a write can still fall
+in the same cycle on the one port of a macro. The read then takes the
+port, and the write is made one cycle later from a one-word register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Requests in cycle c
+     - Port in cycle c
+     - Port in cycle c + 1
+   * - Read only
+     - Read
+     - Idle, or a new write
+   * - Write only
+     - Write
+     - Idle, or a read
+   * - Read and write
+     - Read, the write's word held
+     - The held write
+
+The cycle after a read carries no read, by the sweep's cadence, and the
+cycle after a write carries no new write, by the capture's. A held write
+therefore always finds the port free in the next cycle, no write waits
+longer than one cycle and none is lost. The main and diversity macros are
+read in different cycles, so the main and diversity words of one
+capture can reach their macros a cycle apart.
+
+The capture marks a snapshot ready one cycle after its last word is
+written, where the block marks it on the same edge. A last word that met a
+read is thus in its macro on the edge at which snapshot_ready rises, and
+no swap can turn the sweep onto that half before it has arrived. A discard
+in the cycle of the last word keeps the snapshot from being marked ready,
+and a write still held then goes into the half that the discard has
+dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Register in ifc_snapshot
+     - Width
+     - Content
+   * - main_write_wait, div_write_wait
+     - 1 each
+     - A held write goes to the macro in this cycle
+   * - main_wait_data, div_wait_data
+     - 32 each
+     - Word of the held write, loaded only when a write meets a read
+   * - wait_half, wait_word
+     - 1, 8
+     - Half and word of the last write, shared by both branches
+   * - last_word_written
+     - 1
+     - The last word of a snapshot was written in the previous cycle
+   * - main_read_delay, div_read_delay
+     - 2 each
+     - A read at the macro pins one and two cycles ago
+   * - main_read_data, div_read_data
+     - 32 each
+     - Read registers, loaded two edges after the read
+
+Two-cycle read
+--------------
+
+A read is clocked into the macro on one clk_core edge, and its read
+register loads on the second edge after it, one edge later than in the
+block. The read condition at the macro pins passes a two-flop shift
+register, whose last stage enables the clock gates of the read
+registers' four 8-bit banks. The correlator bank carries its issue tags
+through five stages instead of four, so its taps, products and sums take
+the data one cycle later, and the pipeline of a sweep is one cycle longer.
+
+The correlator bank leaves one idle cycle between passes. At L = 2 each
+pass's first lag, and with it the first diversity sample, is even. The
+diversity reads then fall on the even issue cycles 0 to 256 of a pass,
+and the main reads on the odd ones. The last issue cycle of one pass and
+the first of the next both read the diversity macro, so without the idle
+cycle that macro would be read in two successive cycles at every pass
+boundary, and the second read would change A_DOUT while the first was
+still on its way to the read register. The last pass is followed by no
+idle cycle.
+
+The bank needs an even L. With an odd L every other pass starts on an odd
+diversity sample, whose first read (issue cycle 0) and next read (issue
+cycle 1) would come in successive cycles within the pass, where no idle
+cycle stands. L is 2, as in the block.
+
+Sweep time at L = 2
+-------------------
+
+A pass issues on 257 cycles (issue cycles 0 to 256), and a sweep has
+ceil(257/2) = 129 passes with an idle cycle between each two. The
+correlator bank's unit testbench, run on each release's RTL, counts each
+sweep from its start to the peak search's result, which adds the start and
+the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Core cycles of a sweep at L = 2
+     - Release 1.4.1
+     - Release 2.0
+   * - Issue cycles, 129 passes of 257
+     - 33,153
+     - 33,153
+   * - Idle cycles between passes
+     - 0
+     - 128
+   * - Start and pipeline
+     - 13
+     - 14
+   * - Sweep, counted by the unit testbench
+     - 33,166
+     - 33,295
+   * - At 140 MHz
+     - 236.9 us
+     - 237.8 us
+
+A sweep of release 2.0 takes 129 cycles (0.92 us) more than the 33,166
+cycles that section Acquisition time gives for release 1.4.1, and stays
+within the bound of 129 x (256 + 16) = 35,088 cycles. The first
+confirmation needs the first snapshot and two sweeps, so it comes about
+1.8 us later than in release 1.4.1, at 5.2 + 2 x 237.8 = 481 us after the
+start of acquisition where the first two peaks agree. The bound of 506 us
+holds as it stands.
+
+Snapshot read timing
+--------------------
+
+The clock-to-output of the 512-word macro is read from its slow Liberty,
+as for the block's macros (section SRAM read path).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Arc
+     - Table range
+     - At 0.19 ns slew, 5 fF
+   * - 1P 512x32, A_CLK to A_DOUT
+     - 6.27 to 6.69 ns
+     - 6.45 ns rising, 6.33 ns falling
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - clk_core path from a snapshot macro to its read register
+     - One cycle
+     - Two cycles
+   * - Clock edges
+     - 7.142 ns
+     - 14.284 ns
+   * - Setup uncertainty
+     - -0.215 ns
+     - -0.215 ns
+   * - Clock-to-output
+     - -6.45 ns
+     - -6.45 ns
+   * - Late derate, 5% of the clock-to-output
+     - -0.32 ns
+     - -0.32 ns
+   * - Setup of the capturing scan flop (estimate)
+     - -0.25 to -0.40 ns
+     - -0.25 to -0.40 ns
+   * - Left for the wire and the clock skew
+     - -0.09 to -0.24 ns
+     - 6.90 to 7.05 ns
+
+A one-cycle read has no margin, and advancing the macro clock, which
+gained the grade of release 1.3 0.10 to 0.20 ns, would not restore one.
+The path from the snapshot macros' A_DOUT to their read registers is
+therefore a multicycle path of 2 for setup, with the hold check left on
+the launch edge (a hold multiplier of 1). No other path has an exception, and the address, enable and write
+data paths into the macros stay single cycle. sdc/snapshot_read.tcl
+writes the exception, from the two macros' output pins, and each of the
+derivative's mode files (sdc/func_4sram.sdc, shift_4sram.sdc,
+capture_4sram.sdc and flow_4sram.sdc) reads the block's mode file and
+then it.
+
+The exception holds for these reasons:
+
+- In func, no read of a macro follows a read of the same macro in the
+  next cycle (section Two-cycle read), and the wrapper never issues a
+  write-through.
+- A cycle without a read (a write, or a cycle with A_MEN low) leaves
+  A_DOUT as it was. This rests on the kit's behavioural SRAM model, whose
+  output register loads only on a read, and on the operation table of the
+  macro's datasheet. The Liberty arc from A_CLK to A_DOUT carries no
+  condition, so static timing cannot show it, and it is a modelling
+  assumption of this release.
+- In shift and capture the wrapper holds A_MEN low by a gate on
+  test_mode, which the modes' case analysis reaches. No scan or capture
+  pulse starts an access, A_DOUT keeps its value, and the path holds in
+  every mode.
+
+Without the gate, a scan load can set a read enable and the first stage
+of its load flag at once, so that the first capture pulse starts a read and
+the second loads the read register one period later, a one-cycle path
+that fails at the slow corner. Because no access happens in test mode,
+the snapshot macros' read path and the read registers' data input are not
+tested at speed. The read registers are still scan flops and are shifted
+like every other.
+
+Assertions at the macro pins
+----------------------------
+
+The snapshot unit checks four rules at the pins of each snapshot macro on
+every clk_core edge while its reset is released. The assertions are part
+of the RTL, so every RTL run of the bench fails when one fires, while the
+bench itself looks only at the ports. Gate-level runs carry no
+assertions, and they rest on the equivalence of the netlist with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - The assertion fails when
+   * - Reads a cycle apart
+     - A macro is read in the cycle after a read of the same macro
+   * - No write-through
+     - A_MEN, A_REN and A_WEN are high together
+   * - No access in test mode
+     - A_MEN is high while test_mode is 1
+   * - Load two cycles after the read
+     - A read register loads in any cycle other than the second after a
+       read of its macro, or does not load then
+
+tests/snapshot_assertions.sh runs the unit testbench of the snapshot unit
+with the correlator bank on the derivative's RTL, where every assertion
+must hold, and on a broken copy for each rule, where that rule's assertion
+must fail.
+
+Outline of the derivative
+-------------------------
+
+The outline is derived from the derivative's synthesized netlist as the
+block's is (section Outline), with one more term. The spare islands are
+made after the scan stitch, so the netlist has none of them, and the
+floorplan stage adds their area before dividing by 53%. It counts the
+islands that the grid places on a first core sized without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Release 2.0
+   * - Netlist cells
+     - ``TBD`` um2
+   * - Scan flops, added area
+     - ``TBD`` um2
+   * - Placement allowance
+     - ``TBD``\ %, ``TBD`` um2
+   * - Tree and repair growth
+     - ``TBD``\ %, ``TBD`` um2
+   * - Spare islands
+     - ``TBD`` islands of ``TBD`` um2, ``TBD`` um2
+   * - Two 2P macros (702.83 x 136.97 um) and two 1P 512x32 macros
+       (416.64 x 191.34 um)
+     - 351,973 um2
+   * - Total
+     - ``TBD`` um2
+   * - Core at 53% utilization
+     - ``TBD`` um2
+   * - Die, 1.5:1
+     - ``TBD`` x ``TBD`` um
+   * - Die area
+     - ``TBD`` um2
+   * - Core
+     - ``TBD`` rows of ``TBD`` sites, ``TBD`` x ``TBD`` um
+   * - Utilization of the placed layout
+     - ``TBD``\ %
+   * - Utilization of the routed layout
+     - ``TBD``\ %, ``TBD`` um2 of cells
+
+The derived die of ``TBD`` um2 at an aspect of ``TBD`` lies within the
+derivative's goals of 2,013,000 to 2,054,000 um2 and 1.49 to 1.51, which
+signoff/cuyahoga_ifc_4sram.limits.toml holds in place of the block's die
+area goal.
+
+Floorplan of the derivative
+---------------------------
+
+The bulk-delay macros stay in the west corners as in the block,
+u_bulk_main at the south-west with its pins facing north and u_bulk_div at
+the north-west with its pins facing south. Each snapshot macro stands
+alone in an east corner with its pins facing the centre, u_snap_main at
+the south-east (flipped, pins to the north) and u_snap_div at the
+north-east (pins to the south). The bulk-delay read, Farrow filter and
+supervisor take the west centre. The correlator bank and delay loop take
+the band between the two snapshot macros, and the combiner and weight
+loop lie along the east edge beside the demodulator pins, which are
+placed between the halos of the two snapshot macros over ``TBD`` um.
+Halos and the channel between a 2P macro and a snapshot macro are as in
+the block.
+
+Along the north edge the row is u_bulk_div, the channel and u_snap_div,
+702.83 + 40 + 416.64 = 1,159.47 um at least. In the derivative's
+``TBD`` um core the channel between u_bulk_div and u_snap_div is ``TBD``
+um wide, and the 28 north pins sit at a 2.4 um pitch in its middle, from
+x = ``TBD`` to ``TBD`` um.
+
+Power grid of the derivative
+----------------------------
+
+The grid is the block's (section Power grid and IR drop), laid over the
+derivative's own die. flow/feed_points.py writes the feed points for that
+die, with the chip's TopMetal2 straps of each rail assumed every 200 um as
+for the block: ``TBD`` TopMetal1 straps of each rail give ``TBD`` feed
+points on VDD and ``TBD`` on VSS. At the workload's power of ``TBD`` mW
+at the typical corner the derivative's static drop is ``TBD``\ % on VDD and
+``TBD``\ % on VSS.
+
+Spares of the derivative
+------------------------
+
+The derivative keeps release 1.4's cell kinds, names and ties (section
+Release 1.4, spare cells). Its islands stand on a grid of its own, because
+release 1.4's grid does not fit this floorplan (design review, D3). The
+spares may add at most 1% of the derivative's own cell area before spares
+(``TBD`` um2, so at most ``TBD`` um2), and every logic cell must lie
+within about 200 um of the nearest spare of each kind, measured along
+rows and columns.
+
+The grid has rows ``TBD`` um apart and points ``TBD`` um apart in a row,
+every other row shifted by ``TBD`` um. A point that falls on a macro is
+moved beside that macro's pin edge, outside its halo, so that the read
+registers and the logic at the pins keep an island near them. This gives
+``TBD`` islands. The mix keeps release 1.4's kinds in the numbers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 15 20
+
+   * - Kind
+     - Cell
+     - Each island
+     - Area (um2)
+   * - Multiplexer
+     - sg13g2_mux2_1
+     - ``TBD``
+     - ``TBD``
+   * - Inverter
+     - sg13g2_inv_1
+     - ``TBD``
+     - ``TBD``
+   * - Buffer
+     - sg13g2_buf_1
+     - ``TBD``
+     - ``TBD``
+   * - NAND2, NOR2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - ``TBD``
+     - ``TBD``
+   * - AOI21, OAI21
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - ``TBD``
+     - ``TBD``
+   * - XOR2
+     - sg13g2_xor2_1
+     - ``TBD``
+     - ``TBD``
+   * - Scan flop with reset
+     - sg13g2_sdfrbpq_1
+     - ``TBD``
+     - ``TBD``
+   * - Tie low, tie high
+     - sg13g2_tielo, sg13g2_tiehi
+     - ``TBD``
+     - ``TBD``
+   * - Island
+     -
+     - ``TBD`` cells
+     - ``TBD``
+
+The ``TBD`` islands hold ``TBD`` cells and ``TBD`` um2, ``TBD``\ % of the
+derivative's cell area against the cap of 1%. The farthest logic cell
+lies ``TBD`` um from the nearest spare of its farthest kind.
+
+The islands are made after global placement and after the scan stitch,
+so that no spare flop joins a chain and no spare input is moved to a
+shared tie. Every spare input is tied through a tie cell of its island,
+and the repair steps leave the spares as they are. An unused spare flop
+has its clock tied low, its reset inactive and its scan enable low, and is
+in no chain. The utilization counts the spares. tests/spare_distance.py
+measures the distance for each kind on the derivative's layout, and reads
+the macros' sizes from their LEF.
+
+Sign-off of release 2.0
+-----------------------
+
+signoff/cuyahoga_ifc_4sram.toml signs the derivative off. It includes
+signoff/cuyahoga_ifc_4sram.limits.toml, which is the block's limits with
+the derivative's die area goal, and the derivative's power file, and it
+keeps the block's crossings and workload. Its design is the sources under
+build/grade_4sram/src, its modes read the derivative's mode files, and its
+macros are RM_IHPSG13_2P_256x32_c2_bm_bist and
+RM_IHPSG13_1P_512x32_c2_bm_bist. The derivative is a new layout, so the
+configuration has no [frozen] table. Its own goal is a utilization of 52%
+to 54%. CI runs sign-off's design and bench groups on this configuration
+(``signoff run --only design,bench``), so that every assertion at the
+macro pins is checked on each landing. The derivative must meet every figure of this specification at
+7.142 ns in every mode and corner, and the project's own checks run on its
+layout as on the block's.
