@@ -174,6 +174,36 @@ must present dem_err_valid = 1 exactly in those cycles. CONTROL.err_negate = 1
 inverts the error at the input register, for a demodulator that gives
 received minus decision.
 
+Acquisition time of release 2.0
+-------------------------------
+
+Release 2.0, the four-SRAM derivative, has the ports, registers, reset
+values and outcomes of release 1.4.1, and everything in this document
+holds for it as written. What you see change is the length of a sweep.
+The correlator bank reads the snapshot over two cycles and leaves an idle
+cycle between passes, so each sweep at L = 2 takes 129 clk_core cycles
+more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure at 140 MHz
+     - Release 1.4.1
+     - Release 2.0
+   * - Sweep, from its start to the peak
+     - 33,166 cycles, 236.9 us
+     - 33,295 cycles, 237.8 us
+   * - First confirmation after the start of acquisition, first two
+       peaks in agreement
+     - about 479 us
+     - about 481 us
+
+PEAK_LAG, PEAK_MAG, PEAK_PREV and PEAK_NEXT therefore update later after
+each sweep, and STATE reaches TRACK, with the delays set and the weight
+restarted, about 1.8 us later than in release 1.4.1. The samples at
+dem_out and the values that the registers take are those of release 1.4.1.
+
 Register ring
 =============
 
@@ -492,6 +522,12 @@ Where requests meet
    * - A read and a write of one 2P entry
      - Cannot happen. The writer leads every entry read by 1 to 250
        entries, and no entry is read in the cycle in which it is written.
+   * - A sweep read and a capture write of one snapshot macro
+     - Cannot happen up to release 1.4.1, where the sweep and the capture
+       use different macros of a pair. In release 2.0 the read is made
+       first and the write in the next cycle. Nothing of this is seen at
+       the ports, since every snapshot holds the samples captured and
+       every sweep gives the results of release 1.4.1.
    * - dem_err_valid differs from the expected latency
      - ERR_MISMATCH is incremented, saturating at 65535, and the weight is
        not updated in that cycle. This holds in every state.
