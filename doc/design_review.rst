@@ -312,3 +312,101 @@ and the clocks. It found four serious faults and the minor points of S5.
        and the metal stage stops on any other start.
      - runs/spare_trial.rst, runs/release_1p4.rst, and make
        metal-start-check in make signoff
+
+Four-SRAM derivative, release 2.0
+=================================
+
+Release 2.0 keeps each branch's snapshot ping-pong in one 512-word macro.
+Its plan went through the same review, which read the plan's release 2.0
+section with the released project, the kit's SRAM datasheets, Liberty and
+models, and sign-off's help on timing, logic and closing. Every budget of
+the section was recomputed. The read over two cycles, the hold check at
+the fast corner, the one-word wait where a read and a write meet, the
+swap, discard and single-domain resets, the north row and the die
+derivation held. The review found three serious faults, D1 to D3, and the
+minor points of D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The two-cycle read is a one-cycle path in capture. A scan load sets
+       a read enable and the first stage of its load flag at once, so the
+       first capture pulse starts a read and the second loads the read
+       register one clk_core period later. Capture times clk_core at
+       7.142 ns, where a one-cycle read has -0.09 to -0.24 ns at the slow
+       corner, so the multicycle path is either untrue in capture or
+       fails setup there.
+     - serious
+     - The wrapper holds the snapshot macros' A_MEN low in shift and
+       capture by a gate on test_mode, which case analysis reaches. No
+       test pulse starts an access, A_DOUT keeps its value, and the path
+       holds in every mode. The specification states that the read
+       registers are therefore not tested at speed.
+     - The RTL assertion that no snapshot macro is accessed in test mode,
+       and sign-off's timing and exceptions checks in capture
+       (signoff/cuyahoga_ifc_4sram.toml)
+   * - D2
+     - Bench checks that reach inside the design. The checks of the read
+       cadence, of write-through and of the load two cycles after a read
+       need the macro pins, which the ports do not show, and sign-off's
+       bench may not reach inside the design. The patched bench would
+       have failed the design check in CI on its first landing.
+     - serious
+     - The checks are assertions in the RTL of the snapshot unit, beside
+       the macro pins, which fail every RTL run of the bench when they
+       fire, and the bench stays at the ports. A unit testbench of the
+       snapshot unit with the correlator bank sees each assertion fail on
+       a broken copy.
+     - The derivative's ``signoff run --only design,bench`` in CI, and
+       the unit testbench with its broken copies
+       (tests/snapshot_assertions.sh)
+   * - D3
+     - Release 1.4's island grid cannot meet both the distance and the
+       area cap. On the derivative's core the 191.34 um tall snapshot
+       macros cover four grid points beside their pin edges, which leaves
+       33 islands, and a read register just outside a snapshot macro's
+       halo lies about 300 um from the nearest island, against the target
+       of 200 um. Moving the four points out gives 37 islands of
+       188.70 um2, 6,982 um2, over the cap of 1%.
+     - serious
+     - The derivative has its own grid and mix, derived in the
+       specification from its core and macros. A point that falls on a
+       macro is moved beside the macro's pin edge, and both the cap and
+       the distance are met.
+     - tests/spare_distance.py on the derivative's layout, and its
+       failure on a copy with one island left out
+   * - D4
+     - Minor points. A write that leaves A_DOUT unchanged rests on the
+       kit's behavioural model and the datasheet's operation table, which
+       the unconditional Liberty arc cannot show, and the released
+       wrapper drives A_REN high in idle cycles. The floorplan stage sizes
+       the outline from a netlist without spares. The spare distance
+       check and its test cases named the 256-word macro's size. Spares
+       made before the scan stitch would join chains and move their
+       inputs to shared ties. The sweep reads the diversity macro in two
+       successive cycles at every pass boundary, so the idle cycle is
+       needed at each. The power feed points were written for the
+       block's die.
+     - minor
+     - The specification states the output hold as a modelling
+       assumption, and defines a read as A_MEN and A_REN high with A_WEN
+       low. The floorplan stage adds the islands' area before dividing by
+       53%. The distance check reads macro sizes from the LEF. The
+       islands are made after the scan stitch. The correlator bank leaves
+       an idle cycle between every two passes, 128 a sweep at L = 2. The
+       derivative's feed points are written for its own die.
+     - The specification, sections Memories of the derivative and
+       Snapshot read timing. The derivative's die area goal in its
+       sign-off. tests/spare_distance.py on the derivative's layout. The
+       project's scan checks on that layout (tests/floorplan_check.tcl,
+       tests/scan_shift.sh). The assertion that reads of one macro are a
+       cycle apart, and the sweep of 33,295 cycles in the correlator
+       bank's unit testbench. Sign-off's IR drop check on the
+       derivative's feed points.
