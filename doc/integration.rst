@@ -33,6 +33,10 @@ positions and pin positions, so its abstract takes release 1.2's place
 unchanged, and its Liberty and constraint views are timed at 6.4 ns. Its
 cells, placement and clock trees are its own.
 
+For the smaller chip you integrate release 2.0, the four-SRAM derivative,
+whose outline and pins differ from the block's (section Release 2.0, the
+four-SRAM derivative).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
@@ -463,6 +467,98 @@ a density rule, and the chip's density check must run over the whole die,
 with windows that span the block's edge as well as those inside it.
 Fill adds capacitance that the block's SPEF does not hold, so extract the
 block again with your fill for chip timing.
+
+Release 2.0, the four-SRAM derivative
+=====================================
+
+Release 2.0 is the four-SRAM derivative, for a chip that needs the block
+smaller. It has release 1.4.1's function, ports, pin sides, clocks, modes,
+resets and port budgets, and everything above holds for it except the
+outline, the macros and the figures of its own layout. Each branch keeps
+its snapshot ping-pong in one RM_IHPSG13_1P_512x32_c2_bm_bist, so the
+block carries four SRAM macros, and its spare cells are placed with its
+first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Chip
+     - Release
+     - Views
+   * - Six-macro chip, clk_core at 140 MHz
+     - 1.4.1
+     - ``make metal-views``, in build/metal/views/
+   * - Chip with clk_core at 156.25 MHz
+     - 1.3
+     - ``make GRADE=156 views``, in build/grade_156/views/
+   * - Smaller chip, clk_core at 140 MHz
+     - 2.0
+     - ``make GRADE=4sram views``, in build/grade_4sram/views/
+
+The views have the file names and the form of the table under Hand-off
+views, with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Release 2.0
+   * - cuyahoga_ifc.lef
+     - CLASS BLOCK, ``TBD`` x ``TBD`` um, ``TBD`` um2. Its abstract does
+       not take the place of the other releases', since the die, macro
+       positions and pin positions are its own.
+   * - cuyahoga_ifc.gds
+     - The kit's RM_IHPSG13_1P_512x32_c2_bm_bist layout is merged in
+       place of the 256-word single-port macro.
+   * - cuyahoga_ifc.v
+     - Flat, with two RM_IHPSG13_2P_256x32_c2_bm_bist and two
+       RM_IHPSG13_1P_512x32_c2_bm_bist (u_snapshot.u_snap_main.u_macro
+       and u_snapshot.u_snap_div.u_macro), the spare cells (spare_*) and
+       the stitched scan chains
+   * - cuyahoga_ifc_func.sdc, cuyahoga_ifc_shift.sdc,
+       cuyahoga_ifc_capture.sdc
+     - Written from the derivative's mode files, which add a multicycle
+       path of 2 for setup from the snapshot macros' A_DOUT to their read
+       registers
+
+If you time the derivative flat, or write your own constraints for it,
+keep that two-cycle path with its hold check on the launch edge. Its
+reason is given in the specification, section Snapshot read timing, and
+it rests on A_DOUT holding its value in every cycle without a read.
+
+The pins keep their edges and counts (west 52, east 54, north 28), and
+their positions move with the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Edge
+     - Between
+     - Positions
+   * - West
+     - The halos of u_bulk_main and u_bulk_div
+     - y = ``TBD`` to ``TBD`` um
+   * - East
+     - The halos of u_snap_main and u_snap_div
+     - y = ``TBD`` to ``TBD`` um
+   * - North
+     - u_bulk_div and u_snap_div, a channel of ``TBD`` um
+     - x = ``TBD`` to ``TBD`` um, at a 2.4 um pitch
+
+The supply straps are laid as in the block over the derivative's die. Its
+IR drop rests on the same chip TopMetal2 straps every 200 um, which give
+``TBD`` feed points on VDD and ``TBD`` on VSS, so you must confirm your
+straps' pitch and position over the derivative as over the block. The
+clock arrivals, the chain lengths and the slack left at sign-off are those
+of the derivative's own layout, and you take them from its records in
+runs/, such as runs/clock_insertion_4sram.txt for the clock arrivals.
+
+In shift and capture the snapshot macros are held idle, so a capture
+covers neither their read path nor their read registers' data inputs at
+speed. Their BIST inputs are tied inactive, as in the block.
 
 Not run at block level
 ======================
