@@ -69,7 +69,8 @@ done
 platform=/opt/orfs/flow/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 libraries="'$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib'"
-for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
+# The four-SRAM derivative names its own macros in SYNTH_MACROS
+for macro in ${SYNTH_MACROS:-RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}; do
   libraries="$libraries, '$sram/lib/${macro}_slow_1p08V_125C.lib'"
 done
 

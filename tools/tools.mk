@@ -50,7 +50,7 @@ $(METAL_SYNTH_NETLIST): $(METAL_SYNTH_DIR)/inputs.sig
 	@grep -h 'FLOW-040' $(METAL_SYNTH_DIR)/synth.log
 
 $(EQUIV_DIR)/synth/inputs.sig: $(SYNTH_NETLIST) FORCE
-	@$(call signature,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v tools/equiv.sh,$(EQUIV_VERSION))
+	@$(call signature,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v tools/equiv.sh,$(EQUIV_VERSION) $(SYNTH_MACROS))
 
 # Prove the synthesized netlist equal to the RTL
 $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sig
@@ -64,7 +64,7 @@ equiv-layout: $(EQUIV_DIR)/layout/pass
 
 $(EQUIV_DIR)/layout/inputs.sig: $(LAYOUT_NETLIST) $(SYNTH_NETLIST) FORCE
 	@test -n "$(LAYOUT_NETLIST)" || { echo "make: no layout netlist is named"; exit 1; }
-	@$(call signature,$@,$(LAYOUT_NETLIST) $(SYNTH_DIR)/reference.v tools/equiv.sh,$(EQUIV_VERSION))
+	@$(call signature,$@,$(LAYOUT_NETLIST) $(SYNTH_DIR)/reference.v tools/equiv.sh,$(EQUIV_VERSION) $(SYNTH_MACROS))
 
 $(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/inputs.sig
 	rm -f $@
