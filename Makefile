@@ -192,7 +192,7 @@ bench: $(DESIGN_FILE)
 # of the clock trees, and the same for each grade. The sign-off runs go
 # in two lanes beside the grade's build, each at its own out folder.
 ifeq ($(GRADE),)
-GRADES := 156
+GRADES := 156 4sram
 RELEASE_TARGETS := gds views timing-reports $(POWER_CONFIG) eco-gds eco-views eco-timing-reports \
   spares-gds spares-views spares-timing-reports metal-synth metal-gds metal-views metal-timing-reports
 signoff: $(RELEASE_TARGETS)
@@ -231,7 +231,7 @@ signoff: gds views timing-reports $(POWER_CONFIG)
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) cell-origins || status=1; \
 	$(MAKE) clock-tree-report || status=1; \
-	$(MAKE) tie-report || status=1; \
+	$(if $(filter 156,$(GRADE)),$(MAKE) tie-report || status=1;) \
 	exit $$status
 endif
 
@@ -274,6 +274,10 @@ layout-checks: CHECK_CLOCK_RECORD = runs/clock_insertion$(GRADE_TAG).txt
 layout-checks: CHECK_REFERENCE = $(FLOORPLAN_REFERENCE)
 layout-checks: CHECK_CONTROLLER = tests/controller/run.sh \
   $(if $(GRADE),--core-period $(CORE_PERIOD) --output runs/controller_sim$(GRADE_TAG).txt)
+# The derivative carries spares from its first layout
+ifeq ($(GRADE),4sram)
+layout-checks: CHECK_SPARES = python3 tests/spare_distance.py --flop --types $(SPARE_TYPES) $(FINAL_DEF)
+endif
 eco-layout-checks: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_VIEW_FILES)
 eco-layout-checks: CHECK_PLACED =
 eco-layout-checks: CHECK_DEF = $(ECO_FLOW_DIR)/final.def
@@ -340,6 +344,8 @@ layout-checks eco-layout-checks spares-layout-checks metal-layout-checks:
 # placed layout, and the four-state reset check
 CI_CHECKS := ci-bench ci-eco-bench unit synth equiv place equiv-layout ci-early floorplan-check ci-four-state \
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check \
+  derivative-bench derivative-unit derivative-place derivative-equiv-layout derivative-early \
+  derivative-floorplan-check derivative-spare-distance \
   ci-metal-bench ci-first-snapshot-miss ci-spare-distance
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
@@ -388,6 +394,37 @@ grade-bench grade-place grade-equiv-layout grade-floorplan-check: grade-%:
 grade-early:
 	$(MAKE) --no-print-directory GRADE=156 ci-early
 
+# The derivative's bench on its RTL, its unit bench with the broken copies
+# that each assertion at the snapshot macro pins must catch, its flow
+# through placement with equivalence and the early sign-off, its
+# floorplan, and its spares on the placed layout, with one island left out
+derivative-bench:
+	$(MAKE) --no-print-directory GRADE=4sram derivative-sources
+	signoff run signoff/$(TOP)_4sram.toml --only design,bench --out $(BASE_BUILD)/grade_4sram/signoff_ci
+derivative-unit:
+	$(MAKE) --no-print-directory GRADE=4sram derivative-sources
+	tests/unit/run_4sram.sh
+	tests/snapshot_assertions.sh
+derivative-place derivative-equiv-layout derivative-floorplan-check: derivative-%:
+	$(MAKE) --no-print-directory GRADE=4sram $*
+derivative-early:
+	$(MAKE) --no-print-directory GRADE=4sram ci-early
+derivative-spare-distance:
+	$(MAKE) --no-print-directory GRADE=4sram spare-distance-check
+
+# See the spare distance check pass on the derivative's placed layout and
+# fail on a copy with one island left out
+ifeq ($(GRADE),4sram)
+spare-distance-check: $(PLACED_DEF)
+	mkdir -p $(BUILD)/checks/spare_distance
+	python3 tests/spare_distance.py --flop --types $(SPARE_TYPES) $(PLACED_DEF)
+	python3 tests/cases/drop_island.py $(PLACED_DEF) $(BUILD)/checks/spare_distance/dropped.def
+	@if python3 tests/spare_distance.py --flop --types $(SPARE_TYPES) $(BUILD)/checks/spare_distance/dropped.def \
+	    > $(BUILD)/checks/spare_distance/dropped.log 2>&1; then \
+	  echo "make: the spare distance check passed a layout with an island left out"; exit 1; fi
+	@grep 'SPARE DISTANCE FAIL' $(BUILD)/checks/spare_distance/dropped.log
+endif
+
 # Run every check, count them, and fail when one fails
 ci:
 	@passed=0; failed=0; \
@@ -402,7 +439,9 @@ ci:
 .PHONY: ci-bench ci-early ci-four-state unit cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
   metal-sources release-1p4-record spares-gds metal-gds spares-layout-checks metal-layout-checks \
   ci-metal-bench ci-first-snapshot-miss ci-spare-distance spares-cell-origins metal-cell-origins \
-  grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check tie-report
+  grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check tie-report \
+  derivative-bench derivative-unit derivative-place derivative-equiv-layout derivative-early \
+  derivative-floorplan-check derivative-spare-distance spare-distance-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_ci $(BUILD)/signoff_early
