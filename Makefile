@@ -86,8 +86,9 @@ METAL_VIEWS_DIR := $(METAL_DIR)/views
 RELEASE_1P4_SHA256 := flow/release_1p4.sha256
 
 # Release 2.0 takes release 1.4.1's patched RTL and bench and patches the
-# RTL again: one 512-word snapshot macro per branch, read over two cycles
-DERIVATIVE_PATCHES := derivative/rtl.patch
+# RTL again: one 512-word snapshot macro per branch, read over two cycles.
+# Its bench patch moves only the measured end of the sweep.
+DERIVATIVE_PATCHES := derivative/rtl.patch derivative/bench.patch
 ifeq ($(GRADE),4sram)
 RTL_FILES := $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(BASE_RTL_FILES))
 CORE_PERIOD := 7.142
