@@ -172,3 +172,37 @@ ifeq ($(GRADE),)
 $(eval $(call clock_tree_rules,spares,$(SPARES_FLOW_DIR),$(SPARES_VIEWS_DIR),$(SPARES_DIR)/clock,1.4))
 $(eval $(call clock_tree_rules,metal,$(METAL_FLOW_DIR),$(METAL_VIEWS_DIR),$(METAL_DIR)/clock,1.4.1))
 endif
+
+# Timing of the derivative's snapshot macros in each mode and corner: the
+# two-cycle read into the read registers and the single-cycle inputs
+ifeq ($(GRADE),4sram)
+SNAPSHOT_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(REPORTS_DIR)/snapshot_$(mode)_$(corner).rpt))
+
+# $(call snapshot_report,MODE,CORNER)
+define snapshot_report
+$(REPORTS_DIR)/snapshot_$1_$2.rpt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$1.sdc $(VIEWS_DIR)/$(TOP)_drive.sdc \
+  $(VIEWS_DIR)/$(TOP)_$2.spef flow/snapshot_timing.tcl $(LAYOUT_SETTINGS)
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	mkdir -p $(REPORTS_DIR)
+	TIMING_MODE=$1 TIMING_CORNER=$2 TIMING_REPORT=$$@ VIEWS_DIR=$(VIEWS_DIR) \
+	  laypnr -no_splash -exit flow/snapshot_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@test -s $$@
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call snapshot_report,$(mode),$(corner)))))
+
+runs/snapshot_timing_4sram.txt: $(SNAPSHOT_REPORTS)
+	{ echo "# Snapshot macro timing of the final layout, written by make GRADE=4sram timing-reports (flow/snapshot_timing.tcl)"; \
+	  echo "# read: A_CLK through A_DOUT to the read registers, two cycles; input: into A_ADDR, A_DIN, A_MEN, A_WEN, A_REN"; \
+	  for report in $^; do line=$$(head -1 $$report); test -n "$$line"; echo "$$line"; done; \
+	  for corner in slow fast; do \
+	    echo; echo "# Worst two-cycle read path, functional mode, $$corner corner, $$(test $$corner = slow && echo setup || echo hold)"; \
+	    if [ $$corner = slow ]; then \
+	      sed -n '/^Startpoint/,/slack/p' $(REPORTS_DIR)/snapshot_func_$$corner.rpt | sed -n '1,/slack/p'; \
+	    else \
+	      awk '/^Startpoint/ {n++} n == 2' $(REPORTS_DIR)/snapshot_func_$$corner.rpt | sed -n '1,/slack/p'; \
+	    fi; \
+	  done; \
+	} > $@
+
+timing-reports: runs/snapshot_timing_4sram.txt
+endif
