@@ -10,12 +10,8 @@ import sys
 import time
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
 DEFAULT_LEF = os.path.join(FLOW_HOME, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
-DEFAULT_MACRO_LEF = [
-    os.path.join(SRAM, "lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
-    os.path.join(SRAM, "lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
-]
+MACRO_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
 DEFAULT_TYPES = ("sg13g2_inv_1,sg13g2_buf_1|sg13g2_buf_2,sg13g2_nand2_1,sg13g2_nor2_1,"
                  "sg13g2_a21oi_1,sg13g2_o21ai_1,sg13g2_xor2_1,sg13g2_mux2_1")
 FLOP_TYPE = "sg13g2_sdfrbpq_1"
@@ -181,11 +177,20 @@ def worst_cell(logic, index):
 
 # Layout
 
-def load_layout(def_path, lef_path, macro_lefs):
+def read_macro_lefs(components, macro_dir, cells):
+    """Read the LEF of every master that the cell LEFs lack from the macro
+    folder, where each macro has a LEF of its own name."""
+    for master in sorted({component[1] for component in components} - set(cells)):
+        path = os.path.join(macro_dir, master + ".lef")
+        if os.path.isfile(path):
+            print("reading %s: %d cells" % (path, read_lef(path, cells)))
+
+
+def load_layout(def_path, lef_path, macro_lefs=(), macro_dir=MACRO_DIR):
     """Logic cells and spares as (x, y, name, island) centres in microns, the
     spares' masters, and the layout's area."""
     cells = {}
-    for path in [lef_path] + macro_lefs:
+    for path in [lef_path] + list(macro_lefs):
         if not os.path.isfile(path):
             raise CheckError("no LEF %s" % path)
         print("reading %s: %d cells" % (path, read_lef(path, cells)))
@@ -194,6 +199,7 @@ def load_layout(def_path, lef_path, macro_lefs):
     start = time.time()
     components, units = read_def(def_path)
     print("reading %s: %d components in %.1f s" % (def_path, len(components), time.time() - start))
+    read_macro_lefs(components, macro_dir, cells)
 
     logic = []
     spares = {}
@@ -234,7 +240,9 @@ def main():
     parser = argparse.ArgumentParser(description="Distance from every logic cell to the nearest spare of each type")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", default=DEFAULT_LEF, help="standard-cell LEF")
-    parser.add_argument("--macro-lef", action="append", help="macro LEF, repeatable")
+    parser.add_argument("--macro-lef", action="append", default=[], help="macro LEF, repeatable")
+    parser.add_argument("--macro-dir", default=MACRO_DIR,
+                        help="folder of the macros' LEFs, each named for its macro, read for the DEF's macros")
     parser.add_argument("--limit", type=float, default=200.0, help="largest distance in um")
     parser.add_argument("--types", default=DEFAULT_TYPES,
                         help="expected spare masters, comma separated, alternatives joined by |")
@@ -244,8 +252,8 @@ def main():
 
     # Read the layout
     try:
-        logic, spares, area = load_layout(arguments.def_file, arguments.lef,
-                                          arguments.macro_lef or DEFAULT_MACRO_LEF)
+        logic, spares, area = load_layout(arguments.def_file, arguments.lef, arguments.macro_lef,
+                                          arguments.macro_dir)
     except (CheckError, ValueError, IndexError, OSError) as error:
         fail(str(error))
     if not spares:

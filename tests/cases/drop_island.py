@@ -15,7 +15,7 @@ import spare_distance  # noqa: E402
 def worst_island(def_path, lef_path):
     """Island whose removal leaves some logic cell farthest from the other
     islands, with that distance."""
-    logic, spares, area = spare_distance.load_layout(def_path, lef_path, spare_distance.DEFAULT_MACRO_LEF)
+    logic, spares, area = spare_distance.load_layout(def_path, lef_path)
     index = spare_distance.build_index([point for points in spares.values() for point in points], area)
     after = {}
     for cell in logic:

@@ -4,11 +4,14 @@
 import argparse
 import os
 import re
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+import spare_distance  # noqa: E402
 
 SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "spare_settings.tcl")
-WIDTHS = {"sg13g2_inv_1": 1.44, "sg13g2_buf_1": 1.92, "sg13g2_buf_2": 2.4, "sg13g2_nand2_1": 1.92,
-          "sg13g2_nor2_1": 1.92, "sg13g2_a21oi_1": 2.4, "sg13g2_o21ai_1": 2.4, "sg13g2_xor2_1": 3.84,
-          "sg13g2_mux2_1": 4.8, "sg13g2_sdfrbpq_1": 16.8, "sg13g2_tielo": 1.92}
 
 
 def setting(text, name):
@@ -21,6 +24,9 @@ def setting(text, name):
 parser = argparse.ArgumentParser(description="Put one island of spares at each grid point, cells side by side")
 parser.add_argument("source", metavar="DEF")
 parser.add_argument("output", metavar="OUTPUT_DEF")
+parser.add_argument("--lef", default=spare_distance.DEFAULT_LEF, help="standard-cell LEF")
+parser.add_argument("--macro-dir", default=spare_distance.MACRO_DIR,
+                    help="folder of the macros' LEFs, each named for its macro")
 arguments = parser.parse_args()
 
 # Read the grid and the mix
@@ -34,6 +40,10 @@ mix_text = re.search(r"^set spare_mix \{(.*?)\}", text, re.M | re.S).group(1)
 mix = [(kind, master, int(count)) for kind, master, count in re.findall(r"^\s*(\w+)\s+(\S+)\s+(\d+)", mix_text, re.M)]
 cells = [(kind + str(index), master) for kind, master, count in mix for index in range(count)] + [("tielow0", "sg13g2_tielo")]
 
+# Read the cell and macro sizes
+sizes = {}
+spare_distance.read_lef(arguments.lef, sizes)
+
 # Find the rows, core and macros
 lines = open(arguments.source).readlines()
 rows = {}
@@ -45,12 +55,19 @@ core_x0 = min(row[0] for row in rows.values())
 core_x1 = max(row[0] + row[2] * 480 for row in rows.values())
 core_y0 = min(rows)
 core_y1 = max(rows) + 3780
+units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
 macros = []
 for line in lines:
-    match = re.match(r"\s*- \S+ (RM_\S+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", line)
+    match = re.match(r"\s*- \S+ (RM_\S+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\w+)", line)
     if match:
-        size = (416640, 118780) if "1P" in match.group(1) else (702830, 136970)
-        macros.append((int(match.group(2)), int(match.group(3)), int(match.group(2)) + size[0], int(match.group(3)) + size[1]))
+        master = match.group(1)
+        if master not in sizes:
+            spare_distance.read_lef(os.path.join(arguments.macro_dir, master + ".lef"), sizes)
+        _, width, height = sizes[master]
+        if match.group(4) in spare_distance.SWAPPED:
+            width, height = height, width
+        x, y = int(match.group(2)), int(match.group(3))
+        macros.append((x, y, x + round(width * units), y + round(height * units)))
 
 
 def near_macro(x, y):
@@ -80,11 +97,11 @@ nets = []
 for island, (point_x, point_y) in enumerate(points):
     name = "spare_i%02d" % island
     row_y = min(rows, key=lambda row: abs(row + 1890 - point_y))
-    width = sum(WIDTHS[master] for _, master in cells) * 1000
+    width = sum(sizes[master][1] for _, master in cells) * 1000
     x = int(min(max(point_x - width / 2, core_x0), core_x1 - width)) // 480 * 480
     for kind, master in cells:
         components.append("    - %s_%s %s + PLACED ( %d %d ) %s ;\n" % (name, kind, master, x, row_y, rows[row_y][1]))
-        x += int(WIDTHS[master] * 1000)
+        x += int(sizes[master][1] * 1000)
     nets.append("    - %s_low0 ( %s_tielow0 L_LO ) + USE SIGNAL ;\n" % (name, name))
 print("grid_spares: %d islands of %d cells" % (len(points), len(cells)))
 
