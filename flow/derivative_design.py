@@ -30,6 +30,9 @@ if design["macros"] != ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32
     sys.exit(f"derivative_design: unexpected macros in {design_path}: {design['macros']}")
 design["macros"] = MACROS
 
+# Name the derivative's own functional constraints
+design["flow"]["sdc"] = ["sdc/func_4sram.sdc"]
+
 with open(output_path, "w") as target:
     json.dump(design, target, indent=2)
     target.write("\n")
