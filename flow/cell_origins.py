@@ -73,6 +73,9 @@ def origin_of(stage, step):
         fail(f"no origin for cells made in stage {stage}")
     if stage == "clock_tree" and (step.endswith("repair") or step == "legalization"):
         return "post-CTS"
+    # The derivative makes its spare islands at the end of the scan stitch
+    if stage == "scan_stitch" and step == "spares":
+        return "spares"
     return STAGE_ORIGINS[stage]
 
 
