@@ -90,7 +90,55 @@ puts "found [llength $functional_gates] functional clock gates"
 # trees above see nearly the same delay behind each gate. A gate with more
 # registers than the fanout limit gets one leaf for each run of them in x.
 set gate_leaves {}
+
+# Group the registers of one gate by their span
+# Each group starts from the westmost register left and takes the nearest
+# others while their box stays within the span and the fanout limit. The
+# leaf sizing below reads the slew while the clocks are still ideal, which
+# leaves out the wire of a leaf, so a gate whose registers lie far apart
+# gets a leaf for each place instead of one long leaf net.
+proc span_groups {pins span} {
+  set left {}
+  foreach pin $pins {
+    lappend left [concat [list $pin] [pin_location $pin]]
+  }
+  set left [lsort -real -index 1 $left]
+  set groups {}
+  while {[llength $left]} {
+    set left [lassign $left first]
+    lassign $first pin x0 y0
+    lassign [list $x0 $y0 $x0 $y0] x_min y_min x_max y_max
+    set group [list $pin]
+    set keyed {}
+    foreach item $left {
+      lassign $item pin x y
+      lappend keyed [list $item [expr {abs($x - $x0) + abs($y - $y0)}]]
+    }
+    set rest {}
+    foreach entry [lsort -real -index 1 $keyed] {
+      lassign [lindex $entry 0] pin x y
+      set grown [list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]]
+      if {[llength $group] < $::fanout_limit
+          && [lindex $grown 2] - [lindex $grown 0] + [lindex $grown 3] - [lindex $grown 1] <= $span} {
+        lappend group $pin
+        lassign $grown x_min y_min x_max y_max
+      } else {
+        lappend rest [lindex $entry 0]
+      }
+    }
+    set left [lsort -real -index 1 $rest]
+    lappend groups $group
+  }
+  return $groups
+}
+
 foreach gate $functional_gates {
+  if {[info exists gate_leaf_span]} {
+    foreach loads [span_groups [net_loads [output_net $gate]] $gate_leaf_span] {
+      lappend gate_leaves [add_clock_cell $gate_leaf_buffer clk_gate_leaf $loads [centroid $loads]]
+    }
+    continue
+  }
   set keyed {}
   foreach pin [net_loads [output_net $gate]] {
     lappend keyed [list $pin [lindex [pin_location $pin] 0]]
@@ -333,11 +381,20 @@ proc register_pins {pins} {
 }
 
 # Find the registers below a tap, through the gates and their leaves
+# The gate pattern setting may hold several patterns.
+proc is_functional_gate {cell} {
+  foreach pattern $::functional_gate_pattern {
+    if {[string match $pattern [get_full_name $cell]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc registers_below {pins} {
   set found {}
   foreach pin $pins {
     set cell [get_cells -of_objects $pin]
-    if {[string match $::functional_gate_pattern [get_full_name $cell]]} {
+    if {[is_functional_gate $cell]} {
       foreach leaf [get_cells -of_objects [net_loads [output_net $cell]]] {
         set found [concat $found [net_loads [output_net $leaf]]]
       }

@@ -29,10 +29,28 @@ foreach inst [$block getInsts] {
 puts [format "netlist cells %.0f um2, scan flops add %.0f um2, macros %.0f um2" \
   $cell_area $scan_growth $macro_area]
 
+# Add the area of the spare islands
+# The islands are made after the scan stitch, so the netlist has none of
+# them. Their count follows the core, and is taken on a core of the cells
+# and macros alone at the die's aspect, since the grid changes its count
+# only in steps of its pitch.
+set spare_area 0.0
+if {[info exists spare_islands] && $spare_islands} {
+  source $project_dir/flow/spare_grid.tcl
+  set estimate_area [expr {(($cell_area + $scan_growth) * $repair_allowance * $final_growth + $macro_area) \
+    / $core_utilization}]
+  set estimate_height [expr {sqrt($estimate_area / $die_aspect)}]
+  set estimate_box [list $core_margin_x $core_margin_y [expr {$core_margin_x + $die_aspect * $estimate_height}] \
+    [expr {$core_margin_y + $estimate_height}]]
+  lassign [spare_island_need $estimate_box] spare_count island_area
+  set spare_area [expr {$spare_count * $island_area}]
+  puts [format "spare islands %d of %.1f um2 add %.0f um2" $spare_count $island_area $spare_area]
+}
+
 # Size the die for the target utilization and aspect
 # The die height solves (aspect * height - 2 * margin_x) *
 # (height - 2 * margin_y) = core area, then snaps to rows and sites.
-set placed_area [expr {($cell_area + $scan_growth) * $repair_allowance * $final_growth + $macro_area}]
+set placed_area [expr {($cell_area + $scan_growth) * $repair_allowance * $final_growth + $spare_area + $macro_area}]
 set core_area [expr {$placed_area / $core_utilization}]
 set linear [expr {2 * $die_aspect * $core_margin_y + 2 * $core_margin_x}]
 set constant [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
@@ -95,10 +113,32 @@ foreach {key kind vertical horizontal orient} $macro_placement {
   set height($key) [expr {[$master_cell getHeight] / double($dbu)}]
 }
 
+# Find the snapshot macros of each east corner
+# The block has a pair in each corner. Where the settings name one macro
+# for each, it holds both halves of its branch's ping-pong.
+set snapshot_keys [dict create south {} north {}]
+foreach {key kind vertical horizontal orient} $macro_placement {
+  if {$kind eq "snapshot"} {
+    dict lappend snapshot_keys $vertical $key
+    set planned_orient($key) $orient
+  }
+}
+set snapshot_single [expr {[llength [dict get $snapshot_keys south]] == 1 && [llength [dict get $snapshot_keys north]] == 1}]
+
 # Check that the north row fits
-# The row is the 2P macro, the channel and the snapshot pair.
-set row_length [expr {$width(u_bulk_div) + $macro_channel_min + $width(u_snap_div0) + $snapshot_pair_gap + $width(u_snap_div1)}]
-set snapshot_standing [expr {$row_length > $core_width}]
+# The row is the 2P macro, the channel and the snapshot pair or macro.
+if {$snapshot_single} {
+  set snap_south [dict get $snapshot_keys south]
+  set snap_north [dict get $snapshot_keys north]
+  set row_length [expr {$width(u_bulk_div) + $macro_channel_min + $width($snap_north)}]
+  if {$row_length > $core_width} {
+    error [format "north macro row %.2f um does not fit a %.2f um core" $row_length $core_width]
+  }
+  set snapshot_standing 0
+} else {
+  set row_length [expr {$width(u_bulk_div) + $macro_channel_min + $width(u_snap_div0) + $snapshot_pair_gap + $width(u_snap_div1)}]
+  set snapshot_standing [expr {$row_length > $core_width}]
+}
 puts [format "north macro row %.2f um in a %.2f um core" $row_length $core_width]
 
 # Snap a coordinate to the site grid
@@ -112,10 +152,18 @@ place_macro -macro_name [$macro(u_bulk_main) getName] -orientation MX -exact \
 place_macro -macro_name [$macro(u_bulk_div) getName] -orientation R0 -exact \
   -location [list $core_left [expr {$core_top - $height(u_bulk_div)}]]
 
-# Place the snapshot pairs in the east corners
-# A pair that does not fit in the north row stands turned in its corner,
-# pins facing west, the two 10 um apart along the edge.
-if {!$snapshot_standing} {
+# Place the snapshot macros in the east corners
+# A single macro in each corner faces its pins to the centre. A pair that
+# does not fit in the north row stands turned in its corner, pins facing
+# west, the two 10 um apart along the edge.
+if {$snapshot_single} {
+  set east_x [expr {$core_right - $width($snap_south)}]
+  place_macro -macro_name [$macro($snap_south) getName] -orientation $planned_orient($snap_south) -exact \
+    -location [list $east_x $core_bottom]
+  set east_x [expr {$core_right - $width($snap_north)}]
+  place_macro -macro_name [$macro($snap_north) getName] -orientation $planned_orient($snap_north) -exact \
+    -location [list $east_x [expr {$core_top - $height($snap_north)}]]
+} elseif {!$snapshot_standing} {
   set east_x [expr {$core_right - $width(u_snap_main1)}]
   set west_x [snap [expr {$east_x - $snapshot_pair_gap - $width(u_snap_main0)}]]
   place_macro -macro_name [$macro(u_snap_main0) getName] -orientation MX -exact \
@@ -180,7 +228,7 @@ foreach key [lsort [array names macro]] {
 }
 
 # Close the gap inside each snapshot pair
-if {!$snapshot_standing} {
+if {!$snapshot_single && !$snapshot_standing} {
   create_blockage -region [list [lindex $outline(u_snap_main0) 2] $core_bottom \
     [lindex $outline(u_snap_main1) 0] [lindex $halo(u_snap_main1) 3]]
   create_blockage -region [list [lindex $outline(u_snap_div0) 2] [lindex $halo(u_snap_div1) 1] \
@@ -226,13 +274,22 @@ place_edge_pins $pins_west west [lindex $halo(u_bulk_main) 3] [lindex $halo(u_bu
   $pin_layer_horizontal
 
 # Place demodulator pins on the east between the snapshot macros
-place_edge_pins $pins_east east [lindex $halo(u_snap_main1) 3] [lindex $halo(u_snap_div1) 1] \
-  $pin_layer_horizontal
+if {$snapshot_single} {
+  place_edge_pins $pins_east east [lindex $halo($snap_south) 3] [lindex $halo($snap_north) 1] \
+    $pin_layer_horizontal
+} else {
+  place_edge_pins $pins_east east [lindex $halo(u_snap_main1) 3] [lindex $halo(u_snap_div1) 1] \
+    $pin_layer_horizontal
+}
 
 # Place ring, test, clock and reset pins in the north channel
 # The north pins keep to the middle of the channel, clear of the halos.
 set channel_left [lindex $halo(u_bulk_div) 2]
-set channel_right [lindex $halo(u_snap_div0) 0]
+if {$snapshot_single} {
+  set channel_right [lindex $halo($snap_north) 0]
+} else {
+  set channel_right [lindex $halo(u_snap_div0) 0]
+}
 set north_span [expr {min($channel_right - $channel_left, [llength [get_ports $pins_north]] * $pin_pitch_north)}]
 set channel_middle [expr {($channel_left + $channel_right) / 2.0}]
 place_edge_pins $pins_north north [expr {$channel_middle - $north_span / 2.0}] \

@@ -58,6 +58,55 @@ if {[llength $pin_registers]} {
   puts "fixed [llength $pin_registers] registers beside the pins of $pin_register_ports"
 }
 
+# Fix the registers on the outputs of some macros beside their pins
+# A read over two cycles has time to spare, so the placer would leave its
+# register among its loads, far from the macro. Each register that a
+# macro output drives stands in the pin's column just past the halo of
+# the pin edge, in two rows, since the pins are closer than a flop is wide.
+if {[info exists macro_register_cells]} {
+  set halo [expr {round($macro_halo_pins * $dbu)}]
+  set macro_registers 0
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $macro_register_cells} {
+      continue
+    }
+    set box [$macro getBBox]
+    set pins_north [expr {[$macro getOrient] in {MX R180}}]
+    set outputs {}
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend outputs [list $iterm $x]
+      }
+    }
+    set index 0
+    foreach output [lsort -integer -index 1 $outputs] {
+      lassign $output iterm pin_x
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || ![[$inst getMaster] isSequential] || [$inst isFixed]} {
+          continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$pin_x - $width / 2}]
+        set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+        set lane [expr {$index % 2}]
+        if {$pins_north} {
+          set rows_in [expr {([$box yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height + $lane}]
+        } else {
+          set rows_in [expr {([$box yMin] - $halo - [$core yMin]) / $row_height - 1 - $lane}]
+        }
+        $inst setLocation $x [expr {[$core yMin] + $rows_in * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend pin_registers $inst
+        incr macro_registers
+        incr index
+      }
+    }
+  }
+  puts "fixed $macro_registers registers beside the outputs of $macro_register_cells"
+}
+
 # Spread the cells with room for routing
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} \
   -clock ${min_clock_layer}-${max_clock_layer}

@@ -115,7 +115,7 @@ foreach cell [get_cells *] {
   }
 }
 set inner_groups [list \
-  "clock gate enable" to [get_pins -quiet $functional_gate_pattern/GATE] \
+  "clock gate enable" to [get_pins -quiet [lmap pattern $functional_gate_pattern {string cat $pattern /GATE}]] \
   "SRAM read" through [get_pins -of_objects $macro_cells -filter "direction == output"] \
   "SRAM write" to [get_pins -of_objects $macro_cells -filter "direction == input && !is_clock"] \
   "Farrow filter" from [get_cells -quiet u_farrow.*] \

@@ -507,4 +507,12 @@ puts "shared [llength [concat {*}[dict values $pools]]] constant pins among $tie
 global_connect
 
 record_cells scan_stitch ties
+
+# Make the spare islands where the settings ask for them
+# They come after the stitch, so that no spare flop joins a chain and no
+# spare input shares a tie of the logic.
+if {[info exists spare_islands] && $spare_islands} {
+  source $project_dir/flow/spare_islands.tcl
+}
+
 save_stage scan_stitch

@@ -1,6 +1,7 @@
 # GDS merge of the routed layout
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -11,7 +12,8 @@ flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 platform = os.path.join(flow_home, "platforms", "ihp-sg13g2")
 sram = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 cells = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell")
-macros = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+kit_macros = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
+              "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
 
 def fail(message):
@@ -22,6 +24,16 @@ def fail(message):
 if len(sys.argv) != 3:
     fail("usage: write_gds.py DEF GDS")
 def_file, gds_file = sys.argv[1:]
+
+# Take the views of the macros that the layout places
+if not os.path.isfile(def_file):
+    fail("missing %s" % def_file)
+with open(def_file) as source:
+    placed = set(re.findall(r"^\s*- \S+ (RM_IHPSG13_\w+) ", source.read(), re.M))
+unknown = sorted(placed - set(kit_macros))
+if unknown:
+    fail("no views listed for %s" % " ".join(unknown))
+macros = [name for name in kit_macros if name in placed]
 
 # List the views
 lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]

@@ -94,7 +94,7 @@ check aspect [expr {abs($aspect - $die_aspect) <= 0.01}] \
   [format "%.3f:1 (die %.1f x %.1f um), target %.1f:1" $aspect \
     [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $die_aspect]
 
-# Find the six macros
+# Find the macros
 set found_all 1
 foreach {key kind vertical horizontal orient} $macro_placement {
   set master [expr {$kind eq "bulk" ? $bulk_macro : $snapshot_macro}]
@@ -118,24 +118,41 @@ if {!$found_all} {
   exit 1
 }
 
-# Work out the planned arrangement of the snapshot pairs
+# Find the snapshot macros of each east corner, a pair or one macro
+set snapshot_keys [dict create south {} north {}]
+foreach {key kind vertical horizontal orient} $macro_placement {
+  if {$kind eq "snapshot"} {
+    dict lappend snapshot_keys $vertical $key
+  }
+}
+set single [expr {[llength [dict get $snapshot_keys south]] == 1 && [llength [dict get $snapshot_keys north]] == 1}]
+
+# Work out the planned arrangement of the snapshot macros
 proc width_of {key} {
   set master [$::macro($key) getMaster]
   return [microns [$master getWidth]]
 }
-set row_length [expr {[width_of u_bulk_div] + $macro_channel_min + [width_of u_snap_div0] \
-  + $snapshot_pair_gap + [width_of u_snap_div1]}]
-set standing [expr {$row_length > $core_width}]
-if {$standing} {
-  foreach key {u_snap_main0 u_snap_div0} {
-    lset planned($key) 2 R90
+if {$single} {
+  set snap_south [dict get $snapshot_keys south]
+  set snap_north [dict get $snapshot_keys north]
+  set row_length [expr {[width_of u_bulk_div] + $macro_channel_min + [width_of $snap_north]}]
+  set standing 0
+  set arrangement "stand one in each east corner"
+} else {
+  set row_length [expr {[width_of u_bulk_div] + $macro_channel_min + [width_of u_snap_div0] \
+    + $snapshot_pair_gap + [width_of u_snap_div1]}]
+  set standing [expr {$row_length > $core_width}]
+  if {$standing} {
+    foreach key {u_snap_main0 u_snap_div0} {
+      lset planned($key) 2 R90
+    }
+    foreach key {u_snap_main1 u_snap_div1} {
+      lset planned($key) 2 MXR90
+    }
   }
-  foreach key {u_snap_main1 u_snap_div1} {
-    lset planned($key) 2 MXR90
-  }
+  set arrangement [expr {$standing ? "pairs stand turned" : "pairs lie along the edges"}]
 }
-puts [format "north macro row %.1f um in a %.1f um core: snapshot pairs %s" $row_length $core_width \
-  [expr {$standing ? "stand turned" : "lie along the edges"}]]
+puts [format "north macro row %.1f um in a %.1f um core: snapshot macros %s" $row_length $core_width $arrangement]
 
 # Check orientation and corner of each macro
 foreach key [lsort [array names macro]] {
@@ -152,8 +169,17 @@ foreach key [lsort [array names macro]] {
   check "corner $key" $corner_ok [format "at {%.1f %.1f %.1f %.1f}, planned %s-%s" $x1 $y1 $x2 $y2 $vertical $horizontal]
 }
 
-# Check the snapshot pairs against the east edge and each other
-foreach {inner outer} {u_snap_main0 u_snap_main1 u_snap_div0 u_snap_div1} {
+# Check the snapshot macros against the east edge and each other
+if {$single} {
+  foreach key [list $snap_south $snap_north] {
+    check "east edge $key" [near [lindex $outline($key) 2] $core_right] \
+      [format "east edge at %.2f of %.2f um" [lindex $outline($key) 2] $core_right]
+  }
+  set pairs {}
+} else {
+  set pairs {u_snap_main0 u_snap_main1 u_snap_div0 u_snap_div1}
+}
+foreach {inner outer} $pairs {
   if {$standing} {
     set gap [expr {[lindex $outline($outer) 0] - [lindex $outline($inner) 2]}]
     set gap_ok [expr {$gap >= $macro_channel_min}]
@@ -166,8 +192,13 @@ foreach {inner outer} {u_snap_main0 u_snap_main1 u_snap_div0 u_snap_div1} {
     [format "%.2f um apart, east edge at %.2f of %.2f um" $gap [lindex $outline($outer) 2] $core_right]
 }
 
-# Check the channels between the 2P macros and the snapshot pairs
-foreach {bulk snapshot} {u_bulk_main u_snap_main0 u_bulk_div u_snap_div0} {
+# Check the channels between the 2P macros and the snapshot macros
+if {$single} {
+  set channels [list u_bulk_main $snap_south u_bulk_div $snap_north]
+} else {
+  set channels {u_bulk_main u_snap_main0 u_bulk_div u_snap_div0}
+}
+foreach {bulk snapshot} $channels {
   set channel [expr {[lindex $outline($snapshot) 0] - [lindex $outline($bulk) 2]}]
   check "channel $bulk $snapshot" [expr {$channel >= $macro_channel_min}] \
     [format "%.1f um, at least %.0f um" $channel $macro_channel_min]

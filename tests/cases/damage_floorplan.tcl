@@ -50,9 +50,11 @@ foreach inst [$block getInsts] {
 }
 
 # Open the scan input of one chained flop
+# Spare flops are in no chain, and their tied scan input is passed over.
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SCD]
-  if {[[$inst getMaster] getName] in $scan_cells && [$iterm getNet] ne "NULL"} {
+  if {[[$inst getMaster] getName] in $scan_cells && [$iterm getNet] ne "NULL"
+      && ![string match spare_* [$inst getName]]} {
     $iterm disconnect
     puts "opened the scan input of [$inst getName]"
     break
