@@ -6,20 +6,28 @@ FLOW_DIR := $(BUILD)/flow
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 
-# A grade takes its die from the block's floorplan, which the block's own
-# build keeps up to date
-ifneq ($(GRADE),)
+# The 156.25 MHz grade takes its die from the block's floorplan, which the
+# block's own build keeps up to date
+ifeq ($(GRADE),156)
 OUTLINE_DEF := $(BASE_BUILD)/flow/floorplan.def
 floorplan_inputs := $(OUTLINE_DEF)
 $(OUTLINE_DEF): FORCE
 	$(MAKE) --no-print-directory GRADE= $(BASE_BUILD)/flow/floorplan.odb
 
-# The floorplan check holds a grade's die, macros and pins, supplies
+# The floorplan check holds the grade's die, macros and pins, supplies
 # included, to the block's placed layout
 FLOORPLAN_REFERENCE := $(BASE_BUILD)/flow/placed.def
 $(FLOORPLAN_REFERENCE): FORCE
 	$(MAKE) --no-print-directory GRADE= $(FLOORPLAN_REFERENCE)
 endif
+
+# The four-SRAM derivative sizes its own die with room for the spare
+# islands, which its scan stitch stage makes
+ifeq ($(GRADE),4sram)
+floorplan_inputs := flow/spare_grid.tcl
+scan_stitch_inputs := flow/spare_grid.tcl flow/spare_islands.tcl
+endif
+
 PLACED_DEF := $(FLOW_DIR)/placed.def
 LAYOUT_NETLIST := $(FLOW_DIR)/placed.v
 
@@ -282,7 +290,7 @@ floorplan-check: $(PLACED_DEF) $(FLOORPLAN_REFERENCE)
 	@grep -q 'FAIL orientation u_bulk_main' $(FLOW_DIR)/damaged_check.log
 	@grep -q 'FAIL scan chains' $(FLOW_DIR)/damaged_check.log
 	@echo "floorplan check rejects the damaged copy: $$(grep -c '^FAIL' $(FLOW_DIR)/damaged_check.log) failures"
-ifneq ($(GRADE),)
+ifeq ($(GRADE),156)
 	PLACED_DEF=$(PLACED_DEF) DAMAGE_MOVE_PIN='dem_err_i[0]' DAMAGED_DEF=$(FLOW_DIR)/moved_pin.def \
 	  openroad -no_splash -exit tests/cases/damage_floorplan.tcl > $(FLOW_DIR)/moved_pin.log 2>&1
 	@if PLACED_DEF=$(FLOW_DIR)/moved_pin.def FLOORPLAN_REFERENCE=$(FLOORPLAN_REFERENCE) \
