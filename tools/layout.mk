@@ -332,5 +332,16 @@ metal-layout-image: $(METAL_FLOW_DIR)/final.def
 	  openroad -gui -no_splash -exit flow/layout_image.tcl
 	pngquant --quality 40-80 --speed 1 --force --output doc/layout_metal.png $(METAL_FLOW_DIR)/layout.png
 
+# Draw the derivative's final layout with its four macros and its spare
+# islands marked
+ifeq ($(GRADE),4sram)
+derivative-layout-image: $(FLOW_DIR)/final.def
+	@command -v pngquant > /dev/null || { echo "make: pngquant is not installed (apt-get install pngquant)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(FLOW_DIR)/layout_marked.png \
+	  IMAGE_MARK="spare_* *.u_macro" openroad -gui -no_splash -exit flow/layout_image.tcl
+	pngquant --quality 40-80 --speed 1 --force --output doc/layout_4sram.png $(FLOW_DIR)/layout_marked.png
+.PHONY: derivative-layout-image
+endif
+
 .PHONY: final floorplan-check layout-image eco eco-views eco-layout-image spares metal spares-views metal-views \
   metal-start-check spare-trial spares-layout-image metal-layout-image
