@@ -47,12 +47,18 @@ if {[llength $read_registers] != [llength $outputs]} {
 }
 
 # Take the worst slack of each group
+# In shift and capture, test_mode holds A_MEN low, and the macro's input
+# checks, which the Liberty conditions on A_MEN, time nothing. A group
+# without a path is an error in func alone.
 proc worst {kind args} {
   set paths [find_timing_paths -path_delay $kind {*}$args -group_path_count 1]
   if {[llength $paths] == 0} {
-    error "no $kind path for $args"
+    if {$::mode eq "func"} {
+      error "no $kind path for $args in func"
+    }
+    return none
   }
-  return [get_property [lindex $paths 0] slack]
+  return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
 set read_setup [worst max -from $macros -through $outputs]
@@ -61,8 +67,7 @@ set input_setup [worst max -to $inputs]
 set input_hold [worst min -to $inputs]
 
 set report [open $report_file w]
-puts $report [format "mode %s corner %s read_setup %.3f read_hold %.3f input_setup %.3f input_hold %.3f" \
-  $mode $corner $read_setup $read_hold $input_setup $input_hold]
+puts $report "mode $mode corner $corner read_setup $read_setup read_hold $read_hold input_setup $input_setup input_hold $input_hold"
 puts $report ""
 close $report
 report_checks -path_delay max -from $macros -through $outputs -format full_clock_expanded -digits 3 >> $report_file
