@@ -34,6 +34,7 @@ models=(
   "$srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+  "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 for file in "${models[@]}"; do

@@ -12,6 +12,7 @@ DEFAULT_LIBERTY = [
     os.path.join(PLATFORM, "lib/sg13g2_stdcell_slow_1p08V_125C.lib"),
     os.path.join(SRAM, "lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"),
     os.path.join(SRAM, "lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"),
+    os.path.join(SRAM, "lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"),
 ]
 DEFAULT_ACCUMULATOR = r"^u_weight_loop[./]acc_[iq]\b"
 STAGE_LIMIT = 5
