@@ -22,9 +22,9 @@ read_sdc $views_dir/${design_name}_$mode.sdc
 read_sdc $views_dir/${design_name}_drive.sdc
 
 # Find the snapshot macros and their pins
-set macros [get_cells {*u_snap_main.u_macro *u_snap_div.u_macro}]
-if {[llength $macros] != 2} {
-  error "expected two snapshot macros, found [llength $macros]"
+set macros [get_cells *u_snap_*.u_macro]
+if {[llength $macros] != 2 && [llength $macros] != 4} {
+  error "expected two or four snapshot macros, found [llength $macros]"
 }
 set outputs [get_pins -of_objects $macros -filter "direction == output"]
 set inputs {}
