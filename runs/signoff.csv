@@ -74,3 +74,19 @@ cuyahoga_ifc_156,setup_slack_ns,0.087708
 cuyahoga_ifc_156,synth_cells,33571
 cuyahoga_ifc_156,timed_endpoints,43493
 cuyahoga_ifc_156,wire_length_um,1.75679e+06
+cuyahoga_ifc_4sram,bench_output_msps,100.004
+cuyahoga_ifc_4sram,cell_area_um2,693241
+cuyahoga_ifc_4sram,core_area_um2,1.97042e+06
+cuyahoga_ifc_4sram,die_area_um2,2.03304e+06
+cuyahoga_ifc_4sram,die_aspect,1.4999
+cuyahoga_ifc_4sram,excepted_endpoints,9978
+cuyahoga_ifc_4sram,exceptions,29
+cuyahoga_ifc_4sram,hold_slack_ns,0.07049
+cuyahoga_ifc_4sram,max_delays_ns,27.142
+cuyahoga_ifc_4sram,multicycles,3
+cuyahoga_ifc_4sram,period_ns,7.142
+cuyahoga_ifc_4sram,power_mw,56.3393
+cuyahoga_ifc_4sram,setup_slack_ns,0.191759
+cuyahoga_ifc_4sram,synth_cells,33215
+cuyahoga_ifc_4sram,timed_endpoints,43286
+cuyahoga_ifc_4sram,wire_length_um,1.70346e+06
