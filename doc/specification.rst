@@ -2149,35 +2149,39 @@ islands that the grid places on a first core sized without them.
    * - Item
      - Release 2.0
    * - Netlist cells
-     - ``TBD`` um2
+     - 557,211 um2
    * - Scan flops, added area
-     - ``TBD`` um2
+     - 85,944 um2
    * - Placement allowance
-     - ``TBD``\ %, ``TBD`` um2
+     - 3.86%, 24,826 um2
    * - Tree and repair growth
-     - ``TBD``\ %, ``TBD`` um2
+     - 3.02%, 20,173 um2
    * - Spare islands
-     - ``TBD`` islands of ``TBD`` um2, ``TBD`` um2
+     - 39 islands of 163.30 um2, 6,369 um2
    * - Two 2P macros (702.83 x 136.97 um) and two 1P 512x32 macros
        (416.64 x 191.34 um)
      - 351,973 um2
    * - Total
-     - ``TBD`` um2
+     - 1,046,496 um2
    * - Core at 53% utilization
-     - ``TBD`` um2
+     - 1,974,521 um2
    * - Die, 1.5:1
-     - ``TBD`` x ``TBD`` um
+     - 1746.24 x 1164.24 um
    * - Die area
-     - ``TBD`` um2
+     - 2,033,042 um2
    * - Core
-     - ``TBD`` rows of ``TBD`` sites, ``TBD`` x ``TBD`` um
+     - 302 rows of 3596 sites, 1726.08 x 1141.56 um
    * - Utilization of the placed layout
-     - ``TBD``\ %
+     - 51.80%, 668,748 um2 of cells
    * - Utilization of the routed layout
-     - ``TBD``\ %, ``TBD`` um2 of cells
+     - 53.05%, 693,241 um2 of cells
 
-The derived die of ``TBD`` um2 at an aspect of ``TBD`` lies within the
-derivative's goals of 2,013,000 to 2,054,000 um2 and 1.49 to 1.51, which
+The growths are the block's (section Outline), since the derivative runs
+the same flow. The first core, sized without the spares, holds the same 39
+grid points as the final one. Snapped to whole rows and sites, the core is
+1,970,424 um2, so the floorplan plans 53.1%. The derived die of 2,033,042
+um2 at an aspect of 1.4999 lies within the derivative's goals of 2,013,000
+to 2,054,000 um2 and 1.49 to 1.51, which
 signoff/cuyahoga_ifc_4sram.limits.toml holds in place of the block's die
 area goal.
 
@@ -2193,15 +2197,15 @@ north-east (pins to the south). The bulk-delay read, Farrow filter and
 supervisor take the west centre. The correlator bank and delay loop take
 the band between the two snapshot macros, and the combiner and weight
 loop lie along the east edge beside the demodulator pins, which are
-placed between the halos of the two snapshot macros over ``TBD`` um.
+placed between the halos of the two snapshot macros over 718.9 um.
 Halos and the channel between a 2P macro and a snapshot macro are as in
 the block.
 
 Along the north edge the row is u_bulk_div, the channel and u_snap_div,
 702.83 + 40 + 416.64 = 1,159.47 um at least. In the derivative's
-``TBD`` um core the channel between u_bulk_div and u_snap_div is ``TBD``
+1726.08 um core the channel between u_bulk_div and u_snap_div is 606.61
 um wide, and the 28 north pins sit at a 2.4 um pitch in its middle, from
-x = ``TBD`` to ``TBD`` um.
+x = 984.00 to 1048.80 um.
 
 Power grid of the derivative
 ----------------------------
@@ -2209,27 +2213,45 @@ Power grid of the derivative
 The grid is the block's (section Power grid and IR drop), laid over the
 derivative's own die. flow/feed_points.py writes the feed points for that
 die, with the chip's TopMetal2 straps of each rail assumed every 200 um as
-for the block: ``TBD`` TopMetal1 straps of each rail give ``TBD`` feed
-points on VDD and ``TBD`` on VSS. At the workload's power of ``TBD`` mW
-at the typical corner the derivative's static drop is ``TBD``\ % on VDD and
-``TBD``\ % on VSS.
+for the block. The 23 TopMetal1 straps of each rail, 75.6 um apart, are
+each fed six times on VDD and five times on VSS over the core height of
+1142 um, which gives 138 feed points on VDD and 115 on VSS
+(signoff/cuyahoga_ifc_4sram.power.toml). At the workload's power of
+56.3 mW at the typical corner the derivative's static drop is 0.085% on
+VDD and 0.083% on VSS (runs/release_2p0.rst).
 
 Spares of the derivative
 ------------------------
 
-The derivative keeps release 1.4's cell kinds, names and ties (section
-Release 1.4, spare cells). Its islands stand on a grid of its own, because
-release 1.4's grid does not fit this floorplan (design review, D3). The
-spares may add at most 1% of the derivative's own cell area before spares
-(``TBD`` um2, so at most ``TBD`` um2), and every logic cell must lie
-within about 200 um of the nearest spare of each kind, measured along
+The derivative keeps release 1.4's cell kinds and names (section Release
+1.4, spare cells). Its islands stand on a grid of its own, because release
+1.4's grid does not fit this floorplan (design review, D3). The spares may
+add at most 1% of the derivative's own cell area before spares (686,872
+um2 in the routed layout, so at most 6,869 um2), and every logic cell must
+lie within about 200 um of the nearest spare of each kind, measured along
 rows and columns.
 
-The grid has rows ``TBD`` um apart and points ``TBD`` um apart in a row,
-every other row shifted by ``TBD`` um. A point that falls on a macro is
-moved beside that macro's pin edge, outside its halo, so that the read
-registers and the logic at the pins keep an island near them. This gives
-``TBD`` islands. The mix keeps release 1.4's kinds in the numbers below.
+The grid has 13 columns 143.84 um apart, from the core's west edge to its
+east edge, and points 430 um apart in a column, with every other column
+shifted by 215 um. The pattern is centred on the core's height, so the
+even columns hold points 33.28, 463.28 and 893.28 um above the core's
+lower edge and the odd columns 248.28, 678.28 and 1108.28 um. Each point
+serves a diamond of (215 + 143.84) / 2 = 179.4 um inside the core, and
+the count depends on the core alone. flow/spare_grid.tcl holds the grid.
+A point that falls on a macro or its halo is moved beside that macro's
+pin edge, 8 um outside its halo, so that the read registers and the logic
+at the pins keep an island near them. Of the 39 points, eight are moved:
+three beside u_bulk_main, two beside u_bulk_div, two beside u_snap_main
+and one beside u_snap_div.
+
+The function of release 1.2's output hold and release 1.4.1's
+first-snapshot fix is in the derivative's logic, so each island carries
+one cell of each of release 1.4's kinds, with one multiplexer where
+release 1.4 has two. The area of the second multiplexer pays for the
+three islands more than release 1.4's 36 that the distance needs. The
+flop's reset and the inputs of the NAND2 and AOI21 are tied high, and
+every other input low, so that 16 inputs go low on two tie cells and 6
+high on one. An island is 43.2 um of row.
 
 .. list-table::
    :header-rows: 1
@@ -2241,44 +2263,47 @@ registers and the logic at the pins keep an island near them. This gives
      - Area (um2)
    * - Multiplexer
      - sg13g2_mux2_1
-     - ``TBD``
-     - ``TBD``
+     - 1
+     - 18.14
    * - Inverter
      - sg13g2_inv_1
-     - ``TBD``
-     - ``TBD``
+     - 1
+     - 5.44
    * - Buffer
      - sg13g2_buf_1
-     - ``TBD``
-     - ``TBD``
+     - 1
+     - 7.26
    * - NAND2, NOR2
      - sg13g2_nand2_1, sg13g2_nor2_1
-     - ``TBD``
-     - ``TBD``
+     - 1 each
+     - 14.52
    * - AOI21, OAI21
      - sg13g2_a21oi_1, sg13g2_o21ai_1
-     - ``TBD``
-     - ``TBD``
+     - 1 each
+     - 18.14
    * - XOR2
      - sg13g2_xor2_1
-     - ``TBD``
-     - ``TBD``
+     - 1
+     - 14.52
    * - Scan flop with reset
      - sg13g2_sdfrbpq_1
-     - ``TBD``
-     - ``TBD``
+     - 1
+     - 63.50
    * - Tie low, tie high
      - sg13g2_tielo, sg13g2_tiehi
-     - ``TBD``
-     - ``TBD``
+     - 2 and 1
+     - 21.77
    * - Island
      -
-     - ``TBD`` cells
-     - ``TBD``
+     - 12 cells
+     - 163.30
 
-The ``TBD`` islands hold ``TBD`` cells and ``TBD`` um2, ``TBD``\ % of the
-derivative's cell area against the cap of 1%. The farthest logic cell
-lies ``TBD`` um from the nearest spare of its farthest kind.
+The 39 islands hold 468 cells and 6,368.5 um2, 0.93% of the derivative's
+cell area against the cap of 1%. On the routed layout the farthest logic
+cell lies 190.6 um from the nearest spare of its farthest kind
+(sg13g2_buf_1), and the worst distance of each kind lies between 185.4 um
+(sg13g2_mux2_1) and 190.6 um. On a copy of the placed layout without
+island i18 a logic cell lies 315.0 um from every island.
 
 The islands are made after global placement and after the scan stitch,
 so that no spare flop joins a chain and no spare input is moved to a
