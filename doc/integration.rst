@@ -506,7 +506,7 @@ views, with these differences:
    * - File
      - Release 2.0
    * - cuyahoga_ifc.lef
-     - CLASS BLOCK, ``TBD`` x ``TBD`` um, ``TBD`` um2. Its abstract does
+     - CLASS BLOCK, 1746.24 x 1164.24 um, 2,033,042 um2. Its abstract does
        not take the place of the other releases', since the die, macro
        positions and pin positions are its own.
    * - cuyahoga_ifc.gds
@@ -540,18 +540,23 @@ their positions move with the outline.
      - Positions
    * - West
      - The halos of u_bulk_main and u_bulk_div
-     - y = ``TBD`` to ``TBD`` um
+     - y = 176.40 to 987.84 um
    * - East
      - The halos of u_snap_main and u_snap_div
-     - y = ``TBD`` to ``TBD`` um
+     - y = 229.32 to 934.92 um
    * - North
-     - u_bulk_div and u_snap_div, a channel of ``TBD`` um
-     - x = ``TBD`` to ``TBD`` um, at a 2.4 um pitch
+     - u_bulk_div and u_snap_div, a channel of 606.61 um
+     - x = 984.00 to 1048.80 um, at a 2.4 um pitch
 
-The supply straps are laid as in the block over the derivative's die. Its
-IR drop rests on the same chip TopMetal2 straps every 200 um, which give
-``TBD`` feed points on VDD and ``TBD`` on VSS, so you must confirm your
-straps' pitch and position over the derivative as over the block. The
+The positions are the centres of the pin shapes in the derivative's final
+DEF, on Metal3 at the west and east edges and on Metal4 at the north edge.
+
+The supply straps are laid as in the block over the derivative's die, 23
+TopMetal1 straps of each rail at a 75.6 um pitch. Its IR drop rests on the
+same chip TopMetal2 straps every 200 um, which give 138 feed points on VDD
+and 115 on VSS, so you must confirm your straps' pitch and position over
+the derivative as over the block. From these points the static drop is
+0.085% on VDD and 0.083% on VSS at 56.3 mW (runs/release_2p0.rst). The
 clock arrivals, the chain lengths and the slack left at sign-off are those
 of the derivative's own layout, and you take them from its records in
 runs/, such as runs/clock_insertion_4sram.txt for the clock arrivals.
