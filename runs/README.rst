@@ -320,6 +320,46 @@ fill and taps.
      - 0
      - 692,442 (1.4, 1.4.1)
      - signoff_11.rst
+   * - Release 2.0, first outline and placement
+     - a030f6a's netlist, layout scripts in the working tree
+     - detailed placement; die 1746.24 x 1164.24 um; snapshot read registers up to 191 um from their macros
+     - +0.86 (flow, ideal clocks)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - release_2p0.rst
+   * - Release 2.0, first routed layout, no spares, read registers held at the macro pins
+     - a030f6a's netlist, layout scripts in the working tree
+     - GDS and views; the project's tree target failed (clk_core skew 0.372 ns), 16 snapshot gates without a leaf
+     - +0.49 (flow, global route)
+     - not read
+     - +0.10 (flow, global route)
+     - not read
+     - not read
+     - not read
+     - release_2p0.rst
+   * - Release 2.0, first sign-off try
+     - working tree after 6f23151, DEF 2dddd799
+     - GDS, SIGNOFF FAIL (clocks: 8 clock pins at 172 ps, over 150 ps at typical; record)
+     - 0.2548
+     - 0
+     - 0.0742
+     - not read
+     - 0 (layout read not known)
+     - 685,609
+     - release_2p0.rst
+   * - Release 2.0, working tree
+     - da36242 (7024d32 adds only reports), DEF 6aa4426b
+     - GDS, SIGNOFF PASS (29 checks, --record); every project check passed
+     - 0.1918
+     - 0
+     - 0.0705
+     - 0
+     - 0
+     - 693,241
+     - release_2p0.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -374,4 +414,10 @@ that of releases 1.4 and 1.4.1. Releases 1.4 and 1.4.1 have
 ``metal_changed_paths.txt``, written by the same targets with the
 ``spares-`` and ``metal-`` prefixes. ``unit_benches.rst``
 records the unit testbenches' move into CI and their runs on the
-surviving mutants.
+surviving mutants. Release 2.0, the four-SRAM derivative, has
+``release_2p0.rst`` (its builds, sign-off, unit testbench and mutants) and
+its own ``timing_4sram_*.txt``, ``clock_insertion_4sram.txt``,
+``clock_tree_4sram.txt``, ``cell_origins_4sram.txt``,
+``controller_sim_4sram.txt`` and ``snapshot_timing_4sram.txt`` (the
+snapshot macros' two-cycle read and input slacks), written by the same
+targets with ``GRADE=4sram``.
