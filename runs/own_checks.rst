@@ -117,3 +117,83 @@ Each script also fails when its simulator, a file, or a section of its
 input is missing. These runs were made on the layouts of the day they were
 written and not repeated on the final layout, except the floorplan check's,
 which ``make ci`` repeats.
+
+The four-SRAM derivative
+------------------------
+
+The project's checks were run on release 2.0's final layout (final DEF
+6aa4426b...) by ``make GRADE=4sram layout-checks``, and its CI checks by
+the derivative's make targets, in the tree of 0e5ebfb and da36242. Every
+check passed on the layout. The last column gives the failure that each
+check was seen to give on the derivative, on a damaged copy or on an
+earlier layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On the derivative's layout
+     - Failure seen
+   * - ``tests/floorplan_check.tcl``, scan chains included
+     - ``floorplan_check: 28 passed, 0 failed`` on the placed layout: one
+       snapshot macro in each east corner, channels of 606.6 um, 8 chains
+       of 740 and 741 flops, 5921 of 5921 scan flops chained, 39 unused
+       spare flops
+     - ``damage_floorplan.tcl`` on the placed layout: ``FAIL orientation
+       u_bulk_main: R0, planned MX``, the corner and halo of u_bulk_main,
+       ``FAIL pins west: 52 ports, 7 off the edge`` and ``FAIL scan chains:
+       8 chains of 677 740 741 flops, 5858 of 5921 scan flops chained``,
+       ``floorplan_check: 23 passed, 5 failed``. ``make GRADE=4sram
+       floorplan-check`` fails if the copy passes.
+   * - ``tests/spare_distance.py``
+     - ``SPARE DISTANCE PASS: every spare type within 200.0 um (worst
+       190.6 um, sg13g2_buf_1)``, 185.4 to 190.6 um by kind, on the placed
+       and on the final layout
+     - ``tests/cases/drop_island.py``, island i18 left out of the placed
+       layout: ``island i18: without it a logic cell is 315.0 um from the
+       nearest island``, every kind 317.0 to 332.7 um, such as
+       ``sg13g2_sdfrbpq_1: _44533_ is 332.7 um from the nearest,
+       spare_i24_flop0, over 200.0 um``, and ``SPARE DISTANCE FAIL: 9
+       findings``. ``make GRADE=4sram spare-distance-check`` fails if the
+       copy passes.
+   * - ``tests/scan_shift.sh``
+     - ``SCAN SHIFT PASS: 8 chains of 741 740 740 740 740 740 740 740
+       flops``, 941 cycles, no errors
+     - the final netlist before the check was given the 512-word macro's
+       model: it failed, since its model list held no module
+       RM_IHPSG13_1P_512x32_c2_bm_bist (runs/release_2p0.rst)
+   * - ``tests/four_state.sh``
+     - ``FOUR STATE PASS: netlist``, no control output unknown in 3784
+       to 4452 samples
+     - the same netlist before the check was given the 512-word macro's
+       model: failed in the same way
+   * - ``tests/weight_loop_depth.py``
+     - ``WEIGHT LOOP DEPTH PASS: at most 4 clk_core edges``
+     - the same netlist before the check was given the 512-word macro's
+       Liberty: failed, since RM_IHPSG13_1P_512x32_c2_bm_bist was in no
+       Liberty file
+   * - ``tests/controller/run.sh``
+     - ``CONTROLLER SIM PASS``, two pulses 7.142 and 10.000 ns apart in
+       each of 18 captures a clock (runs/controller_sim_4sram.txt)
+     - not run on a bad input for the derivative. The controllers are the
+       block's, and the block's bad inputs above stand.
+   * - ``tests/clock_insertion.tcl``
+     - ``CLOCK INSERTION PASS`` in func, capture and shift
+       (runs/clock_insertion_4sram.txt): clk_core 1.886 to 2.090 ns with
+       a skew of 0.204 ns at the slow corner
+     - the derivative's first routed layout, whose snapshot gates had no
+       leaf: ``func slow clk_core 5214 1.865 2.237 0.372 pass pass FAIL``
+       and ``CLOCK INSERTION FAIL: 1 figures over their limits in func``,
+       the same in capture and shift
+   * - ``tests/unit/run_4sram.sh`` and ``tests/snapshot_assertions.sh``
+     - ``PASS snapshot_4sram``: seven sweeps of 33,295 cycles, 5,376 macro
+       words checked, 0 errors
+     - four broken copies of the derivative's RTL, each failing with its
+       own assertion and no other: ``no_pass_gap`` (``a snapshot macro was
+       read in two successive cycles``), ``write_through`` (``a
+       write-through was issued to a snapshot macro``), ``no_test_gate``
+       (``a snapshot macro was accessed in test mode``) and
+       ``early_load`` (``a read register loaded other than two cycles
+       after its read``), then ``PASS snapshot assertions: 5 copies``.
+       The script itself, on a broken copy that passes or an edit that
+       matches nothing, was not seen to fail.
