@@ -195,5 +195,10 @@ earlier layout.
        (``a snapshot macro was accessed in test mode``) and
        ``early_load`` (``a read register loaded other than two cycles
        after its read``), then ``PASS snapshot assertions: 5 copies``.
-       The script itself, on a broken copy that passes or an edit that
-       matches nothing, was not seen to fail.
+       The script itself was seen to fail on a copy of the derivative's
+       RTL with the read-after-read assertion taken out
+       (``DERIVATIVE_RTL=<copy> tests/snapshot_assertions.sh``): the
+       no_pass_gap copy then failed on the bench's data checks alone, and
+       the script ended with ``FAIL snapshot assertions: 1 of 5 copies``
+       and exit status 1. On an edit that matches nothing it was not seen
+       to fail.
