@@ -360,6 +360,16 @@ fill and taps.
      - 0
      - 693,241
      - release_2p0.rst
+   * - make signoff, fresh clone, six configurations
+     - 181f78a
+     - GDS, SIGNOFF PASS for all six (30, 31, 30, 31, 31, 30 checks), exit status 0 in 2 h 16 min; every project check passed on all six layouts
+     - 0.1918 (release 2.0)
+     - 0
+     - 0.0705 (release 2.0)
+     - 0
+     - 0
+     - 693,241 (release 2.0)
+     - signoff_12.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -403,8 +413,9 @@ same targets with ``GRADE=156``, ``macro_ties_156.txt`` (the ties of the
 macros' constant pins on release 1.2 and on the grade, written by make
 GRADE=156 tie-report) and ``release_1p3.rst`` (its build and what it
 decided). ``signoff_8.rst``, ``signoff_9.rst`` and ``signoff_10.rst``
-record the clean-clone sign-off runs of release 1.3, and ``signoff_11.rst``
-that of releases 1.4 and 1.4.1. Releases 1.4 and 1.4.1 have
+record the clean-clone sign-off runs of release 1.3, ``signoff_11.rst``
+that of releases 1.4 and 1.4.1, and ``signoff_12.rst`` that of release
+2.0 beside the other five. Releases 1.4 and 1.4.1 have
 ``spare_trial.rst`` (the one-island trial), ``release_1p4.rst`` and
 ``release_1p4p1.rst`` (their builds and first sign-offs), and their own
 ``timing_spares_*.txt``, ``timing_metal_*.txt``,

@@ -15,9 +15,104 @@ is one flat level, `cuyahoga_ifc`, with six SRAM macros, four clocks and
 three modes (func, shift, capture). Release 1.3 adds a grade of the block
 with clk_core at 156.25 MHz for a derivative chip, on the same die and pins.
 Release 1.4 adds islands of spare cells to release 1.2, and release 1.4.1
-makes the first change of function on them in metal only.
+makes the first change of function on them in metal only. Release 2.0 is
+a smaller derivative with four SRAM macros instead of six, one 512-word
+snapshot macro per branch, and spare cells from its first layout.
 
-![Routed layout of release 1.4: bulk-delay macros in the west corners, snapshot pairs in the east corners, and the 36 spare islands marked in green on their staggered grid](doc/layout_spares.png)
+Release 1.4.1 is the release to integrate into the six-macro chip at
+140 MHz, release 1.3 into the chip whose demodulator runs at 156.25 MHz,
+and release 2.0 into the smaller chip (integration notes, section
+Release 2.0, the four-SRAM derivative).
+
+![Routed layout of release 2.0: bulk-delay macros in the west corners, one 512-word snapshot macro in each east corner, and the 39 spare islands, all marked in green](doc/layout_4sram.png)
+
+## Release 2.0, the four-SRAM derivative
+
+Release 2.0 holds each branch's snapshot ping-pong in one
+RM_IHPSG13_1P_512x32_c2_bm_bist, with address bit 8 as the buffer select,
+in place of two 256-word macros. Its function is release 1.4.1's. Its
+RTL is `derivative/rtl.patch` on release 1.4.1's fully patched RTL, and
+make applies the three patch sets in order to a copy. A read and a write
+that meet on one macro are served in that order, the write one cycle
+later from a one-word register. The 512-word macro's clock-to-output
+leaves no margin in one cycle, so each read register loads two clk_core
+edges after its read, under a multicycle path of 2 (`sdc/snapshot_read.tcl`,
+with its reason). The correlator bank takes the extra cycle and leaves an
+idle cycle between passes, so a sweep at L = 2 takes 33,295 cycles
+against 33,166. In shift and capture the wrapper holds A_MEN low through
+test_mode. Assertions beside the macro pins check the read cadence, the
+absence of write-through and of test-mode accesses, and the load two
+cycles after each read on every RTL run of the bench, and
+`tests/snapshot_assertions.sh` sees each fail on a broken copy. The bench
+patch `derivative/bench.patch` moves only the measured end of the sweep
+that its cancel run aims at. The floorplan derives the die with the
+spares' area added, and 39 spare islands are made after the scan stitch
+on the derivative's own grid (specification, section Release 2.0, the
+four-SRAM derivative). You build it with `make GRADE=4sram` and a target,
+in `build/grade_4sram/`, its hand-off views with `make GRADE=4sram gds
+views`, and it signs off with `signoff/cuyahoga_ifc_4sram.toml`. rtl/,
+tb/, the earlier patches and the earlier layouts are unchanged.
+
+In a fresh clone of commit 181f78a with an empty build folder,
+`make signoff` built all six configurations, releases 1.1, 1.2, 1.3, 1.4,
+1.4.1 and 2.0, ran their sign-off in lanes side by side at the layout's
+pinned four threads and the project's checks on all six layouts, and
+ended with exit status 0 in 2 h 16 min. All six sign-off runs gave
+**SIGNOFF PASS** (30, 31, 30, 31, 31 and 30 checks). Release 2.0's run gave **SIGNOFF PASS** with 30
+checks, record included, and every project check passed on its layout.
+The six final DEFs are release 1.1's 46a30fbe..., release 1.2's
+d14705f9..., the grade's 79f79be4..., release 1.4's 4bece04a..., release
+1.4.1's 0facfdbd... and release 2.0's 6aa4426b..., the first five byte for
+byte those of every earlier run and the last that of the working tree,
+whose own sign-off run gave **SIGNOFF PASS** with 29 checks
+(`runs/signoff_12.rst`, `runs/release_2p0.rst`). CI passed 25 of 25
+checks in a clean clone of the same commit in 19 min 26 s, with
+release 2.0's bench, unit testbench and broken copies, flow through
+placement with equivalence and the early sign-off, floorplan check and
+spare distance check; nothing of that list is left out. The release runs
+of the six configurations from that clone were not run in this session,
+so release 2.0 is not yet declared released; the earlier five
+configurations' DEFs are those whose release runs passed in the fresh
+clone of d2378c9 (`runs/signoff_11.rst`).
+
+### Release 1.4.1 against release 2.0
+
+| Figure | Release 1.4.1 | Release 2.0 |
+|---|---|---|
+| Die | 1769.28 x 1179.36 um, 2,086,618 um2 | 1746.24 x 1164.24 um, 2,033,042 um2, 1.4999:1 |
+| Macros; macro area | 2 RM_IHPSG13_2P_256x32 and 4 RM_IHPSG13_1P_256x32; 390,487 um2 | 2 RM_IHPSG13_2P_256x32 and 2 RM_IHPSG13_1P_512x32; 351,973 um2 |
+| Placed cells; cell area | 38,524; 692,442 um2 | 38,395; 693,241 um2 |
+| Spares | 504 cells in 36 islands, 6,793 um2, every kind within 197.6 um | 468 cells in 39 islands, 6,369 um2 (0.93% of the other cells), every kind within 190.6 um |
+| Utilization of the final layout | 53.53% | 53.05% |
+| Worst setup, func, slow / typ / fast | 0.443 / 1.693 / 2.258 ns | 0.192 / 1.490 / 2.129 ns |
+| Worst setup, capture, slow / typ / fast | 0.443 / 1.693 / 2.258 ns | 0.192 / 1.490 / 2.129 ns |
+| Worst setup, shift, slow / typ / fast | 1.807 / 3.885 / 5.099 ns | 1.174 / 3.483 / 4.814 ns |
+| Worst hold, func, slow / typ / fast | 0.238 / 0.158 / 0.078 ns | 0.226 / 0.154 / 0.070 ns |
+| Worst hold, capture, slow / typ / fast | 0.238 / 0.158 / 0.078 ns | 0.226 / 0.167 / 0.070 ns |
+| Worst hold, shift, slow / typ / fast | 0.238 / 0.158 / 0.068 ns | 0.226 / 0.167 / 0.071 ns |
+| Snapshot read into the read registers, func: setup at slow / hold at fast | 1.185 / 1.708 ns, one cycle | 6.995 / 2.180 ns, two cycles (hold on the launch edge) |
+| Snapshot macro inputs, func: setup at slow / hold at fast | 3.469 / 0.078 ns | 3.172 / 0.072 ns |
+| Insertion, slow, late derate: clk_core / clk_adc | 2.216 / 1.252 ns | 2.090 / 1.292 ns |
+| Skew, slow: clk_core / clk_scan in shift | 0.229 / 0.247 ns | 0.204 / 0.276 ns |
+| Power, workload, typical | 54.592 mW | 56.339 mW |
+| Power by group: clock / sequential / combinational / macro | 10.801 / 23.242 / 7.582 / 12.967 mW | 11.557 / 23.409 / 7.623 / 13.751 mW |
+| Static IR drop, worst rail | 0.084% | 0.085% |
+| Sweep at L = 2 | 33,166 cycles, 236.9 us | 33,295 cycles, 237.8 us |
+
+The slacks, cells, power and IR drop are sign-off's, from release
+1.4.1's run in the fresh clone of d2378c9 and from release 2.0's
+working-tree run at commit da36242 on DEF 6aa4426b..., which the fresh
+clone of 181f78a rebuilt byte for byte and whose figures its record check
+found again within 2%. The snapshot rows come from each
+layout's views (`flow/snapshot_timing.tcl`, `runs/snapshot_timing_4sram.txt`;
+release 1.4.1's from its working-tree views of DEF 0facfdbd...), and
+insertion and skew from the project's clock check
+(`runs/clock_insertion_metal.txt`, `runs/clock_insertion_4sram.txt`).
+The derivative's power is 1.7 mW higher: the two 512-word macros take
+0.78 mW more than the four 256-word ones, and the clock group 0.76 mW
+more, whose cause within the trees was not traced. The sweep's length comes from the
+derivative's unit testbench and the specification; the bench's
+acquisition bounds still hold.
 
 ## Releases 1.4 and 1.4.1, spare cells and a fix in metal only
 
@@ -286,8 +381,9 @@ that only shift times for hold (specification, section Size).
 
 ## Targets and results
 
-The figures are release 1.2's, from the ECO layout's sign-off, and the
-grade's, from its own. The port rows quote the per-mode timing reports of
+The figures are release 1.2's, from the ECO layout's sign-off, the
+grade's, from its own, and release 2.0's, from its working-tree sign-off
+and `runs/timing_4sram_MODE.txt`. The port rows quote the per-mode timing reports of
 the same builds (`runs/timing_eco_MODE.txt` and `runs/timing_156_MODE.txt`
 for MODE func, shift and capture); release 1.1's are in
 `runs/timing_MODE.txt`. The slow corner is 1.08 V, 125 C; the fast corner
@@ -300,31 +396,31 @@ port slacks lie within 5 ps of release 1.2's (`runs/timing_spares_MODE.txt`,
 and their utilization is 53.53% with 692,442 um2 of cells (section
 Releases 1.4 and 1.4.1 above).
 
-| Target | Limit | Release 1.2 | Release 1.3 grade |
-|---|---|---|---|
-| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.444 / 0.444 / 1.792 ns | 0.088 / 0.088 / 1.819 ns |
-| Hold, slow and fast corners, all modes | slack >= 0 | 0.068 ns worst (shift, fast) | 0.075 ns worst (shift, fast) |
-| Uncertainty | setup 3% of each period, hold 50 ps | in `sdc/clocks.tcl`; sign-off's sdc check passes | the same, 0.192 ns on clk_core |
-| Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.216 ns (slow, late derate) | 2.130 ns |
-| Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.252 ns (slow, late derate) | 1.187 ns |
-| Skew within each domain, every mode | <= 0.6 ns | 0.247 ns worst (clk_scan in shift); the trees' own 0.30 ns target is met by every clock in every mode | 0.395 ns worst (clk_core with the advanced SRAM pins, and clk_scan in shift); registers within the trees' 0.30 ns, whole trees within 0.55 ns |
-| Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 3.988 ns, hold slack 0.593 ns | 3.825 ns, 0.628 ns |
-| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.649 ns, hold slack 0.589 ns | 0.302 ns, 0.583 ns |
-| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.321 ns, hold slack 0.216 ns | 1.027 ns, 0.225 ns |
-| Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: setup slack 15.865 ns, hold slack 0.148 ns; test modes: 10.380 and 0.083 ns | func: 15.934 and 0.112 ns; test modes: 10.445 and 0.081 ns |
-| Scan in and out, every mode | 40% of clk_scan | setup slack 3.764 ns, hold slack 0.154 ns | 2.644 ns, 0.219 ns |
-| Weight loop, error pins to weight register | <= 5 clk_core cycles | 4 edges (`tests/weight_loop_depth.py`) | 4 edges |
-| Utilization of the final layout | 53% | 53.19% | 53.38% |
-| Outline | 1.5:1, die area 2,066,000 to 2,107,000 um2 | 1769.28 x 1179.36 um die, 1.5002:1, 2,086,618 um2 | the same die |
-| Pin sides | converter west, demodulator east, ring and test north | all 134 port bits on their edge | every pin where release 1.2 has it (floorplan check) |
-| Routing layers | Metal1 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 | 0 um on TopMetal2 |
-| Static IR drop, each rail | <= 2% | 0.084% worst rail (VSS), fed every 200 um | 0.078% |
-| Sustained output rate | >= 99.9 MS/s | 99.998 MS/s | 99.997 MS/s |
-| Scan | full scan, 8 balanced chains | 5,893 scan flops in 8 chains of 736 and 737; the clock controllers' 10 flops are the only plain flops | the same |
-| Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) | pass at 6.4 ns (`runs/controller_sim_156.txt`) |
-| DRC; LVS; router | clean | 0 markers; clean; 0 violations | the same |
-| Cell area, the grade's own goal | at most 3% over release 1.2, 706,200 um2 | 685,649 um2 | 689,510 um2 |
-| Size | planned 37,983 routed cells at L = 2 | 37,983 routed in release 1.1 (`runs/cell_origins.txt`) and 38,020 in release 1.2; the ECO's synthesis of the patched RTL has 31,966 cells, the base's 32,982 | 38,545 routed; 33,571 synthesized at 6.4 ns |
+| Target | Limit | Release 1.2 | Release 1.3 grade | Release 2.0 |
+|---|---|---|---|---|
+| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.444 / 0.444 / 1.792 ns | 0.088 / 0.088 / 1.819 ns | 0.192 / 0.192 / 1.174 ns |
+| Hold, slow and fast corners, all modes | slack >= 0 | 0.068 ns worst (shift, fast) | 0.075 ns worst (shift, fast) | 0.070 ns worst (func and capture, fast) |
+| Uncertainty | setup 3% of each period, hold 50 ps | in `sdc/clocks.tcl`; sign-off's sdc check passes | the same, 0.192 ns on clk_core | the same |
+| Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.216 ns (slow, late derate) | 2.130 ns | 2.090 ns |
+| Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.252 ns (slow, late derate) | 1.187 ns | 1.292 ns |
+| Skew within each domain, every mode | <= 0.6 ns | 0.247 ns worst (clk_scan in shift); the trees' own 0.30 ns target is met by every clock in every mode | 0.395 ns worst (clk_core with the advanced SRAM pins, and clk_scan in shift); registers within the trees' 0.30 ns, whole trees within 0.55 ns | 0.276 ns worst (clk_scan in shift); the trees' own 0.30 ns target is met by every clock in every mode |
+| Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 3.988 ns, hold slack 0.593 ns | 3.825 ns, 0.628 ns | 3.896 ns, 0.611 ns |
+| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.649 ns, hold slack 0.589 ns | 0.302 ns, 0.583 ns | 0.367 ns, 0.626 ns |
+| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.321 ns, hold slack 0.216 ns | 1.027 ns, 0.225 ns | 2.625 ns, 0.149 ns |
+| Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: setup slack 15.865 ns, hold slack 0.148 ns; test modes: 10.380 and 0.083 ns | func: 15.934 and 0.112 ns; test modes: 10.445 and 0.081 ns | func: 15.635 and 0.107 ns; test modes: 10.168 and 0.088 ns |
+| Scan in and out, every mode | 40% of clk_scan | setup slack 3.764 ns, hold slack 0.154 ns | 2.644 ns, 0.219 ns | 3.780 ns, 0.137 ns |
+| Weight loop, error pins to weight register | <= 5 clk_core cycles | 4 edges (`tests/weight_loop_depth.py`) | 4 edges | 4 edges |
+| Utilization of the final layout | 53% | 53.19% | 53.38% | 53.05% |
+| Outline | 1.5:1, die area 2,066,000 to 2,107,000 um2 | 1769.28 x 1179.36 um die, 1.5002:1, 2,086,618 um2 | the same die | 1746.24 x 1164.24 um die, 1.4999:1, 2,033,042 um2, within the derivative's 2,013,000 to 2,054,000 um2 |
+| Pin sides | converter west, demodulator east, ring and test north | all 134 port bits on their edge | every pin where release 1.2 has it (floorplan check) | all 134 port bits on their edge |
+| Routing layers | Metal1 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 | 0 um on TopMetal2 | 0 um on TopMetal2 |
+| Static IR drop, each rail | <= 2% | 0.084% worst rail (VSS), fed every 200 um | 0.078% | 0.085% worst rail, fed at the derivative's own points |
+| Sustained output rate | >= 99.9 MS/s | 99.998 MS/s | 99.997 MS/s | 100.004 MS/s |
+| Scan | full scan, 8 balanced chains | 5,893 scan flops in 8 chains of 736 and 737; the clock controllers' 10 flops are the only plain flops | the same | 5,921 scan flops in 8 chains of 740 and 741; the 10 controller flops are the only plain flops in use, and the 39 spare flops stand in no chain |
+| Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) | pass at 6.4 ns (`runs/controller_sim_156.txt`) | pass (`runs/controller_sim_4sram.txt`) |
+| DRC; LVS; router | clean | 0 markers; clean; 0 violations | the same | the same |
+| Cell area, the grade's own goal | at most 3% over release 1.2, 706,200 um2 | 685,649 um2 | 689,510 um2 | not a goal of release 2.0; 693,241 um2 |
+| Size | planned 37,983 routed cells at L = 2 | 37,983 routed in release 1.1 (`runs/cell_origins.txt`) and 38,020 in release 1.2; the ECO's synthesis of the patched RTL has 31,966 cells, the base's 32,982 | 38,545 routed; 33,571 synthesized at 6.4 ns | 38,395 routed; 33,215 synthesized |
 
 Each port row gives the worst slack over both corners and the modes that
 it names, from the per-mode reports. In shift every data port is held to
@@ -360,7 +456,51 @@ added. Release 1.4.1 changes only wires and vias, with no cell added,
 moved, resized or removed, from a start that matches release 1.4's
 recorded sha256.
 
+Release 2.0 meets every target of the specification at 7.142 ns in the
+working tree's sign-off run, with its die of 2,033,042 um2 within the
+derivative's limits, 53.05% utilization, eight chains of 740 and 741
+flops, and 468 spare cells within its 1% cap and 190.6 um of every logic
+cell (section Release 2.0, the four-SRAM derivative above).
+
 Open or weak points, each with its record:
+
+- Release 2.0 has had no release run (`signoff run --release`), and the
+  release runs of the six configurations from one fresh clone are still to
+  be made (`runs/signoff_12.rst`).
+- Release 2.0's correlator bank needs an even L. With an odd L, a pass
+  that starts on an odd diversity sample reads the diversity macro in two
+  successive cycles, which the read-after-read assertion flags (264 times
+  at L = 3 in a probe). Nothing in the RTL rejects an odd L, and L is 2
+  (`runs/release_2p0.rst`).
+- A sweep_start while a sweep runs, without a cancel, can give two
+  successive reads of one snapshot macro. The supervisor never does
+  this, and the assertion catches it in every RTL run, but the bank does
+  not guard against it.
+- In shift and capture the snapshot macros are held idle, so a capture
+  during a test raises snapshot_ready over a buffer that was never
+  written. Acquisition must start again after a test, as after any reset.
+  The read registers are not tested at speed.
+- The two-cycle read rests on the kit's behavioural model, whose output
+  register loads only on a read, and on the datasheet's operation table;
+  static timing cannot show it, since the Liberty arc from A_CLK to
+  A_DOUT has no condition. The kit's functional model has no
+  clock-to-output delay, so at RTL only the assertion, and the unit
+  testbench's own stand-in, which drives A_DOUT unknown for 9 ns after a
+  read, see a read register that loads one cycle early. Gate-level runs
+  rest on equivalence with the RTL.
+- The block's unit testbenches of the snapshot unit and the correlator
+  bank, and the top-level wiring check (`tests/unit/run.sh`), do not run
+  on the derivative's RTL, which has its own unit testbench of the two
+  together (`tests/unit/run_4sram.sh`).
+- Five mutants of the derivative's draw survive, within the bars (26 of
+  30 and 19 of 20 caught): the four of the block and number 26, which
+  inverts a bit of the pass base of the correlator bank on a cancel,
+  after which every stage is cleared and the next sweep loads the base
+  again. That reason comes from reading the RTL, not from a proof
+  (`runs/release_2p0.rst`).
+- Release 2.0 takes 1.7 mW more than release 1.4.1, 0.78 mW of it in the
+  512-word macros and 0.76 mW in the clock group, whose cause was not
+  traced.
 
 - Sign-off's RTL check leaves 485 to 487 of 18,943 compare points of
   each layout, most of them product bits of the combiner's multipliers,
@@ -489,7 +629,7 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, the unit testbenches, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, the four-state reset check, for the grade its bench at 6.4 ns, its flow through placement with equivalence and the early sign-off, and its floorplan check against the block's layout, and for release 1.4.1 its patched bench, that bench's failure on release 1.2's RTL and the spare distance check with its failing case. It ends with a line of checks passed and failed. |
+| `make ci` | The test command: bench, coverage and mutants through the sign-off command, the patched bench and its coverage through the ECO's configuration, the unit testbenches, synthesis, equivalence, the flow through placement, equivalence of the placed netlist, the constraints on the placed layout (`signoff run --early`), the floorplan and scan check, the four-state reset check, for the grade its bench at 6.4 ns, its flow through placement with equivalence and the early sign-off, and its floorplan check against the block's layout, for release 1.4.1 its patched bench, that bench's failure on release 1.2's RTL and the spare distance check with its failing case, and for release 2.0 its bench on its RTL, its unit testbench with the four broken copies, its flow through placement with equivalence and the early sign-off, its floorplan check and its spare distance check with one island left out. It ends with a line of checks passed and failed. |
 | `make unit` | The unit testbenches of the RTL modules and the top-level wiring check, 18 runs through the simulator (`tests/unit/run.sh`; `UNIT_SEED` sets the seed). |
 | `make synth`, `make place`, `make final` | Synthesis, and the layout flow to detailed placement or to the ECO round after detailed routing. Each stage is redone only when the content of its inputs changes. |
 | `make gds views` | The merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/`. |
@@ -503,8 +643,9 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 | `make spares-layout-checks metal-layout-checks`, `make metal-start-check` | The project's checks on both layouts, with the spare distance check, and the metal stage seen to stop on a start that is not release 1.4's. |
 | `make spare-trial`, `make release-1p4-record` | The one-island trial's two layouts in `build/spare_trial/`, and the record of release 1.4's sha256. |
 | `make spares-layout-image metal-layout-image` | The layout pictures of releases 1.4 and 1.4.1 (`doc/layout_spares.png`, `doc/layout_metal.png`). |
+| `make GRADE=4sram TARGET` | Release 2.0, the four-SRAM derivative, in `build/grade_4sram/`: `derivative-sources` (the three patch sets applied in order), `synth`, `place`, `final`, `gds views` (its hand-off views), `timing-reports` (with `runs/snapshot_timing_4sram.txt`), `layout-checks`, `floorplan-check`, `spare-distance-check` and `derivative-layout-image` (`doc/layout_4sram.png`). |
 | `make GRADE=156 TARGET` | The same targets for the release 1.3 grade at 6.4 ns, in `build/grade_156/`: `synth`, `place`, `final`, `gds views`, `timing-reports`, `layout-checks`, `floorplan-check`, `tie-report` (`runs/macro_ties_156.txt`) and `layout-image` (`doc/layout_156.png`). |
-| `make signoff` | Rebuilds everything to GDS from a clean checkout, release 1.1, the release 1.2 ECO on it, releases 1.4 and 1.4.1 on that, and the release 1.3 grade, runs the whole sign-off of each (`signoff/cuyahoga_ifc.toml`, `signoff/cuyahoga_ifc_eco.toml`, `signoff/cuyahoga_ifc_spares.toml`, `signoff/cuyahoga_ifc_metal.toml`, `signoff/cuyahoga_ifc_156.toml`) in two lanes beside the grade's build, runs the project's own checks on every final layout, and writes the cells by origin and the clock tree reports (`runs/cell_origins*.txt`, `runs/clock_tree*.txt`). |
+| `make signoff` | Rebuilds everything to GDS from a clean checkout, release 1.1, the release 1.2 ECO on it, releases 1.4 and 1.4.1 on that, the release 1.3 grade and release 2.0, runs the whole sign-off of each (`signoff/cuyahoga_ifc.toml`, `signoff/cuyahoga_ifc_eco.toml`, `signoff/cuyahoga_ifc_spares.toml`, `signoff/cuyahoga_ifc_metal.toml`, `signoff/cuyahoga_ifc_156.toml`, `signoff/cuyahoga_ifc_4sram.toml`) in two lanes beside the builds of the grade and the derivative, runs the project's own checks on every final layout, and writes the cells by origin and the clock tree reports (`runs/cell_origins*.txt`, `runs/clock_tree*.txt`). |
 
 `build/` is a scratch folder; nothing in it is committed.
 
@@ -521,5 +662,6 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 | `flow/` | Layout flow, one Tcl script per stage |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | The RTL and bench patches of release 1.2, which the grade builds on too, and those of release 1.4.1 |
-| `signoff/` | Sign-off configurations of the five releases and of the one-island trial, and the specification's limits for the block and the grade |
+| `derivative/` | The RTL and bench patches of release 2.0 on release 1.4.1's |
+| `signoff/` | Sign-off configurations of the six releases and of the one-island trial, and the specification's limits for the block, the grade and the derivative |
 | `runs/` | Run table and run records |
