@@ -11,8 +11,9 @@ checks on every final layout. A clean-clone CI of the same commit ran
 beside it for its first 19 minutes. A first fresh clone of da36242 was
 stopped after 40 minutes, because that commit had no rows of
 cuyahoga_ifc_4sram in runs/signoff.csv, so its record check could not
-have passed. The release runs of the six configurations were not run in
-this session.
+have passed. The release runs of the six configurations followed later
+in the same clone, one at a time, after it was brought forward to
+6575b08, and all six gave SIGNOFF PASS.
 
 make signoff
 ------------
@@ -98,11 +99,71 @@ flow through placement, equivalence of its placed netlist with its RTL,
 the early sign-off on its placed layout, its floorplan check with the
 damaged copy, and its spare distance check with island i18 left out.
 
-Not run
--------
+Release runs
+------------
 
-The release runs (``signoff run ... --release``) of the six configurations
-from this clone were not run in this session. The earlier five
-configurations' DEFs are byte for byte those whose release runs passed in
-the fresh clone of d2378c9 (``runs/signoff_11.rst``), but release 2.0 has
-had no release run yet.
+The clone was then fast-forwarded from 181f78a to 6575b08. The commits
+between them change only README.md, doc/integration.rst,
+doc/specification.rst and five records under runs/, none of which the
+build reads, so the built layouts were kept. Its work tree was clean and
+its six final DEFs were those above. The release run of each
+configuration (``signoff run signoff/NAME.toml --release --out
+build/release_NAME``) was started in that clone with an empty HOME, one
+at a time and with nothing else running, from 16:17 to 17:43.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Checks passed
+     - Run time
+   * - cuyahoga_ifc_4sram, release 2.0
+     - SIGNOFF PASS
+     - 30
+     - 887 s
+   * - cuyahoga_ifc, release 1.1
+     - SIGNOFF PASS
+     - 30
+     - 799 s
+   * - cuyahoga_ifc_eco, release 1.2
+     - SIGNOFF PASS
+     - 31
+     - 797 s
+   * - cuyahoga_ifc_spares, release 1.4
+     - SIGNOFF PASS
+     - 31
+     - 911 s
+   * - cuyahoga_ifc_metal, release 1.4.1
+     - SIGNOFF PASS
+     - 31
+     - 875 s
+   * - cuyahoga_ifc_156, the grade
+     - SIGNOFF PASS
+     - 30
+     - 894 s
+
+::
+
+   SIGNOFF PASS cuyahoga_ifc_4sram: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc-spares: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc-metal: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc_156: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.0's release run gave the figures of the working tree's run
+(setup 0.19176 ns, hold 0.07049 ns, cell area 6.9324e5 um2, 56.339 mW)
+and passed its record check, 18 of 18 items. Its DRC ran the 590 rules of
+the kit's deck with no marker, in 748 s from the run's start with the
+machine to itself, against 3,989 s in make signoff beside five other
+runs. Its notes are those of its make signoff run with two more. The kit's
+extra rules are not run on a release of over 10,000 cells, and the bench
+runs took 53 s, over the 40 s above which the command calls gatesim and
+mutants slow. As before, density is not checked, the SRAM macros are
+black boxes to DRC and LVS, and 484 of 18,723 compare points of the RTL
+check rest on 20,000 random cycles. The mutant survivors are again 6, 14,
+24, 26 and 104.
+
+So make signoff and the release runs of all six configurations gave
+SIGNOFF PASS from one fresh clone.

@@ -53,27 +53,34 @@ in `build/grade_4sram/`, its hand-off views with `make GRADE=4sram gds
 views`, and it signs off with `signoff/cuyahoga_ifc_4sram.toml`. rtl/,
 tb/, the earlier patches and the earlier layouts are unchanged.
 
-In a fresh clone of commit 181f78a with an empty build folder,
-`make signoff` built all six configurations, releases 1.1, 1.2, 1.3, 1.4,
-1.4.1 and 2.0, ran their sign-off in lanes side by side at the layout's
-pinned four threads and the project's checks on all six layouts, and
-ended with exit status 0 in 2 h 16 min. All six sign-off runs gave
-**SIGNOFF PASS** (30, 31, 30, 31, 31 and 30 checks). Release 2.0's run gave **SIGNOFF PASS** with 30
-checks, record included, and every project check passed on its layout.
-The six final DEFs are release 1.1's 46a30fbe..., release 1.2's
-d14705f9..., the grade's 79f79be4..., release 1.4's 4bece04a..., release
-1.4.1's 0facfdbd... and release 2.0's 6aa4426b..., the first five byte for
-byte those of every earlier run and the last that of the working tree,
-whose own sign-off run gave **SIGNOFF PASS** with 29 checks
-(`runs/signoff_12.rst`, `runs/release_2p0.rst`). CI passed 25 of 25
-checks in a clean clone of the same commit in 19 min 26 s, with
-release 2.0's bench, unit testbench and broken copies, flow through
-placement with equivalence and the early sign-off, floorplan check and
-spare distance check; nothing of that list is left out. The release runs
-of the six configurations from that clone were not run in this session,
-so release 2.0 is not yet declared released; the earlier five
-configurations' DEFs are those whose release runs passed in the fresh
-clone of d2378c9 (`runs/signoff_11.rst`).
+Release 2.0 is signed off. In a fresh clone of commit 181f78a with an
+empty build folder, `make signoff` built all six configurations, releases
+1.1, 1.2, 1.3, 1.4, 1.4.1 and 2.0, ran their sign-off in lanes side by
+side at the layout's pinned four threads and the project's checks on all
+six layouts, and ended with exit status 0 in 2 h 16 min. All six sign-off
+runs gave **SIGNOFF PASS** (30, 31, 30, 31, 31 and 30 checks), and every
+project check passed on release 2.0's layout. The same clone was then
+brought forward to commit 6575b08, whose changes since 181f78a are
+documents and records only, and the release runs of the six
+configurations, one at a time, each with its own output folder, all gave
+**SIGNOFF PASS** in 797 to 911 s each (`runs/signoff_12.rst`):
+
+| Release | Configuration | Checks passed, make signoff / release run | Final DEF sha256 |
+|---|---|---|---|
+| 1.1 | cuyahoga_ifc | 30 / 30 | 46a30fbe829d67e3c7f086affec5cdb58f6b83858ec2157bb615ba758c633f06 |
+| 1.2 | cuyahoga_ifc_eco | 31 / 31 | d14705f9ebb51da342765d6d674abea380dafe42d6493f907d13baaf59e6577d |
+| 1.3 | cuyahoga_ifc_156 | 30 / 30 | 79f79be464d2b7ca994f6813515bd48b830029097355dc0f117ff3d36363dd41 |
+| 1.4 | cuyahoga_ifc_spares | 31 / 31 | 4bece04a0b7e66e9d383a9b416f40fd69930530f39ec355faa6ef1bbef36a1e9 |
+| 1.4.1 | cuyahoga_ifc_metal | 31 / 31 | 0facfdbd53d2260f77cdcf10970d408c918a05954bf76f62018017c4196d8372 |
+| 2.0 | cuyahoga_ifc_4sram | 30 / 30 | 6aa4426b0da6c3e091b990889c86253661c5ff064a02ab993d2a4f8734f06e27 |
+
+The first five are byte for byte those of every earlier run, and the
+last that of the working tree, whose own sign-off run gave **SIGNOFF
+PASS** with 29 checks (`runs/release_2p0.rst`). CI passed 25 of 25
+checks in a clean clone of 181f78a in 19 min 26 s, with release 2.0's
+bench, unit testbench and broken copies, flow through placement with
+equivalence and the early sign-off, floorplan check and spare distance
+check; nothing of that list is left out.
 
 ### Release 1.4.1 against release 2.0
 
@@ -110,7 +117,17 @@ insertion and skew from the project's clock check
 (`runs/clock_insertion_metal.txt`, `runs/clock_insertion_4sram.txt`).
 The derivative's power is 1.7 mW higher: the two 512-word macros take
 0.78 mW more than the four 256-word ones, and the clock group 0.76 mW
-more, whose cause within the trees was not traced. The sweep's length comes from the
+more. The clk_core tree holds 1,107 cells against release 1.4.1's 939,
+above a floor of 817 and 813 that the fanout limit sets
+(`runs/clock_tree_4sram.txt`, `runs/clock_tree_metal.txt`), and the tree
+stage made 808 cells of 14,092 um2 against 632 of 12,127 um2
+(`runs/cell_origins_4sram.txt`, `runs/cell_origins_metal.txt`). The
+clock-tree stage's log shows where they come from: below the four
+clk_core taps the tree builder made 586 leaf buffers for 5,210 sinks,
+against 455 for 5,184 in release 1.1's layout, on which release 1.4.1
+stands, so its leaf clusters hold fewer registers. Why the derivative's
+placement gives smaller clusters was not traced, and the power of the
+added cells alone was not measured. The sweep's length comes from the
 derivative's unit testbench and the specification; the bench's
 acquisition bounds still hold.
 
@@ -435,8 +452,10 @@ slack of each mode and corner agrees with sign-off's within 2 ps.
 Closed: every target of the specification is met at release 1.1, at
 release 1.2, by the release 1.3 grade at 6.4 ns and at releases 1.4 and
 1.4.1, each signed off with SIGNOFF PASS in make signoff, which ended
-with exit status 0, and in its release run from a fresh clone of d2378c9
-(releases 1.1 to 1.3 also from fresh clones of 5b5809e and 0e59e4f); the
+with exit status 0, and in its release run from a fresh clone of d2378c9,
+and again in both from the fresh clone of 181f78a, brought forward to
+6575b08 for the release runs (releases 1.1 to 1.3 also from fresh clones
+of 5b5809e and 0e59e4f); the
 grade keeps release 1.2's die, macros and pins, its cell area is within
 its own 3% cap, and its macro ties reach no logic; the clock trees of
 releases 1.1 and 1.2 meet the flow's own 0.30 ns skew in every mode at
@@ -456,17 +475,16 @@ added. Release 1.4.1 changes only wires and vias, with no cell added,
 moved, resized or removed, from a start that matches release 1.4's
 recorded sha256.
 
-Release 2.0 meets every target of the specification at 7.142 ns in the
-working tree's sign-off run, with its die of 2,033,042 um2 within the
+Release 2.0 meets every target of the specification at 7.142 ns, signed
+off with SIGNOFF PASS in the working tree, in make signoff from a fresh
+clone of 181f78a and in its release run from the same clone at 6575b08,
+with its die of 2,033,042 um2 within the
 derivative's limits, 53.05% utilization, eight chains of 740 and 741
 flops, and 468 spare cells within its 1% cap and 190.6 um of every logic
 cell (section Release 2.0, the four-SRAM derivative above).
 
 Open or weak points, each with its record:
 
-- Release 2.0 has had no release run (`signoff run --release`), and the
-  release runs of the six configurations from one fresh clone are still to
-  be made (`runs/signoff_12.rst`).
 - Release 2.0's correlator bank needs an even L. With an odd L, a pass
   that starts on an odd diversity sample reads the diversity macro in two
   successive cycles, which the read-after-read assertion flags (264 times
@@ -499,8 +517,9 @@ Open or weak points, each with its record:
   again. That reason comes from reading the RTL, not from a proof
   (`runs/release_2p0.rst`).
 - Release 2.0 takes 1.7 mW more than release 1.4.1, 0.78 mW of it in the
-  512-word macros and 0.76 mW in the clock group, whose cause was not
-  traced.
+  512-word macros and 0.76 mW in the clock group, whose clk_core tree has
+  168 more cells (1,107 against 939). Why the tree builder made them was
+  not traced.
 
 - Sign-off's RTL check leaves 485 to 487 of 18,943 compare points of
   each layout, most of them product bits of the combiner's multipliers,
