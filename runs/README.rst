@@ -380,6 +380,16 @@ fill and taps.
      - 0
      - 693,241 (release 2.0)
      - signoff_12.rst
+   * - make signoff and release runs, fresh clone, six configurations
+     - 6170110
+     - GDS, make signoff exit 0 in 2 h 16 min with SIGNOFF PASS for all six and every project check passed; all six --release SIGNOFF PASS one at a time, 745 to 893 s each; final DEFs as before
+     - 0.1918 (release 2.0)
+     - 0
+     - 0.0705 (release 2.0)
+     - 0
+     - 0
+     - 693,241 (release 2.0)
+     - signoff_13.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -425,7 +435,8 @@ GRADE=156 tie-report) and ``release_1p3.rst`` (its build and what it
 decided). ``signoff_8.rst``, ``signoff_9.rst`` and ``signoff_10.rst``
 record the clean-clone sign-off runs of release 1.3, ``signoff_11.rst``
 that of releases 1.4 and 1.4.1, and ``signoff_12.rst`` that of release
-2.0 beside the other five, with the release runs of all six. Releases 1.4 and 1.4.1 have
+2.0 beside the other five, with the release runs of all six, and
+``signoff_13.rst`` both again from a fresh clone of 6170110. Releases 1.4 and 1.4.1 have
 ``spare_trial.rst`` (the one-island trial), ``release_1p4.rst`` and
 ``release_1p4p1.rst`` (their builds and first sign-offs), and their own
 ``timing_spares_*.txt``, ``timing_metal_*.txt``,

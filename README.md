@@ -63,7 +63,12 @@ project check passed on release 2.0's layout. The same clone was then
 brought forward to commit 6575b08, whose changes since 181f78a are
 documents and records only, and the release runs of the six
 configurations, one at a time, each with its own output folder, all gave
-**SIGNOFF PASS** in 797 to 911 s each (`runs/signoff_12.rst`):
+**SIGNOFF PASS** in 797 to 911 s each (`runs/signoff_12.rst`). A fresh
+clone of commit 6170110, which declares this release, then gave the same
+in one clone of one commit: make signoff ended with exit status 0 in
+2 h 16 min with the same checks passed and the same six DEFs, every
+project check passed, and the six release runs passed one at a time in
+745 to 893 s each (`runs/signoff_13.rst`):
 
 | Release | Configuration | Checks passed, make signoff / release run | Final DEF sha256 |
 |---|---|---|---|
@@ -77,10 +82,11 @@ configurations, one at a time, each with its own output folder, all gave
 The first five are byte for byte those of every earlier run, and the
 last that of the working tree, whose own sign-off run gave **SIGNOFF
 PASS** with 29 checks (`runs/release_2p0.rst`). CI passed 25 of 25
-checks in a clean clone of 181f78a in 19 min 26 s, with release 2.0's
-bench, unit testbench and broken copies, flow through placement with
-equivalence and the early sign-off, floorplan check and spare distance
-check; nothing of that list is left out.
+checks in clean clones of 181f78a and 6170110, in 19 min 26 s and
+18 min 9 s, with release 2.0's bench, unit testbench and broken copies,
+flow through placement with equivalence and the early sign-off,
+floorplan check and spare distance check; nothing of that list is left
+out.
 
 ### Release 1.4.1 against release 2.0
 
@@ -454,7 +460,8 @@ release 1.2, by the release 1.3 grade at 6.4 ns and at releases 1.4 and
 1.4.1, each signed off with SIGNOFF PASS in make signoff, which ended
 with exit status 0, and in its release run from a fresh clone of d2378c9,
 and again in both from the fresh clone of 181f78a, brought forward to
-6575b08 for the release runs (releases 1.1 to 1.3 also from fresh clones
+6575b08 for the release runs, and from a fresh clone of 6170110
+(releases 1.1 to 1.3 also from fresh clones
 of 5b5809e and 0e59e4f); the
 grade keeps release 1.2's die, macros and pins, its cell area is within
 its own 3% cap, and its macro ties reach no logic; the clock trees of
@@ -478,7 +485,7 @@ recorded sha256.
 Release 2.0 meets every target of the specification at 7.142 ns, signed
 off with SIGNOFF PASS in the working tree, in make signoff from a fresh
 clone of 181f78a and in its release run from the same clone at 6575b08,
-with its die of 2,033,042 um2 within the
+and again in both from a fresh clone of 6170110, with its die of 2,033,042 um2 within the
 derivative's limits, 53.05% utilization, eight chains of 740 and 741
 flops, and 468 spare cells within its 1% cap and 190.6 um of every logic
 cell (section Release 2.0, the four-SRAM derivative above).
