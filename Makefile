@@ -347,7 +347,7 @@ CI_CHECKS := ci-bench ci-eco-bench unit synth equiv place equiv-layout ci-early 
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check \
   derivative-bench derivative-unit derivative-place derivative-equiv-layout derivative-early \
   derivative-floorplan-check derivative-spare-distance \
-  ci-metal-bench ci-first-snapshot-miss ci-spare-distance
+  ci-metal-bench ci-first-snapshot-miss ci-spare-distance doc-paths
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 ci-bench:
@@ -383,6 +383,10 @@ ci-early: $(EARLY_INPUT)
 
 ci-four-state:
 	tests/four_state.sh
+
+# Check that every repository path the documents name exists
+doc-paths:
+	python3 tests/doc_paths.py README.md doc/*.rst
 
 # Unit testbenches of the RTL modules and the top-level wiring check
 unit:
@@ -437,7 +441,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-bench ci-early ci-four-state unit cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
+.PHONY: ci-bench ci-early ci-four-state doc-paths unit cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
   metal-sources release-1p4-record spares-gds metal-gds spares-layout-checks metal-layout-checks \
   ci-metal-bench ci-first-snapshot-miss ci-spare-distance spares-cell-origins metal-cell-origins \
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check tie-report \

@@ -112,6 +112,17 @@ on copies and never on the build's own files.
        patched bench passes, so the script must fail
      - ``FIRST SNAPSHOT MISS FAIL: the bench passed, so no converter reset
        phase missed output 9``, exit 1
+   * - ``tests/doc_paths.py``
+     - a copy of the README in the repository root with four names
+       changed: the picture's link to ``doc/layout_metal2.png``,
+       ``runs/signoff_31.rst`` (named twice), ``runs/timing_metl_MODE.txt``
+       and ``build/metall/``
+     - one line for each of the five names (``link doc/layout_metal2.png:
+       does not exist``, ``quoted runs/timing_metl_MODE.txt: no file for
+       MODE func shift capture``, ``quoted build/metall/: make writes no
+       folder build/metall``), then ``DOC PATHS FAIL: 5 of the names
+       match no rule, 0 documents are missing``, exit 1. A name of a
+       document that does not exist fails the same way.
 
 Each script also fails when its simulator, a file, or a section of its
 input is missing. These runs were made on the layouts of the day they were
