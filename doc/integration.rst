@@ -16,26 +16,32 @@ Hand-off views
 Release 1.4.1 is the one to integrate at 140 MHz. You build its views
 with ``make metal-views``, which writes them into build/metal/views/. It
 is release 1.2 with 36 islands of spare cells (release 1.4) and the
-first-snapshot fix made on three of those spares in metal only. Releases
-1.2, 1.4 and 1.4.1 have the same ports, pins, outline, clock trees and
-placement, so their abstracts can take each other's place.
-``make spares-views`` writes release 1.4's views into build/spares/views/,
-``make eco-views`` release 1.2's into build/eco/views/ and ``make views``
-those of release 1.1, the base of the ECO, into build/views/. Releases 1.1
-and 1.2 differ in 37 cells in front of and beside the demodulator output
-registers. Nothing in build/ is committed, so you take the views from a
-build of the commit that you receive.
+first-snapshot fix made on three of those spares in metal only (release
+notes, section Releases 1.4 and 1.4.1, spare cells and a fix in metal
+only). Releases 1.2, 1.4 and 1.4.1 have the same ports, pins, outline,
+clock trees and placement, so their abstracts can take each other's
+place. ``make spares-views`` writes release 1.4's views into
+build/spares/views/, ``make eco-views`` release 1.2's into
+build/eco/views/ and ``make views`` those of release 1.1, the base of the
+ECO, into build/views/. Releases 1.1 and 1.2 differ in 37 cells in front
+of and beside the demodulator output registers. Nothing in build/ is
+committed, so you take the views from a build of the commit that you
+receive.
 
 For a chip that runs clk_core at 156.25 MHz, you integrate release 1.3,
-the grade at 6.4 ns, which has neither the spares nor the fix, whose views ``make GRADE=156 views`` writes into
-build/grade_156/views/. It has release 1.2's function, ports, die, macro
-positions and pin positions, so its abstract takes release 1.2's place
-unchanged, and its Liberty and constraint views are timed at 6.4 ns. Its
-cells, placement and clock trees are its own.
+the grade at 6.4 ns, which has neither the spares nor the fix. Its views
+are written by ``make GRADE=156 views`` into build/grade_156/views/. It
+has release 1.2's function, ports, die, macro positions and pin
+positions, so its abstract takes release 1.2's place unchanged, and its
+Liberty and constraint views are timed at 6.4 ns. Its cells, placement
+and clock trees are its own (release notes, section Release 1.3, the
+156.25 MHz grade).
 
 For the smaller chip you integrate release 2.0, the four-SRAM derivative,
 whose outline and pins differ from the block's (section Release 2.0, the
-four-SRAM derivative).
+four-SRAM derivative, below, and release notes, section Release 2.0, the
+four-SRAM derivative). The release notes give each release's changes,
+sign-off figures and open points.
 
 .. list-table::
    :header-rows: 1

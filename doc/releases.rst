@@ -273,8 +273,8 @@ Open and weak points
   them was not traced.
 - Sign-off's RTL check on release 2.0 leaves 484 of its 18,723 compare
   points to 20,000 random cycles instead of a proof
-  (``runs/signoff_12.rst``). The figures for the other releases are
-  under Releases 1.1 and 1.0.
+  (``runs/signoff_12.rst``, ``runs/signoff_13.rst``). The figures of the
+  other releases are under Releases 1.1 and 1.0.
 
 Releases 1.4 and 1.4.1, spare cells and a fix in metal only
 ===========================================================
@@ -317,11 +317,12 @@ was moved or resized, and the tie nets are the only wires added. Release
 1.4.1 changes only wires and vias. No cell is added, moved, resized or
 removed. Its start matches release 1.4's recorded sha256.
 
-Both releases meet every target with release 1.2's figures (section
-Release 1.2 against the targets). Their port slacks lie within 5 ps of
-release 1.2's (``runs/timing_spares_MODE.txt``,
-``runs/timing_metal_MODE.txt``). Insertion and skew are the same to 1 ps.
-Their utilization is 53.53% with 692,442 um2 of cells.
+Both releases meet every target, and release 1.4.1's own figures head
+the README's table of targets and results. Their port slacks lie within
+5 ps of release 1.2's (section Release 1.2 against the targets,
+``runs/timing_spares_MODE.txt``, ``runs/timing_metal_MODE.txt``).
+Insertion and skew are the same to 1 ps. Their utilization is 53.53%
+with 692,442 um2 of cells.
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +754,7 @@ Release 1.1 against 1.2
      - 116 (102 changed their pins)
    * - Worst setup slack, func / capture / shift
      - 0.443 / 0.443 / 1.800 ns
-     - 0.444 / 0.444 / 1.792 ns
+     - 0.444 / 0.444 / 1.791 ns
    * - Worst hold slack, func / capture / shift
      - 0.078 / 0.078 / 0.068 ns
      - 0.078 / 0.078 / 0.068 ns
@@ -796,7 +797,7 @@ rows quote the per-mode timing reports of the same build
      - Release 1.2
    * - Setup, slow corner with OCV, func / capture / shift
      - slack >= 0
-     - 0.444 / 0.444 / 1.792 ns
+     - 0.444 / 0.444 / 1.791 ns
    * - Hold, slow and fast corners, all modes
      - slack >= 0
      - 0.068 ns worst (shift, fast)
@@ -1061,12 +1062,15 @@ Open and weak points
 The points below hold for every later release too, unless that release's
 own section says otherwise.
 
-- Sign-off's RTL check leaves 485 to 487 of 18,943 compare points of
-  each layout to 20,000 random cycles instead of a proof. Most of them
-  are product bits of the combiner's multipliers. Its equivalence check
-  of the routed against the synthesized netlist is a full proof, and so
-  are the project's own equivalence runs of the synthesized and placed
-  netlists against the RTL (``runs/signoff_9.rst``).
+- Sign-off's RTL check leaves some compare points of each layout to
+  20,000 random cycles instead of a proof. Most of them are product bits
+  of the combiner's multipliers. In the release runs of the fresh clone
+  of 6170110 they were 487, 486, 485, 486 and 491 of 18,943 for releases
+  1.1, 1.2, 1.3, 1.4 and 1.4.1, and 484 of 18,723 for release 2.0
+  (``runs/signoff_13.rst``). Its equivalence check of the routed against
+  the synthesized netlist is a full proof, and so are the project's own
+  equivalence runs of the synthesized and placed netlists against the
+  RTL (``runs/signoff_9.rst``).
 - DRC ran without the density rules, since the block carries no metal
   fill. The SRAM macros are black boxes to DRC and LVS. The IR drop
   rests on assumed chip TopMetal2 straps every 200 um, which the chip
@@ -1090,8 +1094,9 @@ own section says otherwise.
   more pins or wire than its own limits, and leaves them as they are.
 - Insertion on clk_core is 2.216 ns against release 1.0's 2.206 ns, with
   0.48 ns of the 2.7 ns limit left. The new trees gave 2.115 ns on the
-  release 1.0 outline (build D of ``runs/release_1p1.rst``) and 2.2 ns on
-  the derived one. Why was not traced.
+  release 1.0 outline in build D of ``runs/release_1p1.rst``, a figure
+  that the record does not keep, and 2.2 ns on the derived one. Why was
+  not traced.
 - The power recovery gave 0.14 mW on the release 1.0 outline for 0.3 ns
   of setup slack. The clock figure moved by up to 0.19 mW between builds
   that share the tree flow. That is the scale of the build-to-build

@@ -183,7 +183,7 @@ workload at the typical corner.
      - 0.444 / 2.258 ns
    * - Setup slack, shift, slow / fast
      - 1.800 / 5.097 ns
-     - 1.792 / 5.095 ns
+     - 1.791 / 5.095 ns
    * - Hold slack, func and capture, slow / fast
      - 0.238 / 0.078 ns
      - 0.238 / 0.078 ns

@@ -128,3 +128,18 @@ Release 2.0's release run gave the working tree's figures again (setup
 again 6, 14, 24, 26 and 104. So make signoff and the release runs of all
 six configurations gave SIGNOFF PASS from one fresh clone of one commit,
 6170110.
+
+The release runs' logs also give the compare points that sign-off's RTL
+check leaves to random cycles on each layout, read from the logs of this
+clone when the release notes were written::
+
+   note: not a full proof: 487 of 18943 compare points rest on 20000 random cycles   (release 1.1)
+   note: not a full proof: 486 of 18943 compare points rest on 20000 random cycles   (release 1.2)
+   note: not a full proof: 485 of 18943 compare points rest on 20000 random cycles   (release 1.3)
+   note: not a full proof: 486 of 18943 compare points rest on 20000 random cycles   (release 1.4)
+   note: not a full proof: 491 of 18943 compare points rest on 20000 random cycles   (release 1.4.1)
+   note: not a full proof: 484 of 18723 compare points rest on 20000 random cycles   (release 2.0)
+
+Most of them are product bits of the combiner's multipliers. Earlier
+documents gave 485 to 487 of 18,943 for every layout, which
+``signoff_9.rst`` measured on releases 1.1, 1.2 and 1.3 only.
