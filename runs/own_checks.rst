@@ -122,7 +122,9 @@ on copies and never on the build's own files.
        MODE func shift capture``, ``quoted build/metall/: make writes no
        folder build/metall``), then ``DOC PATHS FAIL: 5 of the names
        match no rule, 0 documents are missing``, exit 1. A name of a
-       document that does not exist fails the same way.
+       document that does not exist fails the same way. In a clean-clone
+       CI of 3942408, ``make doc-paths`` gave ``DOC PATHS PASS: 389 names
+       in 7 documents``, and ``make ci`` passed 26 of 26 in 1,160 s.
 
 Each script also fails when its simulator, a file, or a section of its
 input is missing. These runs were made on the layouts of the day they were

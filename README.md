@@ -83,7 +83,7 @@ Closed:
 - `make signoff` from a fresh clone of commit 6170110 ended with exit status 0 in 2 h 16 min, with SIGNOFF PASS for all six configurations, and the release run of each then passed in the same clone (`runs/signoff_13.rst`).
 - Every project check passed on the six final layouts, whose DEFs are byte for byte those of the previous fresh clone (`runs/signoff_12.rst`).
 - The ECO of release 1.2, the spares of release 1.4 and the metal-only fix of release 1.4.1 meet their own goals (release notes, sections Release 1.2, output hold and Releases 1.4 and 1.4.1, spare cells and a fix in metal only).
-- No pending row is open, and CI passed 25 of 25 checks in a clean clone of 6170110.
+- No pending row is open. CI passed 25 of 25 checks in a clean clone of 6170110, and 26 of 26, with the document path check, in a clean clone of 3942408 in 1,160 s.
 
 Open or weak points:
 
