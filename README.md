@@ -51,14 +51,12 @@ with 5% OCV. Release 1.3 is held to the same limits with clk_core at 6.4 ns.
 
 The ten clock controller flops are the only plain flops in use. Port rows
 give the worst slack over both corners and the modes named. Release
-1.4.1's figures come from its sign-off (`runs/release_1p4p1.rst`),
+1.4.1's figures come from `runs/release_1p4p1.rst`,
 `runs/timing_metal_MODE.txt` and `runs/clock_insertion_metal.txt`, release
-1.3's from `runs/release_1p3.rst`, `runs/timing_156_MODE.txt` and
-`runs/clock_insertion_156.txt`, and release 2.0's from
-`runs/release_2p0.rst`, `runs/timing_4sram_MODE.txt` and
-`runs/clock_insertion_4sram.txt`. A fresh clone of commit 6170110 rebuilt
-the three final DEFs byte for byte and signed them off again
-(`runs/signoff_13.rst`).
+1.3's and 2.0's from `runs/release_1p3.rst`, `runs/release_2p0.rst` and
+their files of the same names with `156` and `4sram`. A fresh clone of
+commit 6170110 rebuilt the three final DEFs byte for byte and signed them
+off again (`runs/signoff_13.rst`).
 
 ## Releases
 
