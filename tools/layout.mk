@@ -5,6 +5,10 @@ FLOW_DIR := $(BUILD)/flow
 # The flow reaches laypnr's own commands through the hooks
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+# Release 2.1's settings read release 2.0's
+ifeq ($(GRADE),4sram_recovery)
+LAYOUT_SETTINGS += flow/grade_4sram.tcl
+endif
 
 # The 156.25 MHz grade takes its die from the block's floorplan, which the
 # block's own build keeps up to date
@@ -27,6 +31,7 @@ ifeq ($(GRADE),4sram)
 floorplan_inputs := flow/spare_grid.tcl
 scan_stitch_inputs := flow/spare_grid.tcl flow/spare_islands.tcl
 endif
+
 
 PLACED_DEF := $(FLOW_DIR)/placed.def
 LAYOUT_NETLIST := $(FLOW_DIR)/placed.v
@@ -51,12 +56,43 @@ $(FLOW_DIR)/$1.odb: $(FLOW_DIR)/$1.sig | $(if $2,$(FLOW_DIR)/$2.odb)
 	@test -f $$@
 endef
 
+# Release 2.1 starts from release 2.0's final layout, whose netlist it
+# places again. Its settings check release 2.0's final DEF against the
+# released sha256 in every session, and the floorplan check holds its
+# die, macros, halos, pins, grid and feed points to release 2.0's.
+ifeq ($(GRADE),4sram_recovery)
+export RELEASE_2P0_FLOW := $(BASE_BUILD)/grade_4sram/flow
+FLOORPLAN_REFERENCE := $(RELEASE_2P0_FLOW)/placed.def
+RELEASE_2P0_FILES := $(foreach file,final.def placed.def scan_chains.txt spare_islands.txt,$(RELEASE_2P0_FLOW)/$(file))
+$(RELEASE_2P0_FILES) &: FORCE
+	$(MAKE) --no-print-directory GRADE=4sram $(RELEASE_2P0_FLOW)/final.def
+
+$(FLOW_DIR)/scan_stitch.sig: $(RELEASE_2P0_FILES) FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(call signature,$@,flow/recovery_start.tcl $(LAYOUT_SETTINGS) $(RELEASE_2P0_FILES) $(RELEASE_2P0_SHA256),$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.sig
+	rm -f $@
+	$(call layout_run,flow/recovery_start.tcl,recovery_start)
+	@test -f $@
+
+# See the settings stop on a release 2.0 DEF that is not the released one
+recovery-start-check: $(RELEASE_2P0_FLOW)/final.def
+	mkdir -p $(BUILD)/start_check
+	{ cat $(RELEASE_2P0_FLOW)/final.def; echo "# changed copy"; } > $(BUILD)/start_check/final.def
+	@if RELEASE_2P0_DEF=$(BUILD)/start_check/final.def tclsh flow/settings.tcl > $(BUILD)/start_check/settings.log 2>&1; then \
+	  echo "make: release 2.1's settings took a changed release 2.0 DEF"; exit 1; fi
+	@grep -h 'the released layout has' $(BUILD)/start_check/settings.log
+.PHONY: recovery-start-check
+else
 $(eval $(call layout_stage,setup,))
 $(eval $(call layout_stage,floorplan,setup))
 $(eval $(call layout_stage,scan_swap,floorplan))
 $(eval $(call layout_stage,power_grid,scan_swap))
 $(eval $(call layout_stage,global_place,power_grid))
 $(eval $(call layout_stage,scan_stitch,global_place))
+endif
+
 $(eval $(call layout_stage,detail_place,scan_stitch))
 $(eval $(call layout_stage,clock_tree,detail_place))
 $(eval $(call layout_stage,global_route,clock_tree))
@@ -223,7 +259,7 @@ $(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef) &: $1/final.def flow/
 	@for file in $(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef); do test -f $$$$file; done
 
 # Read each mode on the final layout and write it out whole
-$(foreach mode,$(VIEW_MODES),$2/$(TOP)_$(mode).sdc): $2/$(TOP)_%.sdc: sdc/%$(GRADE_TAG).sdc $(SDC_PARTS) $1/eco.odb \
+$(foreach mode,$(VIEW_MODES),$2/$(TOP)_$(mode).sdc): $2/$(TOP)_%.sdc: sdc/%$(SDC_TAG).sdc $(SDC_PARTS) $1/eco.odb \
   $(foreach corner,$(VIEW_CORNERS),$2/$(TOP)_$(corner).spef) flow/views.tcl $(LAYOUT_SETTINGS)
 	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
 	VIEW_STEP=constraints VIEW_MODE=$$* VIEWS_DIR=$2 FLOW_RESULTS=$1 \
@@ -269,10 +305,10 @@ $(PLACED_DEF) $(LAYOUT_NETLIST): $(FLOW_DIR)/detail_place.odb
 
 # Time the placed layout in the functional mode
 $(FLOW_DIR)/reports/placed_func.sig: $(FLOW_DIR)/detail_place.sig FORCE
-	@$(call signature,$@,flow/report_timing.tcl $(LAYOUT_SETTINGS) sdc/func$(GRADE_TAG).sdc $(SDC_PARTS) $(FLOW_DIR)/detail_place.sig,$(LAYOUT_VERSION))
+	@$(call signature,$@,flow/report_timing.tcl $(LAYOUT_SETTINGS) sdc/func$(SDC_TAG).sdc $(SDC_PARTS) $(FLOW_DIR)/detail_place.sig,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/reports/placed_func.sig | $(FLOW_DIR)/detail_place.odb
-	REPORT_STAGE=detail_place REPORT_SDC=sdc/func$(GRADE_TAG).sdc FLOW_RESULTS=$(FLOW_DIR) \
+	REPORT_STAGE=detail_place REPORT_SDC=sdc/func$(SDC_TAG).sdc FLOW_RESULTS=$(FLOW_DIR) \
 	  laypnr -no_splash -exit flow/report_timing.tcl > $@.new 2>&1
 	mv $@.new $@
 	@grep -E '^(worst slack|tns)' $@
@@ -334,12 +370,12 @@ metal-layout-image: $(METAL_FLOW_DIR)/final.def
 
 # Draw the derivative's final layout with its four macros and its spare
 # islands marked
-ifeq ($(GRADE),4sram)
+ifneq ($(filter 4sram%,$(GRADE)),)
 derivative-layout-image: $(FLOW_DIR)/final.def
 	@command -v pngquant > /dev/null || { echo "make: pngquant is not installed (apt-get install pngquant)"; exit 1; }
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(FLOW_DIR)/layout_marked.png \
 	  IMAGE_MARK="spare_* *.u_macro" openroad -gui -no_splash -exit flow/layout_image.tcl
-	pngquant --quality 40-80 --speed 1 --force --output doc/layout_4sram.png $(FLOW_DIR)/layout_marked.png
+	pngquant --quality 40-80 --speed 1 --force --output doc/layout$(GRADE_TAG).png $(FLOW_DIR)/layout_marked.png
 .PHONY: derivative-layout-image
 endif
 

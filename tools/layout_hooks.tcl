@@ -29,3 +29,10 @@ proc start_trial {} {
 proc undo_trial {} {
   end_trial -undo
 }
+
+# Keep the netlist's logic through every later repair
+# Repairs then only buffer and size, and no step swaps pins or rebuilds
+# logic.
+proc keep_netlist_logic {} {
+  set_opt_config -keep_logic 1
+}

@@ -175,7 +175,7 @@ endif
 
 # Timing of the derivative's snapshot macros in each mode and corner: the
 # two-cycle read into the read registers and the single-cycle inputs
-ifeq ($(GRADE),4sram)
+ifneq ($(filter 4sram%,$(GRADE)),)
 SNAPSHOT_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(REPORTS_DIR)/snapshot_$(mode)_$(corner).rpt))
 
 # $(call snapshot_report,MODE,CORNER)
@@ -190,8 +190,8 @@ $(REPORTS_DIR)/snapshot_$1_$2.rpt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$1.
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call snapshot_report,$(mode),$(corner)))))
 
-runs/snapshot_timing_4sram.txt: $(SNAPSHOT_REPORTS)
-	{ echo "# Snapshot macro timing of the final layout, written by make GRADE=4sram timing-reports (flow/snapshot_timing.tcl)"; \
+runs/snapshot_timing$(GRADE_TAG).txt: $(SNAPSHOT_REPORTS)
+	{ echo "# Snapshot macro timing of the final layout, written by make GRADE=$(GRADE) timing-reports (flow/snapshot_timing.tcl)"; \
 	  echo "# read: A_CLK through A_DOUT to the read registers, two cycles; input: into A_ADDR, A_DIN, A_MEN, A_WEN, A_REN"; \
 	  for report in $^; do line=$$(head -1 $$report); test -n "$$line"; echo "$$line"; done; \
 	  for corner in slow fast; do \
@@ -204,5 +204,5 @@ runs/snapshot_timing_4sram.txt: $(SNAPSHOT_REPORTS)
 	  done; \
 	} > $@
 
-timing-reports: runs/snapshot_timing_4sram.txt
+timing-reports: runs/snapshot_timing$(GRADE_TAG).txt
 endif

@@ -2,9 +2,9 @@
 
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
-SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) sdc/func$(GRADE_TAG).sdc $(SDC_PARTS) tools/synth.tcl
+SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) sdc/func$(SDC_TAG).sdc $(SDC_PARTS) tools/synth.tcl
 # The derivative's macros, for its synthesis
-ifeq ($(GRADE),4sram)
+ifneq ($(filter 4sram%,$(GRADE)),)
 export SYNTH_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 endif
 EQUIV_OPTIONS := --clock clk_core --clock clk_adc --clock clk_ring --clock clk_scan \
@@ -13,14 +13,17 @@ EQUIV_OPTIONS := --clock clk_core --clock clk_adc --clock clk_ring --clock clk_s
 synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_DIR)/synth/pass
 
+# Release 2.1 takes release 2.0's netlist, which release 2.0's build makes
+ifneq ($(GRADE),4sram_recovery)
 $(SYNTH_DIR)/inputs.sig: $(DESIGN_FILE) $(RTL_FILES) FORCE
 	@$(call signature,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_MACROS))
 
 # Synthesize the top at the slow corner under the functional constraints
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sig
 	@test -n "$(SYNTH_VERSION)" || { echo "make: gatesyn is not on PATH"; exit 1; }
-	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) sdc/func$(GRADE_TAG).sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) sdc/func$(SDC_TAG).sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+endif
 
 # Synthesize the ECO's patched copy of the RTL with wire pricing, which
 # builds the output hold select of one multiplexer a bit
