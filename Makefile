@@ -12,7 +12,9 @@ BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # release 1.2 at its own clk_core period, in a folder of its own, with its
 # own constraints, layout settings and sign-off configuration. The
 # four-SRAM derivative of release 2.0 (make GRADE=4sram TARGET) builds in
-# the same way from release 1.4.1's sources with its own patch. Without
+# the same way from release 1.4.1's sources with its own patch, and its
+# clock-tree recovery of release 2.1 (make GRADE=4sram_recovery TARGET)
+# lays out release 2.0's netlist again in a folder of its own. Without
 # GRADE, make builds the block itself.
 GRADE ?=
 GRADE_TAG := $(if $(GRADE),_$(GRADE))
@@ -28,11 +30,13 @@ export FLOW_GRADE := $(GRADE)
 endif
 SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_TAG).toml
 
-# Constraints by mode, and the one that synthesis and layout repair read
-MODE_SDC := $(foreach mode,func shift capture,sdc/$(mode)$(GRADE_TAG).sdc)
-FLOW_SDC := sdc/flow$(GRADE_TAG).sdc
+# Constraints by mode, and the one that synthesis and layout repair read.
+# Release 2.1 keeps the constraints of release 2.0.
+SDC_TAG := $(if $(filter 4sram_recovery,$(GRADE)),_4sram,$(GRADE_TAG))
+MODE_SDC := $(foreach mode,func shift capture,sdc/$(mode)$(SDC_TAG).sdc)
+FLOW_SDC := sdc/flow$(SDC_TAG).sdc
 SDC_PARTS := sdc/clocks.tcl sdc/interfaces.tcl sdc/crossings.tcl /opt/signoff/sdc.tcl \
-  $(if $(filter 156,$(GRADE)),sdc/period$(GRADE_TAG).tcl) $(if $(filter 4sram,$(GRADE)),sdc/snapshot_read.tcl)
+  $(if $(filter 156,$(GRADE)),sdc/period$(GRADE_TAG).tcl) $(if $(filter 4sram%,$(GRADE)),sdc/snapshot_read.tcl)
 
 SYNTH_DIR := $(BUILD)/synth
 VIEWS_DIR := $(BUILD)/views
@@ -82,8 +86,9 @@ METAL_FLOW_DIR := $(METAL_DIR)/flow
 METAL_VIEWS_DIR := $(METAL_DIR)/views
 
 # The sha256 of release 1.4's final DEF, which the metal stage checks its
-# start against
+# start against, and that of release 2.0's, which release 2.1 checks
 RELEASE_1P4_SHA256 := flow/release_1p4.sha256
+RELEASE_2P0_SHA256 := flow/release_2p0.sha256
 
 # Release 2.0 takes release 1.4.1's patched RTL and bench and patches the
 # RTL again: one 512-word snapshot macro per branch, read over two cycles.
@@ -101,6 +106,19 @@ $(DESIGN_FILE): $(METAL_DESIGN) $(DERIVATIVE_PATCHES) flow/derivative_design.py
 $(RTL_FILES): $(DESIGN_FILE)
 derivative-sources: $(DESIGN_FILE)
 .PHONY: derivative-sources
+
+# Release 2.1 lays out release 2.0's synthesized netlist again, so it takes
+# release 2.0's sources and netlist from release 2.0's folder, which
+# release 2.0's own build keeps up to date
+else ifeq ($(GRADE),4sram_recovery)
+RELEASE_2P0_BUILD := $(BASE_BUILD)/grade_4sram
+DESIGN_FILE := $(RELEASE_2P0_BUILD)/src/design.json
+RTL_FILES := $(patsubst rtl/%,$(RELEASE_2P0_BUILD)/src/rtl/%,$(BASE_RTL_FILES))
+CORE_PERIOD := 7.142
+SYNTH_DIR := $(RELEASE_2P0_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+$(DESIGN_FILE) $(SYNTH_NETLIST) &: FORCE
+	$(MAKE) --no-print-directory GRADE=4sram $(SYNTH_NETLIST)
 
 # The grade's sources are those of release 1.2, and its design file gives
 # clk_core the period of the grade's constraints
@@ -145,6 +163,14 @@ release-1p4-record: $(SPARES_FLOW_DIR)/final.def
 	  sha256sum $< | sed 's| .*|  build/spares/flow/final.def|'; } > $(RELEASE_1P4_SHA256)
 	cat $(RELEASE_1P4_SHA256)
 
+# Record the sha256 of release 2.0's final DEF, which release 2.1 keeps
+release-2p0-record:
+	$(MAKE) --no-print-directory GRADE=4sram $(BASE_BUILD)/grade_4sram/flow/final.def
+	{ echo "# sha256 of release 2.0's final DEF, written by make release-2p0-record"; \
+	  sha256sum $(BASE_BUILD)/grade_4sram/flow/final.def | sed 's| .*|  build/grade_4sram/flow/final.def|'; } \
+	  > $(RELEASE_2P0_SHA256)
+	cat $(RELEASE_2P0_SHA256)
+
 # Merge the routed layout with the kit's cell and SRAM layouts
 gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/write_gds.py
@@ -177,8 +203,14 @@ $(METAL_VIEWS_DIR)/$(TOP).gds: $(METAL_FLOW_DIR)/final.gds
 	mkdir -p $(METAL_VIEWS_DIR)
 	cp $< $@
 
-# Feed points of the supplies where the chip's straps cross the block's
+# Feed points of the supplies where the chip's straps cross the block's.
+# Release 2.1 signs off with release 2.0's, so its own go to its build
+# folder, and its checks compare them with release 2.0's.
+ifeq ($(GRADE),4sram_recovery)
+POWER_CONFIG := $(BUILD)/$(TOP)$(GRADE_TAG).power.toml
+else
 POWER_CONFIG := signoff/$(TOP)$(GRADE_TAG).power.toml
+endif
 $(POWER_CONFIG): $(FLOW_DIR)/final.def flow/feed_points.py
 	python3 flow/feed_points.py $< $@
 
@@ -206,7 +238,11 @@ signoff: $(RELEASE_TARGETS)
 	  signoff run $(METAL_SIGNOFF_CONFIG) --out $(BUILD)/signoff_metal > $(BUILD)/signoff_metal.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_metal.rc; } & \
 	for grade in $(GRADES); do \
-	  { $(MAKE) GRADE=$$grade signoff > $(BUILD)/signoff_grade_$$grade.log 2>&1; echo $$? > $(BUILD)/signoff_grade_$$grade.rc; } & \
+	  { $(MAKE) GRADE=$$grade signoff > $(BUILD)/signoff_grade_$$grade.log 2>&1; echo $$? > $(BUILD)/signoff_grade_$$grade.rc; \
+	    if [ $$grade = 4sram ]; then \
+	      $(MAKE) GRADE=4sram_recovery signoff > $(BUILD)/signoff_grade_4sram_recovery.log 2>&1; \
+	      echo $$? > $(BUILD)/signoff_grade_4sram_recovery.rc; \
+	    fi; } & \
 	done; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) eco-layout-checks || status=1; \
@@ -220,7 +256,8 @@ signoff: $(RELEASE_TARGETS)
 	$(MAKE) spares-clock-tree-report || status=1; \
 	$(MAKE) metal-clock-tree-report || status=1; \
 	wait; \
-	for run in signoff signoff_eco signoff_spares signoff_metal $(foreach grade,$(GRADES),signoff_grade_$(grade)); do \
+	for run in signoff signoff_eco signoff_spares signoff_metal $(foreach grade,$(GRADES),signoff_grade_$(grade)) \
+	    signoff_grade_4sram_recovery; do \
 	  tail -n 3 $(BUILD)/$$run.log; \
 	  test "$$(cat $(BUILD)/$$run.rc)" = 0 || { echo "make: $$run failed"; status=1; }; \
 	done; \
@@ -233,8 +270,36 @@ signoff: gds views timing-reports $(POWER_CONFIG)
 	$(MAKE) cell-origins || status=1; \
 	$(MAKE) clock-tree-report || status=1; \
 	$(if $(filter 156,$(GRADE)),$(MAKE) tie-report || status=1;) \
+	$(if $(filter 4sram_recovery,$(GRADE)),$(MAKE) recovery-start-check || status=1;) \
+	$(if $(filter 4sram_recovery,$(GRADE)),$(MAKE) recovery-goals || status=1;) \
 	exit $$status
 endif
+
+# Release 2.1's own goals: the clk_core tree cells of its clock report, and
+# the mean arrivals of its layout checks against those of release 2.0's
+ifeq ($(GRADE),4sram_recovery)
+recovery-goals: runs/clock_tree$(GRADE_TAG).txt
+	python3 tests/recovery_goals.py runs/clock_tree$(GRADE_TAG).txt \
+	  $(BASE_BUILD)/grade_4sram/clock/clock_insertion_func.csv $(BUILD)/clock/clock_insertion_func.csv
+.PHONY: recovery-goals
+endif
+
+# Compare the clk_core trees of releases 1.4.1, 2.0 and 2.1 tap by tap,
+# from their final layouts
+TRACE_DIR := $(BASE_BUILD)/trace
+TRACE_LAYOUTS := 1.4.1=$(METAL_FLOW_DIR)/final.def 2.0=$(BASE_BUILD)/grade_4sram/flow/final.def \
+  2.1=$(BASE_BUILD)/grade_4sram_recovery/flow/final.def
+tree-trace:
+	mkdir -p $(TRACE_DIR)
+	@for layout in $(TRACE_LAYOUTS); do \
+	  name=$${layout%%=*}; \
+	  TRACE_DEF=$${layout#*=} TRACE_OUTPUT=$(TRACE_DIR)/$$name \
+	    openroad -no_splash -exit flow/tree_trace.tcl > $(TRACE_DIR)/$$name.log 2>&1 \
+	    || { tail -5 $(TRACE_DIR)/$$name.log; exit 1; }; \
+	  tail -1 $(TRACE_DIR)/$$name.log; \
+	done
+	python3 flow/tree_trace.py runs/tree_trace.txt $(foreach layout,$(TRACE_LAYOUTS),$(firstword $(subst =, ,$(layout)))=$(TRACE_DIR)/$(firstword $(subst =, ,$(layout))))
+.PHONY: tree-trace
 
 # Ties of the macros' constant pins on release 1.2 and on a grade
 tie-report: runs/macro_ties$(GRADE_TAG).txt
@@ -276,8 +341,16 @@ layout-checks: CHECK_REFERENCE = $(FLOORPLAN_REFERENCE)
 layout-checks: CHECK_CONTROLLER = tests/controller/run.sh \
   $(if $(GRADE),--core-period $(CORE_PERIOD) --output runs/controller_sim$(GRADE_TAG).txt)
 # The derivative carries spares from its first layout
-ifeq ($(GRADE),4sram)
+ifneq ($(filter 4sram%,$(GRADE)),)
 layout-checks: CHECK_SPARES = python3 tests/spare_distance.py --flop --types $(SPARE_TYPES) $(FINAL_DEF)
+endif
+# Release 2.1 keeps release 2.0's floorplan, grid, feed points and abstract
+ifeq ($(GRADE),4sram_recovery)
+layout-checks: $(POWER_CONFIG) $(BASE_BUILD)/grade_4sram/views/$(TOP).lef
+layout-checks: CHECK_GRID = 1
+layout-checks: CHECK_RELEASE_2P0 = 1
+$(BASE_BUILD)/grade_4sram/views/$(TOP).lef: FORCE
+	$(MAKE) --no-print-directory GRADE=4sram $@
 endif
 eco-layout-checks: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_VIEW_FILES)
 eco-layout-checks: CHECK_PLACED =
@@ -316,10 +389,16 @@ layout-checks eco-layout-checks spares-layout-checks metal-layout-checks:
 	@failed=""; \
 	if [ -n "$(CHECK_PLACED)" ]; then \
 	  PLACED_DEF=$(CHECK_PLACED) $(if $(CHECK_REFERENCE),FLOORPLAN_REFERENCE=$(CHECK_REFERENCE)) \
-	    $(if $(CHECK_ROUTED),FLOORPLAN_ROUTED=1) \
+	    $(if $(CHECK_ROUTED),FLOORPLAN_ROUTED=1) $(if $(CHECK_GRID),FLOORPLAN_REFERENCE_GRID=1) \
 	    openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
 	fi; \
 	$(if $(strip $(CHECK_SPARES)),$(CHECK_SPARES) || failed="$$failed spare_distance";) \
+	$(if $(CHECK_RELEASE_2P0),diff signoff/$(TOP)_4sram.power.toml $(POWER_CONFIG) \
+	  && echo "feed points equal release 2.0's" || failed="$$failed feed_points";) \
+	$(if $(CHECK_RELEASE_2P0),diff <(sed '/^  OBS/,/^  END/d' $(BASE_BUILD)/grade_4sram/views/$(TOP).lef | grep -v ANTENNA) \
+	  <(sed '/^  OBS/,/^  END/d' $(VIEWS_DIR)/$(TOP).lef | grep -v ANTENNA) \
+	  && echo "abstract size and pins equal release 2.0's, obstructions and antenna areas not compared" \
+	  || failed="$$failed abstract";) \
 	$(if $(strip $(CHECK_CONTROLLER)),$(CHECK_CONTROLLER) || failed="$$failed controller";) \
 	tests/scan_shift.sh $(CHECK_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
 	tests/four_state.sh --netlist $(CHECK_NETLIST) || failed="$$failed four_state"; \
@@ -328,7 +407,7 @@ layout-checks eco-layout-checks spares-layout-checks metal-layout-checks:
 	echo "# Clock insertion and skew of the final layout, written by make $@ (tests/clock_insertion.tcl)" \
 	  > $(CHECK_CLOCK_RECORD); \
 	for mode in $(CLOCK_MODES); do \
-	  CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=sdc/$${mode}$(GRADE_TAG).sdc CLOCK_MODE=$$mode \
+	  CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=sdc/$${mode}$(SDC_TAG).sdc CLOCK_MODE=$$mode \
 	    CLOCK_SPEF_SLOW=$(CHECK_VIEWS)/$(TOP)_slow.spef CLOCK_SPEF_FAST=$(CHECK_VIEWS)/$(TOP)_fast.spef \
 	    CLOCK_CSV=$(CHECK_CLOCK_DIR)/clock_insertion_$$mode.csv \
 	    openroad -no_splash -exit tests/clock_insertion.tcl > $(CHECK_CLOCK_DIR)/$$mode.log 2>&1 \

@@ -61,12 +61,15 @@ proc add_clock_cell {cell_name name loads location} {
 }
 
 # Run a chain of cells from a driver at one place to loads at another,
-# one cell every trunk span, the last one beside the driver
-proc add_clock_run {cell_name name loads from to} {
+# one cell every span, the last one beside the driver
+proc add_clock_run {cell_name name loads from to {span ""}} {
+  if {$span eq ""} {
+    set span $::trunk_span
+  }
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {max(1, int(ceil($length / $::trunk_span)))}]
+  set stages [expr {max(1, int(ceil($length / $span)))}]
   for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
     set share [expr {double($stage) / $stages}]
     set location [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
@@ -226,7 +229,13 @@ set centre_location [midpoint $branch_location(west) $branch_location(east)]
 set centre [add_clock_cell $trunk_buffer clk_core_centre \
   [concat [input_pin $branch(west)] [input_pin $branch(east)]] $centre_location]
 set root_location [pin_location [get_pins -of_objects $core_mux -filter "direction == output"]]
-add_clock_run $trunk_buffer clk_core_trunk [input_pin $centre] $root_location $centre_location
+# The settings may give the clk_core trunk a span of its own
+if {[info exists core_trunk_span]} {
+  set span $core_trunk_span
+} else {
+  set span $trunk_span
+}
+add_clock_run $trunk_buffer clk_core_trunk [input_pin $centre] $root_location $centre_location $span
 
 # Run the test-only clk_scan legs from the port to the three muxes
 set scan_port [get_ports clk_scan]

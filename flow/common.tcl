@@ -24,6 +24,9 @@ proc open_stage {stage {sdc ""} {corners ""}} {
   set_thread_count $::threads
   read_corners $corners
   read_db $::results_dir/$stage.odb
+  if {[info exists ::keep_logic] && $::keep_logic} {
+    keep_netlist_logic
+  }
   set ::clock_tree_built [expr {$stage in $::tree_stages}]
   read_sdc $sdc
   if {$::clock_tree_built} {

@@ -440,6 +440,36 @@ proc macro_places {block} {
   }
   return $places
 }
+proc blockage_boxes {block} {
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  return [lsort $boxes]
+}
+proc grid_shapes {block net_name} {
+  set net [$block findNet $net_name]
+  set shapes {}
+  if {$net eq "NULL"} {
+    return $shapes
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      lappend shapes "$layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  return [lsort $shapes]
+}
 proc pin_places {block supply} {
   set die [$block getDieArea]
   set places [dict create]
@@ -544,6 +574,26 @@ if {[info exists ::env(FLOORPLAN_REFERENCE)]} {
       compare_pins "reference supply pins" [pin_places $block 1] $reference_supply
     } else {
       puts "supply pins not compared: the reference has no power grid"
+    }
+
+    # Compare the halos and the power grid where they must be the same
+    if {[info exists ::env(FLOORPLAN_REFERENCE_GRID)] && $::env(FLOORPLAN_REFERENCE_GRID)} {
+      set halos [blockage_boxes $block]
+      set reference_halos [blockage_boxes $reference_block]
+      check "reference halos" [expr {[llength $reference_halos] && $halos eq $reference_halos}] \
+        "[llength $halos] blockages, [llength $reference_halos] in the reference"
+      foreach net {VDD VSS} {
+        set shapes [grid_shapes $block $net]
+        set reference_shapes [grid_shapes $reference_block $net]
+        set differ 0
+        foreach shape $shapes reference_shape $reference_shapes {
+          if {$shape ne $reference_shape} {
+            incr differ
+          }
+        }
+        check "reference grid $net" [expr {[llength $reference_shapes] && !$differ}] \
+          "[llength $shapes] shapes, [llength $reference_shapes] in the reference, $differ differ"
+      }
     }
   }
 }
