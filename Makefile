@@ -395,10 +395,8 @@ layout-checks eco-layout-checks spares-layout-checks metal-layout-checks:
 	$(if $(strip $(CHECK_SPARES)),$(CHECK_SPARES) || failed="$$failed spare_distance";) \
 	$(if $(CHECK_RELEASE_2P0),diff signoff/$(TOP)_4sram.power.toml $(POWER_CONFIG) \
 	  && echo "feed points equal release 2.0's" || failed="$$failed feed_points";) \
-	$(if $(CHECK_RELEASE_2P0),diff <(sed '/^  OBS/,/^  END/d' $(BASE_BUILD)/grade_4sram/views/$(TOP).lef | grep -v ANTENNA) \
-	  <(sed '/^  OBS/,/^  END/d' $(VIEWS_DIR)/$(TOP).lef | grep -v ANTENNA) \
-	  && echo "abstract size and pins equal release 2.0's, obstructions and antenna areas not compared" \
-	  || failed="$$failed abstract";) \
+	$(if $(CHECK_RELEASE_2P0),python3 tests/abstract_compare.py $(BASE_BUILD)/grade_4sram/views/$(TOP).lef \
+	  $(VIEWS_DIR)/$(TOP).lef || failed="$$failed abstract";) \
 	$(if $(strip $(CHECK_CONTROLLER)),$(CHECK_CONTROLLER) || failed="$$failed controller";) \
 	tests/scan_shift.sh $(CHECK_NETLIST) $(FLOW_DIR)/scan_chains.txt || failed="$$failed scan_shift"; \
 	tests/four_state.sh --netlist $(CHECK_NETLIST) || failed="$$failed four_state"; \

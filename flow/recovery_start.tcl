@@ -17,6 +17,14 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 keep_netlist_logic
 set block [ord::get_db_block]
+
+# Tie the supply pins of every later cell as release 2.0's grid stage does
+# DEF carries the grid, but not the rules that connect new cells to it.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 record_cells scan_stitch release_2p0
 
 # Remove the fill and the antenna diodes
