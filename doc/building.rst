@@ -11,8 +11,8 @@ only at a fixed thread count.
 
 The block's own targets build release 1.1. The targets with the ``eco-``,
 ``spares-`` and ``metal-`` prefixes build releases 1.2, 1.4 and 1.4.1 on
-it, and ``GRADE=156`` and ``GRADE=4sram`` build releases 1.3 and 2.0 in
-folders of their own. The release notes say what each release is.
+it, and ``GRADE=156``, ``GRADE=4sram`` and ``GRADE=4sram_recovery`` build
+releases 1.3, 2.0 and 2.1 in folders of their own. The release notes say what each release is.
 
 Targets
 =======
@@ -79,6 +79,24 @@ Targets
        ``timing-reports`` (with ``runs/snapshot_timing_4sram.txt``),
        ``layout-checks``, ``floorplan-check``, ``spare-distance-check`` and
        ``derivative-layout-image`` (``doc/layout_4sram.png``).
+   * - ``make GRADE=4sram_recovery TARGET``
+     - Release 2.1, the clock-tree recovery of the derivative, in
+       ``build/grade_4sram_recovery/``. It places and routes release
+       2.0's final netlist again, starting from release 2.0's final
+       layout, and builds release 2.0 first where its files are missing
+       or out of date. Targets:
+       ``final``, ``gds views``, ``timing-reports``, ``layout-checks``
+       (with the floorplan, feed points and abstract compared with
+       release 2.0's), ``clock-tree-report``
+       (``runs/clock_tree_4sram_recovery.txt``), ``signoff`` (its
+       sign-off, project checks and goal checks) and
+       ``recovery-start-check`` (the settings seen to stop on a changed
+       copy of release 2.0's final DEF).
+   * - ``make release-2p0-record``, ``make tree-trace``
+     - The record of release 2.0's final DEF sha256
+       (``flow/release_2p0.sha256``), which release 2.1's settings check,
+       and the clk_core trees of releases 1.4.1, 2.0 and 2.1 compared tap
+       by tap from their final layouts (``runs/tree_trace.txt``).
    * - ``make GRADE=156 TARGET``
      - The same targets for the release 1.3 grade at 6.4 ns, in
        ``build/grade_156/``: ``synth``, ``place``, ``final``, ``gds views``,
@@ -88,15 +106,19 @@ Targets
    * - ``make signoff``
      - Rebuilds everything to GDS from a clean checkout, release 1.1, the
        release 1.2 ECO on it, releases 1.4 and 1.4.1 on that, the release 1.3
-       grade and release 2.0, runs the whole sign-off of each
+       grade, release 2.0 and release 2.1, runs the whole sign-off of each
        (``signoff/cuyahoga_ifc.toml``, ``signoff/cuyahoga_ifc_eco.toml``,
        ``signoff/cuyahoga_ifc_spares.toml``,
        ``signoff/cuyahoga_ifc_metal.toml``,
        ``signoff/cuyahoga_ifc_156.toml``,
-       ``signoff/cuyahoga_ifc_4sram.toml``) in two lanes beside the builds of
-       the grade and the derivative, runs the project's own checks on every
-       final layout, and writes the cells by origin and the clock tree
-       reports (``runs/cell_origins*.txt``, ``runs/clock_tree*.txt``).
+       ``signoff/cuyahoga_ifc_4sram.toml``,
+       ``signoff/cuyahoga_ifc_4sram_recovery.toml``) in two lanes beside
+       the builds of the grade and the derivative, runs the project's own
+       checks on every final layout, and writes the cells by origin and
+       the clock tree reports (``runs/cell_origins*.txt``,
+       ``runs/clock_tree*.txt``). Release 2.1 is built and signed off
+       after release 2.0, in the same lane, because it starts from
+       release 2.0's layout.
 
 Checks of make ci
 =================
@@ -104,6 +126,8 @@ Checks of make ci
 ``make ci`` is the test command that CI runs. It runs each check below as
 a make target of its own, goes on after a failure, and ends with a count
 of the checks passed and failed. It fails when one check fails.
+CI leaves release 2.1 out, because its flow starts from release 2.0's
+routed layout, which CI does not build.
 
 .. list-table::
    :header-rows: 1

@@ -410,3 +410,117 @@ minor points of D4.
        cycle apart, and the sweep of 33,295 cycles in the correlator
        bank's unit testbench. Sign-off's IR drop check on the
        derivative's feed points.
+
+Clock-tree recovery, release 2.1
+================================
+
+Release 2.1 lays out release 2.0's netlist again to bring its clk_core
+tree back to the block's size. Its plan went through the same review. One
+reviewer read the plan's release 2.1 section with release 2.0's release
+notes and run record, the clock reports of releases 2.0 and 1.4.1, the
+tree, placement, scan and spare stages and their settings, the
+derivative's sign-off configuration and locked limits, the integration
+notes, and sign-off's help on the frozen table and its checks. The review
+found five serious faults, T1 to T5. It found the power goal of 0.5 mW
+measurable, at 2.6 times the build-to-build spread of 0.19 mW and below
+release 2.0's excess of 0.756 mW. The hold floor, the locked outline, the
+multicycle path of the snapshot read, the test modes and the clocks of
+the spare flops were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A fix in the derivative's settings moves release 2.0.
+       ``make GRADE=4sram`` reads the derivative's settings file and
+       builds release 2.0 in its own folder. A fix made there moves
+       release 2.0's final DEF off 6aa4426b..., and a release 2.1 built
+       in that folder overwrites its own frozen start.
+     - serious
+     - Release 2.1 has its own settings file, which reads release 2.0's
+       and adds two settings, and its own grade and build folder. A
+       shared stage changes only under a setting that release 2.1 alone
+       sets. Every session of release 2.1 checks release 2.0's final DEF
+       against flow/release_2p0.sha256 and stops on any other.
+     - make signoff, which rebuilds the six earlier final DEFs byte for
+       byte, and ``make GRADE=4sram_recovery recovery-start-check``
+   * - T2
+     - The drop-in held neither the clock arrivals nor the slack. The
+       integration notes have the chip deliver clk_core to the
+       demodulator at the block's mean insertion, which in release 2.0 is
+       1.886 to 2.090 ns at the slow corner and 0.783 to 0.913 ns at the
+       fast one, and the slow range moved by about 0.1 ns between releases
+       1.4.1 and 2.0. The plan bounded only the 2.7 ns limit. Its slack
+       tolerance of 20 ps, with an escape clause, was smaller than the
+       build-to-build spread (0.255, 0.338 and 0.192 ns) and let any
+       loss pass.
+     - serious
+     - The mean arrival of clk_core and clk_adc in func at the slow and
+       fast corners must lie within 50 ps of release 2.0's, trimmed at
+       the trunk (core_trunk_span). Worst setup in func and capture at
+       the slow corner must be at least 0.150 ns and worst hold at least
+       0.050 ns, with no escape.
+     - The project's clock report and clock insertion tables, and
+       sign-off's timing on release 2.1's final layout, with the goals in
+       signoff/cuyahoga_ifc_4sram_recovery.toml
+   * - T3
+     - Re-placement restitches the scan chains, and nothing keeps the
+       netlist. A fix at placement runs the scan stitch again, which
+       orders the flops by location, so the chain order and lockup
+       latches change and the chip's test patterns must be generated
+       again. The frozen table kept no logic, and equivalence runs with
+       scan_en at 0, so nothing checked that the layout still held
+       release 2.0's netlist.
+     - serious
+     - Release 2.1 starts from release 2.0's final netlist with its
+       buffers taken out, so the chains and lockup latches come with it
+       and no stitch runs. Every repair keeps the logic (keep_logic), and
+       the frozen table keeps logic as well as ports, pins, pin order and
+       outline.
+     - Sign-off's frozen check (keep logic, ports, pins, pin_order,
+       outline), and the scan chains of the floorplan check
+       (tests/floorplan_check.tcl). A first build that placed the
+       synthesized netlist again failed the frozen check on logic, since
+       its repairs rebuilt other cones than release 2.0's (run record of
+       release 2.1, build A1).
+   * - T4
+     - The tree-cell goal was tighter than the block's own tree. 1.15
+       times 817 is 939.55, so the cap read as 939 where the plan said
+       940, and release 1.4.1, the reference, stands at 939/813 = 1.155
+       and would have failed it.
+     - serious
+     - One integer, at most 944 clk_core tree cells, which is release
+       1.4.1's ratio at release 2.0's floor of 817, read from the cells
+       column of the clock report on the final layout.
+     - The clock report of release 2.1
+       (runs/clock_tree_4sram_recovery.txt)
+   * - T5
+     - The branch where no fix is found left make signoff failing. The
+       plan added a seventh configuration to make signoff while allowing
+       that release 2.1 might not be made, so its checks would fail
+       without a layout and hold back the signed-off state of releases
+       1.1 to 2.0. It also named the smaller die as a suspect while the
+       die was frozen.
+     - serious
+     - The configuration and the make target are added only once a
+       trial meets the goals. If the cause lies outside what release 2.1
+       may change, or no fix reaches the goals, the record says why, the
+       README's open point on release 2.0's tree names the traced cause,
+       and nothing is added to make signoff or the pending list.
+     - The run record of release 2.1 (runs/release_2p1.rst). On release
+       2.0's placement the tree builder drove the clusters of three of
+       the four clk_core taps with drive-2 buffers of five or six sinks,
+       584 leaf buffers in all, where release 1.4.1's layout and release
+       2.0's fourth tap get drive-4 buffers of seven or eight (454 in
+       release 1.4.1). A trial each ruled out register density, row
+       fill, the spare islands, the span split of gate leaves, timing,
+       the skew limit and tree balancing, and placement with the read
+       registers free gives 447 to 454 leaves. The configuration and
+       target were added only once a trial met the goals at the tree and
+       at global route.

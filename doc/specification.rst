@@ -2330,3 +2330,168 @@ to 54%. CI runs sign-off's design and bench groups on this configuration
 macro pins is checked on each landing. The derivative must meet every figure of this specification at
 7.142 ns in every mode and corner, and the project's own checks run on its
 layout as on the block's.
+
+Release 2.1, clock-tree recovery of the four-SRAM derivative
+============================================================
+
+Release 2.0 carries a larger clk_core tree than the block for about the
+same registers, and spends more clock power on it. Release 2.1 places and
+routes release 2.0's netlist again, with placement and clock-tree settings
+that bring the tree back to the block's size, for the same smaller chip,
+and replaces release 2.0 there. It keeps what the chip is built on, so the
+chip's floorplan, test patterns and clock balance need no change. The
+sign-off name is ``cuyahoga_ifc_4sram-recovery``.
+
+You build release 2.1 with ``make GRADE=4sram_recovery`` and a target, in
+build/grade_4sram_recovery. It runs no synthesis of its own. Its first
+stage (flow/recovery_start.tcl) reads release 2.0's final DEF and takes
+out the fill, the antenna diodes, every signal wire and every buffer, so
+that the clock trees, port buffers, repeaters and repairs go with them.
+The spare islands and their tie nets are held where release 2.0 placed
+them, and every other cell is placed afresh. Detailed placement, the
+clock tree, global routing, fill, detailed routing and the ECO round then
+run as for release 2.0, in release 2.1's own folder. The sources and the
+synthesized netlist that sign-off compares with are release 2.0's
+(build/grade_4sram/synth/cuyahoga_ifc.v).
+
+The settings file flow/grade_4sram_recovery.tcl reads release 2.0's
+flow/grade_4sram.tcl and then sets keep_logic and core_trunk_span. Every
+session of the flow reads it, and it stops the session unless release
+2.0's final DEF has the sha256 held in flow/release_2p0.sha256
+(6aa4426b...), which ``make release-2p0-record`` writes. A stage that
+other layouts share changes its behaviour only under a setting that
+release 2.1 alone sets, so the six earlier final DEFs still rebuild byte
+for byte.
+
+What stays as release 2.0
+-------------------------
+
+- The netlist. The first stage takes release 2.0's final netlist and every
+  later repair keeps its logic, so release 2.1's netlist differs from
+  release 2.0's in buffers and cell sizes alone.
+- The die, core, pins and pin order, the macro places and halos, the
+  power grid and its feed points, and the spare grid and mix, with every
+  island in its place.
+- The scan chains. They come with the netlist, so each of the eight chains
+  of 740 and 741 flops holds release 2.0's flops in release 2.0's order,
+  with the same lockup latches.
+- The derivative's limits, constraints and modes. The flow and sign-off
+  read release 2.0's mode files.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 27 28
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+     - Reason
+   * - Snapshot read registers
+     - The 64 read registers are held at the snapshot macros' pin edges
+       through global placement (macro_register_cells).
+     - The placer places them as it places every other register.
+     - On release 2.0's placement the tree builder gives three of the
+       four clk_core taps small leaf clusters on drive-2 buffers, where a
+       placement with the read registers free gives the block's larger
+       clusters.
+   * - Start of the layout and repairs
+     - The synthesized netlist, whose repairs may rebuild logic cones.
+     - Release 2.0's final netlist without its buffers, with repairs that
+       only buffer and size (keep_logic).
+     - A new placement of the synthesized netlist repairs other paths, so
+       its logic could never equal release 2.0's, which the frozen check
+       holds.
+   * - core_trunk_span
+     - Unset. The clk_core trunk from the controller to the centre takes
+       the trunk span of 400 um, two stages.
+     - 800 um, one stage.
+     - Clusters of seven or eight sinks on drive-4 buffers come out later
+       than release 2.0's clusters of five or six, so a trunk of one stage
+       holds the mean arrival near release 2.0's.
+
+flow/common.tcl keeps the logic in every session only where keep_logic is
+set, and flow/clock_tree.tcl reads core_trunk_span only where it is set.
+No other layout sets either. The clk_scan legs keep the common span.
+
+Goals of release 2.1
+--------------------
+
+Every goal is measured on release 2.1's final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Goal
+     - Value
+     - How it is measured
+   * - clk_core tree cells
+     - At most 944, release 1.4.1's ratio of 939 cells to its floor of
+       813 applied to release 2.0's floor of 817
+     - Cells column of the clock report (flow/clock_report.tcl), written
+       to runs/clock_tree_4sram_recovery.txt
+   * - Clock group power, typical workload
+     - At least 0.5 mW below release 2.0's 11.557 mW
+     - Sign-off's power check
+   * - Total power
+     - Below release 2.0's 56.339 mW
+     - Sign-off's power check
+   * - Mean clock arrival of clk_core and clk_adc in func, slow and fast
+       corners
+     - Within 50 ps of release 2.0's, trimmed at the trunk if needed
+     - Clock insertion tables of both releases (tests/clock_insertion.tcl)
+   * - Worst setup slack, func and capture, slow corner
+     - At least 0.150 ns
+     - Sign-off's timing
+   * - Worst hold slack, every mode and corner
+     - At least 0.050 ns
+     - Sign-off's timing
+   * - Every other figure
+     - The derivative's limits and the block's targets, as release 2.0
+       meets them: insertion of 2.7 ns, skew of 0.6 ns and the trees'
+       own 0.30 ns, clock slew, spares within 1% and 200 um, utilization
+       of 52% to 54%, static IR drop of 2% per rail, and DRC, LVS and the
+       router clean
+     - Sign-off and the project's checks, as for release 2.0
+
+Sign-off of release 2.1
+-----------------------
+
+signoff/cuyahoga_ifc_4sram_recovery.toml signs release 2.1 off. It
+includes the locked signoff/cuyahoga_ifc_4sram.limits.toml and release
+2.0's power file, signoff/cuyahoga_ifc_4sram.power.toml, and it keeps
+release 2.0's modes, crossings, workload and macros. Its design and
+synthesized netlist are release 2.0's. Its frozen start is release 2.0's
+final DEF, build/grade_4sram/flow/final.def, and it keeps logic, ports,
+pins, pin order and outline. The logic entry holds the layout to release
+2.0's netlist, which equivalence alone does not, since it runs with
+scan_en at 0. The configuration carries the power, slack and utilization
+goals of the table above.
+
+``make GRADE=4sram_recovery layout-checks`` runs every project check that
+release 2.0's layout gets, and three more:
+
+- The floorplan check compares the placed layout with release 2.0's,
+  with the halos and every shape of the power grid
+  (FLOORPLAN_REFERENCE_GRID=1 in tests/floorplan_check.tcl).
+- The feed points written from release 2.1's final DEF must equal
+  signoff/cuyahoga_ifc_4sram.power.toml in a plain diff.
+- Release 2.1's LEF abstract must equal release 2.0's in its header and
+  in every pin, with its direction, use, layers and shapes, compared by
+  name in any order (tests/abstract_compare.py). The obstructions over
+  the core and the pins' antenna areas follow release 2.1's own routing.
+  The check reports how far they differ and does not fail on them, and
+  the chip's antenna check must read release 2.1's abstract.
+
+The sign-off of release 2.1 in make signoff also checks the tree cells
+and the mean arrivals against the goals above, and runs
+``make GRADE=4sram_recovery recovery-start-check``, which shows the
+settings stop on a changed copy of release 2.0's final DEF. ``make
+tree-trace`` dumps the clk_core tree below each of the four taps from the
+final DEFs of releases 1.4.1, 2.0 and 2.1 (flow/tree_trace.tcl) and
+compares them tap by tap in runs/tree_trace.txt (flow/tree_trace.py).
+The trace and the figures of release 2.1 are in its run record,
+runs/release_2p1.rst.
