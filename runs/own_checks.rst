@@ -215,3 +215,53 @@ earlier layout.
        the script ended with ``FAIL snapshot assertions: 1 of 5 copies``
        and exit status 1. On an edit that matches nothing it was not seen
        to fail.
+
+Release 2.1
+-----------
+
+Release 2.1's own checks were run on its layout from the working tree of
+686da5a (final DEF ee0bb8ab...) and on damaged inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.1
+     - Bad input
+   * - ``tests/floorplan_check.tcl`` with ``FLOORPLAN_REFERENCE_GRID=1``
+       against release 2.0's placed layout
+     - ``floorplan_check: 38 passed, 0 failed``: die, four macros, 134
+       signal ports, 2 supply ports, 4 halos, 18,784 VDD and 19,105 VSS
+       grid shapes equal to release 2.0's
+     - ``tests/cases/shift_grid.py`` on release 2.0's placed layout (one
+       Metal5 point moved by 0.48 um, one halo corner by 1 um):
+       ``FAIL reference halos: 4 blockages, 4 in the reference``, ``FAIL
+       reference grid VDD: 18784 shapes, 18784 in the reference, 2
+       differ`` and the halo of u_bulk_main, ``floorplan_check: 35
+       passed, 3 failed``, exit 1
+   * - ``tests/abstract_compare.py``
+     - ``ABSTRACT COMPARE PASS``: header and 136 pins equal to release
+       2.0's; 12,278 obstruction shapes against 12,542 and the antenna
+       areas of 29 pins, not compared
+     - release 2.1's abstract with one shape of adc_main_valid moved by
+       0.48 um: ``pin adc_main_valid differs``, ``ABSTRACT COMPARE FAIL: 1
+       differences in the header and pins``, exit 1. Release 1.4.1's
+       abstract against release 2.0's: 136 differences, exit 1
+   * - ``tests/recovery_goals.py``
+     - ``RECOVERY GOALS PASS``: 933 clk_core tree cells (floor 817), mean
+       arrivals -38 and -21 ps (clk_core, slow and fast) and -37 and -11 ps
+       (clk_adc) from release 2.0's
+     - release 2.0's own clock report: ``clk_core tree cells 1107 (floor
+       817), at most 944: FAIL``, exit 1. Release 1.4.1's arrivals against
+       release 2.0's: +84 ps on clk_core and -51 ps on clk_adc at the slow
+       corner, ``RECOVERY GOALS FAIL: 2 goals missed``, exit 1
+   * - release 2.1's settings (``flow/grade_4sram_recovery.tcl``), start
+       check
+     - ``release 2.1: ... matches the released sha256 6aa4426b...`` in
+       every session
+     - ``make GRADE=4sram_recovery recovery-start-check``, a copy of release
+       2.0's final DEF with one line added: ``has sha256 2be098bc...,
+       the released layout has 6aa4426b...``, exit 1
+   * - ``flow/tree_trace.py``
+     - ``tree_trace: wrote runs/tree_trace.txt`` from three layouts
+     - a trace folder that does not exist: a FileNotFoundError, exit 1

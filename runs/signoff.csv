@@ -90,3 +90,19 @@ cuyahoga_ifc_4sram,setup_slack_ns,0.191759
 cuyahoga_ifc_4sram,synth_cells,33215
 cuyahoga_ifc_4sram,timed_endpoints,43286
 cuyahoga_ifc_4sram,wire_length_um,1.70346e+06
+cuyahoga_ifc_4sram-recovery,bench_output_msps,100.004
+cuyahoga_ifc_4sram-recovery,cell_area_um2,694910
+cuyahoga_ifc_4sram-recovery,core_area_um2,1.97042e+06
+cuyahoga_ifc_4sram-recovery,die_area_um2,2.03304e+06
+cuyahoga_ifc_4sram-recovery,die_aspect,1.4999
+cuyahoga_ifc_4sram-recovery,excepted_endpoints,9978
+cuyahoga_ifc_4sram-recovery,exceptions,29
+cuyahoga_ifc_4sram-recovery,hold_slack_ns,0.070707
+cuyahoga_ifc_4sram-recovery,max_delays_ns,27.142
+cuyahoga_ifc_4sram-recovery,multicycles,3
+cuyahoga_ifc_4sram-recovery,period_ns,7.142
+cuyahoga_ifc_4sram-recovery,power_mw,55.6928
+cuyahoga_ifc_4sram-recovery,setup_slack_ns,0.375339
+cuyahoga_ifc_4sram-recovery,synth_cells,33215
+cuyahoga_ifc_4sram-recovery,timed_endpoints,43286
+cuyahoga_ifc_4sram-recovery,wire_length_um,1.67847e+06
