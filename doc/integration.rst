@@ -499,8 +499,9 @@ first layout.
      - 1.3
      - ``make GRADE=156 views``, in build/grade_156/views/
    * - Smaller chip, clk_core at 140 MHz
-     - 2.0
-     - ``make GRADE=4sram views``, in build/grade_4sram/views/
+     - 2.1, in place of 2.0
+     - ``make GRADE=4sram_recovery views``, in
+       build/grade_4sram_recovery/views/
 
 The views have the file names and the form of the table under Hand-off
 views, with these differences:
@@ -570,6 +571,29 @@ runs/, such as runs/clock_insertion_4sram.txt for the clock arrivals.
 In shift and capture the snapshot macros are held idle, so a capture
 covers neither their read path nor their read registers' data inputs at
 speed. Their BIST inputs are tied inactive, as in the block.
+
+Release 2.1 in place of release 2.0
+-----------------------------------
+
+Release 2.1 is release 2.0 with a smaller clock tree (release notes,
+section Release 2.1, clock-tree recovery of the four-SRAM derivative). It
+drops into the smaller chip in release 2.0's place, with no change to the
+chip's floorplan, scan patterns or clock balance:
+
+- The abstract has release 2.0's size, pins and pin shapes, and the
+  supply straps and feed points are release 2.0's. The obstructions over
+  the core and the antenna areas of 29 pins follow its own routing, so
+  run the chip's antenna check with release 2.1's abstract.
+- The netlist keeps release 2.0's logic, register names, scan chains of
+  740 and 741 flops and lockup latches, so the test patterns stay.
+- Take the timing views (Liberty, SPEF and SDC) of release 2.1, since every
+  path's delay has changed.
+- The mean clock arrivals at the registers in func lie within 50 ps of
+  release 2.0's. At the slow corner clk_core comes 38 ps and clk_adc
+  37 ps earlier, at the fast corner 21 and 11 ps earlier (runs/release_2p1.rst).
+- The power at the typical workload falls from 56.339 to 55.693 mW, of
+  which the clock group from 11.557 to 10.909 mW. The static drop from
+  release 2.0's feed points is 0.076% on the worse rail.
 
 Not run at block level
 ======================

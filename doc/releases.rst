@@ -6,11 +6,132 @@ cuyahoga-ifc is the two-branch IF space-diversity combiner of a long-haul
 microwave backhaul receiver, in IHP SG13G2. Its clk_core runs at 140 MHz
 in every release but the 156.25 MHz grade. Release 1.4.1 goes into the
 modem chip at 140 MHz. Release 1.3 goes into the chip whose demodulator
-runs at 156.25 MHz. Release 2.0 goes into the smaller chip with four SRAM
-macros (integration notes, section Release 2.0, the four-SRAM derivative).
-Releases 1.0, 1.1, 1.2 and 1.4 are the bases of later releases and are not
-integrated. make still builds releases 1.1 to 2.0 from one checkout, and
-release 1.0 from its own commit (section Release 1.0).
+runs at 156.25 MHz. Release 2.1 goes into the smaller chip with four SRAM
+macros in place of release 2.0, whose netlist and floorplan it keeps
+(integration notes, section Release 2.0, the four-SRAM derivative).
+Releases 1.0, 1.1, 1.2, 1.4 and 2.0 are the bases of later releases and
+are not integrated. make still builds releases 1.1 to 2.1 from one
+checkout, and release 1.0 from its own commit (section Release 1.0).
+
+Release 2.1, clock-tree recovery of the four-SRAM derivative
+============================================================
+
+Release 2.1 replaces release 2.0 in the smaller chip. It has release
+2.0's RTL, bench, limits, constraints, modes, die, pins, pin order, macros
+and halos, power grid, feed points, spare islands and scan chains, and
+its netlist differs from release 2.0's in buffers and sizes alone. Its
+clk_core tree holds 933 cells against release 2.0's 1,107, and its clock
+group takes 10.909 mW against 11.557 mW.
+
+Release 2.0 held the 64 snapshot read registers at the macros' pin edges
+through global placement. On that placement the tree builder drove the
+sink clusters of three of the four clk_core taps with drive-2 buffers of
+five or six sinks, 584 leaf buffers in all, where release 1.4.1 has 454
+of seven or eight. Register density, row fill, spares, the span split of
+the gate leaves, the data paths, the skew limit and the tree balance were
+each ruled out by a trial (``runs/release_2p1.rst``,
+``runs/tree_trace.txt``).
+
+Release 2.1's first stage (``flow/recovery_start.tcl``) reads release
+2.0's final DEF, after its settings have checked it against
+``flow/release_2p0.sha256``. It takes out the fill, the antenna diodes,
+the signal wires and every buffer, keeps the spare islands in their
+places, and places the rest again with the read registers free. Every
+later repair keeps the logic, so the chains, lockup latches and ties stay
+as in release 2.0. The trunk from the clk_core controller to the centre
+has one stage in place of two, which brings the mean clock arrival back
+within 50 ps of release 2.0's, since the drive-4 clusters are about
+0.1 ns slower.
+
+You build release 2.1 with ``make GRADE=4sram_recovery`` and a target, in
+``build/grade_4sram_recovery/``. It reads release 2.0's layout from
+``build/grade_4sram/``, which make builds first. ``make
+GRADE=4sram_recovery gds views`` writes its hand-off views. It signs off
+with ``signoff/cuyahoga_ifc_4sram_recovery.toml``, whose [frozen] table
+keeps release 2.0's logic, ports, pins, pin order and outline, and its own
+goals are checked by ``make GRADE=4sram_recovery recovery-goals``.
+
+Release 2.0 against release 2.1
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - clk_core tree cells, floor 817
+     - 1,107
+     - 933 (goal at most 944)
+   * - Leaf buffers below the taps; sinks per leaf
+     - 584; 5.43
+     - 439; 7.26
+   * - Mean arrival, func, slow / fast: clk_core
+     - 2.013 / 0.871 ns
+     - 1.976 / 0.850 ns
+   * - Mean arrival, func, slow / fast: clk_adc
+     - 1.279 / 0.523 ns
+     - 1.242 / 0.512 ns
+   * - Insertion, slow, late derate: clk_core / clk_adc
+     - 2.090 / 1.292 ns
+     - 2.063 / 1.252 ns
+   * - Skew, slow: clk_core, func
+     - 0.204 ns
+     - 0.212 ns
+   * - Worst setup, func and capture, slow / typ / fast
+     - 0.192 / 1.490 / 2.129 ns
+     - 0.375 / 1.617 / 2.212 ns
+   * - Worst setup, shift, slow / typ / fast
+     - 1.174 / 3.483 / 4.814 ns
+     - 1.509 / 3.690 / 4.961 ns
+   * - Worst hold, every mode, slow / typ / fast
+     - 0.226 / 0.154 / 0.070 ns
+     - 0.236 / 0.153 / 0.071 ns
+   * - Placed cells; cell area
+     - 38,395; 693,241 um2
+     - 38,713; 694,910 um2
+   * - Utilization of the final layout
+     - 53.05%
+     - 53.13%
+   * - Power, workload, typical
+     - 56.339 mW
+     - 55.693 mW (goal below 56.339)
+   * - Power by group: clock / sequential / combinational / macro
+     - 11.557 / 23.409 / 7.623 / 13.751 mW
+     - 10.909 / 23.387 / 7.645 / 13.752 mW (clock goal at most 11.057)
+   * - Static IR drop, worst rail
+     - 0.085%
+     - 0.076%
+
+The slacks, cells, power and IR drop are sign-off's. Release 2.0's come
+from its run at da36242 on DEF 6aa4426b..., release 2.1's from its record
+run in the working tree of 686da5a on DEF ee0bb8ab...
+(``runs/release_2p1.rst``). The tree cells come from the project's clock
+report (``runs/clock_tree_4sram.txt``,
+``runs/clock_tree_4sram_recovery.txt``), the leaves from
+``runs/tree_trace.txt``, and the arrivals, insertion and skew from the
+project's clock check (``tests/recovery_goals.py``,
+``runs/clock_insertion_4sram.txt``). The clock group falls by 0.648 mW,
+and the mean arrivals lie 11 to 38 ps before release 2.0's.
+
+Open and weak points
+--------------------
+
+- What inside the tree builder chooses drive-2 or drive-4 clusters was not
+  traced. On the new placement a cluster diameter of 100 um turned one tap
+  back to drive-2 clusters, and another order of the same sinks moved a
+  trial's tree by 20 cells, so the margin of 11 cells under the goal of
+  944 rests on this placement (``runs/release_2p1.rst``).
+- The abstract equals release 2.0's in its header and in every pin, and
+  differs in the obstructions over the core and in the antenna areas of
+  29 pins, which follow the routing. Check the chip's antennas with
+  release 2.1's abstract (``tests/abstract_compare.py``).
+- The mean clock arrivals lie 11 to 38 ps before release 2.0's. The chip's
+  balance to the demodulator and converter trees takes them from release
+  2.1's timing views.
+- The open points of release 2.0 hold for release 2.1, apart from its
+  clock tree.
 
 Release 2.0, the four-SRAM derivative
 =====================================
@@ -229,8 +350,11 @@ that the fanout limit sets are 817 and 813 (``runs/clock_tree_4sram.txt``,
 they come from. Below the four clk_core taps the tree builder made 586
 leaf buffers for 5,210 sinks, against 455 for 5,184 in release 1.1's
 layout, on which release 1.4.1 stands. The derivative's leaf clusters
-therefore hold fewer registers. Why its placement gives smaller clusters
-was not traced, and the power of the added cells alone was not measured.
+therefore hold fewer registers. The trace of release 2.1 found that on
+three of the four taps the tree builder chose drive-2 buffers of five or
+six sinks, on the placement that the read registers held at the macro pins
+give, and release 2.1 removes them (section Release 2.1, clock-tree
+recovery of the four-SRAM derivative).
 
 Open and weak points
 --------------------
@@ -269,8 +393,10 @@ Open and weak points
   (``runs/release_2p0.rst``).
 - Release 2.0 takes 1.7 mW more than release 1.4.1. Of this, 0.78 mW is
   in the 512-word macros and 0.76 mW in the clock group, whose clk_core
-  tree has 168 more cells (1,107 against 939). Why the tree builder made
-  them was not traced.
+  tree has 168 more cells (1,107 against 939). The tree builder drove the
+  clusters of three taps with drive-2 buffers of five or six sinks on the
+  placement that the read registers held at the macro pins give. Release
+  2.1 removes them, and takes release 2.0's place in the smaller chip.
 - Sign-off's RTL check on release 2.0 leaves 484 of its 18,723 compare
   points to 20,000 random cycles instead of a proof
   (``runs/signoff_12.rst``, ``runs/signoff_13.rst``). The figures of the
