@@ -390,6 +390,26 @@ fill and taps.
      - 0
      - 693,241 (release 2.0)
      - signoff_13.rst
+   * - Release 2.1, build A1: release 2.0's synthesized netlist placed again
+     - working tree after e504a46
+     - GDS; layout checks and clock report (952 tree cells, over 944); sign-off frozen FAIL on logic (613 changes), run stopped
+     - 0.50 (flow, global route)
+     - 0
+     - 0.10 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - release_2p1.rst
+   * - Release 2.1, build A2, working tree
+     - 686da5a, DEF ee0bb8ab
+     - GDS, SIGNOFF PASS (30 checks, --record); 933 tree cells; layout checks passed
+     - 0.3753
+     - 0
+     - 0.0707
+     - 0
+     - 0
+     - 694,910
+     - release_2p1.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -452,4 +472,10 @@ its own ``timing_4sram_*.txt``, ``clock_insertion_4sram.txt``,
 ``clock_tree_4sram.txt``, ``cell_origins_4sram.txt``,
 ``controller_sim_4sram.txt`` and ``snapshot_timing_4sram.txt`` (the
 snapshot macros' two-cycle read and input slacks), written by the same
-targets with ``GRADE=4sram``.
+targets with ``GRADE=4sram``. Release 2.1, the clock-tree recovery of the derivative, has
+``release_2p1.rst`` (the trace of release 2.0's tree, the trials and its
+builds), ``tree_trace.txt`` (the clk_core trees of releases 1.4.1, 2.0 and
+2.1 by tap, written by make tree-trace) and its own
+``clock_tree_4sram_recovery.txt`` and the other files of the same names
+with ``4sram_recovery``, written by the same targets with
+``GRADE=4sram_recovery``.
