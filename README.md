@@ -19,44 +19,48 @@ level, `cuyahoga_ifc`, with six SRAM macros, four clocks and three modes
 
 Three releases go into chips. Release 1.4.1 goes into the modem chip at
 140 MHz, release 1.3 into the chip whose demodulator runs clk_core at
-156.25 MHz, and release 2.0, with four SRAM macros, into the smaller chip.
+156.25 MHz, and release 2.1, with four SRAM macros, into the smaller chip
+in place of release 2.0, whose netlist, floorplan and scan chains it keeps
+with a smaller clock tree.
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C,
 with 5% OCV. Release 1.3 is held to the same limits with clk_core at 6.4 ns.
 
-| Target | Limit | Release 1.4.1, modem chip | Release 1.3, 156.25 MHz | Release 2.0, four SRAMs |
+| Target | Limit | Release 1.4.1, modem chip | Release 1.3, 156.25 MHz | Release 2.1, four SRAMs |
 |---|---|---|---|---|
-| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.443 / 0.443 / 1.807 ns | 0.088 / 0.088 / 1.819 ns | 0.192 / 0.192 / 1.174 ns |
-| Hold, slow and fast corners, all modes | slack >= 0 | 0.068 ns worst (shift, fast) | 0.075 ns worst (shift, fast) | 0.070 ns worst (func and capture, fast) |
+| Setup, slow corner with OCV, func / capture / shift | slack >= 0 | 0.443 / 0.443 / 1.807 ns | 0.088 / 0.088 / 1.819 ns | 0.375 / 0.375 / 1.509 ns |
+| Hold, slow and fast corners, all modes | slack >= 0 | 0.068 ns worst (shift, fast) | 0.075 ns worst (shift, fast) | 0.071 ns worst (shift, fast) |
 | Uncertainty | setup 3% of each period, hold 50 ps | in `sdc/clocks.tcl`; sign-off's sdc check passes | the same, 0.192 ns on clk_core | the same as release 1.4.1 |
-| Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.216 ns (slow, late derate) | 2.130 ns | 2.090 ns |
-| Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.252 ns (slow, late derate) | 1.187 ns | 1.292 ns |
-| Skew within each domain, every mode | <= 0.6 ns | 0.247 ns worst (clk_scan in shift); every clock meets the trees' own 0.30 ns in every mode | 0.395 ns worst (clk_core with the advanced SRAM pins, and clk_scan in shift); registers within 0.30 ns, whole trees within 0.55 ns | 0.276 ns worst (clk_scan in shift); every clock meets the trees' own 0.30 ns in every mode |
-| Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 3.983 ns, hold slack 0.593 ns | 3.825 ns, 0.628 ns | 3.896 ns, 0.611 ns |
-| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.649 ns, hold slack 0.589 ns | 0.302 ns, 0.583 ns | 0.367 ns, 0.626 ns |
-| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.321 ns, hold slack 0.216 ns | 1.027 ns, 0.225 ns | 2.625 ns, 0.149 ns |
-| Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: 15.864 and 0.148 ns; test modes: 10.380 and 0.083 ns | func: 15.934 and 0.112 ns; test modes: 10.445 and 0.081 ns | func: 15.635 and 0.107 ns; test modes: 10.168 and 0.088 ns |
-| Scan in and out, every mode | 40% of clk_scan | setup slack 3.764 ns, hold slack 0.154 ns | 2.644 ns, 0.219 ns | 3.780 ns, 0.137 ns |
+| Insertion delay, clk_core, func and capture, incl. controller | <= 2.7 ns | 2.216 ns (slow, late derate) | 2.130 ns | 2.063 ns |
+| Insertion delay, clk_adc, func and capture, incl. controller | <= 2.7 ns | 1.252 ns (slow, late derate) | 1.187 ns | 1.252 ns |
+| Skew within each domain, every mode | <= 0.6 ns | 0.247 ns worst (clk_scan in shift); every clock meets the trees' own 0.30 ns in every mode | 0.395 ns worst (clk_core with the advanced SRAM pins, and clk_scan in shift); registers within 0.30 ns, whole trees within 0.55 ns | 0.234 ns worst (clk_scan in shift); every clock meets the trees' own 0.30 ns in every mode |
+| Converter inputs after clk_adc, func and capture | 0.5 ns min, 4.0 ns max | setup slack 3.983 ns, hold slack 0.593 ns | 3.825 ns, 0.628 ns | 4.136 ns, 0.602 ns |
+| Demodulator error input, func and capture | 0.5 ns min, 3.6 ns max | setup slack 0.649 ns, hold slack 0.589 ns | 0.302 ns, 0.583 ns | 0.569 ns, 0.590 ns |
+| Demodulator output delay, func and capture | 3.2 ns | setup slack 1.321 ns, hold slack 0.216 ns | 1.027 ns, 0.225 ns | 2.336 ns, 0.189 ns |
+| Ring in and out | 22 ns in func, 40% of clk_scan in shift and capture | func: 15.864 and 0.148 ns; test modes: 10.380 and 0.083 ns | func: 15.934 and 0.112 ns; test modes: 10.445 and 0.081 ns | func: 15.493 and 0.105 ns; test modes: 9.946 and 0.083 ns |
+| Scan in and out, every mode | 40% of clk_scan | setup slack 3.764 ns, hold slack 0.154 ns | 2.644 ns, 0.219 ns | 3.205 ns, 0.105 ns |
 | Weight loop, error pins to weight register | <= 5 clk_core cycles | 4 edges (`tests/weight_loop_depth.py`) | 4 edges | 4 edges |
-| Utilization of the final layout | 53% | 53.53% | 53.38% | 53.05% |
+| Utilization of the final layout | 53% | 53.53% | 53.38% | 53.13% |
 | Outline | 1.5:1; die 2,066,000 to 2,107,000 um2, the derivative's 2,013,000 to 2,054,000 um2 | 1769.28 x 1179.36 um, 1.5002:1, 2,086,618 um2 | the same die as release 1.4.1 | 1746.24 x 1164.24 um, 1.4999:1, 2,033,042 um2 |
 | Pin sides | converter west, demodulator east, ring and test north | all 134 port bits on their edge | every pin where release 1.2 has it (floorplan check) | all 134 port bits on their edge |
 | Routing layers | Metal1 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 | 0 um on TopMetal2 | 0 um on TopMetal2 |
-| Static IR drop, each rail | <= 2% | 0.084% worst rail, fed every 200 um | 0.078% | 0.085%, fed at the derivative's own points |
+| Static IR drop, each rail | <= 2% | 0.084% worst rail, fed every 200 um | 0.078% | 0.076%, fed at the derivative's own points |
 | Sustained output rate | >= 99.9 MS/s | 99.998 MS/s | 99.997 MS/s | 100.004 MS/s |
 | Scan | full scan, 8 balanced chains | 5,893 scan flops in 8 chains of 736 and 737; the 36 spare flops stand in no chain | 5,893 scan flops in 8 chains of 736 and 737 | 5,921 scan flops in 8 chains of 740 and 741; the 39 spare flops stand in no chain |
-| Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) | pass at 6.4 ns (`runs/controller_sim_156.txt`) | pass (`runs/controller_sim_4sram.txt`) |
+| Clock controller simulation | 2 pulses, no short pulse | pass (`runs/controller_sim.txt`) | pass at 6.4 ns (`runs/controller_sim_156.txt`) | pass (`runs/controller_sim_4sram_recovery.txt`) |
 | DRC; LVS; router | clean | 0 markers; clean; 0 violations | 0 markers; clean; 0 violations | 0 markers; clean; 0 violations |
-| Cell area, the grade's own goal | at most 3% over release 1.2, 706,200 um2 | not a goal; 692,442 um2 | 689,510 um2 | not a goal; 693,241 um2 |
-| Size | planned 37,983 routed cells at L = 2 | 38,524 routed, 504 of them spares; 31,998 synthesized | 38,545 routed; 33,571 synthesized at 6.4 ns | 38,395 routed, 468 of them spares; 33,215 synthesized |
+| Cell area, the grade's own goal | at most 3% over release 1.2, 706,200 um2 | not a goal; 692,442 um2 | 689,510 um2 | not a goal; 694,910 um2 |
+| Size | planned 37,983 routed cells at L = 2 | 38,524 routed, 504 of them spares; 31,998 synthesized | 38,545 routed; 33,571 synthesized at 6.4 ns | 38,713 routed, 468 of them spares; 33,215 synthesized, release 2.0's netlist |
 
 The ten clock controller flops are the only plain flops in use. Port rows
 give the worst slack over both corners and the modes named. Release
 1.4.1's figures come from `runs/release_1p4p1.rst`,
 `runs/timing_metal_MODE.txt` and `runs/clock_insertion_metal.txt`, release
-1.3's and 2.0's from `runs/release_1p3.rst`, `runs/release_2p0.rst` and
-their files of the same names with `156` and `4sram`. A fresh clone of
-commit 6170110 rebuilt the three final DEFs byte for byte and signed them
-off again (`runs/signoff_13.rst`).
+1.3's from `runs/release_1p3.rst` and its files of the same names with
+`156`, and release 2.1's from `runs/release_2p1.rst` and its files with
+`4sram_recovery`. Release 2.0's own figures are in the release notes. A
+fresh clone of commit 6170110 rebuilt releases 1.1 to 2.0 and signed them
+off again (`runs/signoff_13.rst`), and a fresh clone of fb94159 rebuilt
+them with release 2.1 (`runs/signoff_14.rst`).
 
 ## Releases
 
@@ -68,7 +72,8 @@ off again (`runs/signoff_13.rst`).
 | 1.3 | release 1.2 closed at 156.25 MHz on the same die and pins | cuyahoga_ifc_156 | chip with a 156.25 MHz demodulator | 79f79be4 | `runs/release_1p3.rst` |
 | 1.4 | release 1.2 with 36 islands of spare cells | cuyahoga_ifc_spares | base of 1.4.1 | 4bece04a | `runs/release_1p4.rst` |
 | 1.4.1 | first-snapshot fix on release 1.4's spares, metal only | cuyahoga_ifc_metal | modem chip at 140 MHz | 0facfdbd | `runs/release_1p4p1.rst` |
-| 2.0 | one 512-word snapshot macro per branch, four SRAMs in all | cuyahoga_ifc_4sram | smaller chip | 6aa4426b | `runs/release_2p0.rst` |
+| 2.0 | one 512-word snapshot macro per branch, four SRAMs in all | cuyahoga_ifc_4sram | base of 2.1 | 6aa4426b | `runs/release_2p0.rst` |
+| 2.1 | release 2.0's netlist placed again with a smaller clock tree | cuyahoga_ifc_4sram_recovery | smaller chip | ee0bb8ab | `runs/release_2p1.rst` |
 
 The release notes give each release's changes, comparison tables and open
 points in full, and the integration notes its hand-off views.
@@ -77,21 +82,27 @@ points in full, and the integration notes its hand-off views.
 
 Closed:
 
-- Every target of the specification is met by releases 1.1, 1.2, 1.3, 1.4, 1.4.1 and 2.0.
+- Every target of the specification is met by releases 1.1, 1.2, 1.3, 1.4, 1.4.1, 2.0 and 2.1.
+- Release 2.1 meets its own goals in its record run (`runs/release_2p1.rst`): 933 clk_core tree cells against at most 944, 10.909 mW of clock power against 11.557 mW, 55.693 mW in all, mean clock arrivals within 38 ps of release 2.0's, setup 0.375 ns and hold 0.071 ns. That run gave SIGNOFF PASS with 30 checks.
+- A fresh clone of fb94159 rebuilt the six earlier final DEFs byte for byte under make signoff, which also builds and signs off release 2.1 (`runs/signoff_14.rst`). Its end result is not yet recorded.
 - `make signoff` from a fresh clone of commit 6170110 ended with exit status 0 in 2 h 16 min, with SIGNOFF PASS for all six configurations, and the release run of each then passed in the same clone (`runs/signoff_13.rst`).
 - Every project check passed on the six final layouts, whose DEFs are byte for byte those of the previous fresh clone (`runs/signoff_12.rst`).
 - The ECO of release 1.2, the spares of release 1.4 and the metal-only fix of release 1.4.1 meet their own goals (release notes, sections Release 1.2, output hold and Releases 1.4 and 1.4.1, spare cells and a fix in metal only).
-- No pending row is open. CI passed 25 of 25 checks in a clean clone of 6170110, and 26 of 26, with the document path check, in a clean clone of 3942408 in 1,160 s.
+- No pending row is open. CI passed 26 of 26 checks in a clean clone of 686da5a in 1,353 s. It leaves release 2.1 out, since 2.1's flow needs release 2.0's routed layout.
 
 Open or weak points:
 
-- Release 2.0 supports only an even L, and nothing rejects an odd one (release notes, section Release 2.0, the four-SRAM derivative; `runs/release_2p0.rst`).
-- Release 2.0's correlator bank does not guard against a sweep_start during a sweep (the same section).
-- Release 2.0's snapshot buffers are not written in test modes, and their read registers are not tested at speed (the same section).
-- Release 2.0's two-cycle snapshot read rests on the kit's behavioural SRAM model (the same section).
-- The block's snapshot and bank unit testbenches do not run on release 2.0's RTL, which has its own (the same section).
-- Five mutants of release 2.0 survive within the bars, number 26 new to it (the same section; `runs/release_2p0.rst`).
-- Release 2.0 takes 1.7 mW more than release 1.4.1, and why its clock tree has 168 more cells was not traced (the same section).
+- The release runs of the seven configurations have not been run in a fresh clone of the commit that adds release 2.1 (`runs/signoff_14.rst`).
+
+- Releases 2.0 and 2.1 support only an even L, and nothing rejects an odd one (release notes, section Release 2.0, the four-SRAM derivative; `runs/release_2p0.rst`).
+- The correlator bank of releases 2.0 and 2.1 does not guard against a sweep_start during a sweep (the same section).
+- The snapshot buffers of releases 2.0 and 2.1 are not written in test modes, and their read registers are not tested at speed (the same section).
+- The two-cycle snapshot read of releases 2.0 and 2.1 rests on the kit's behavioural SRAM model (the same section).
+- The block's snapshot and bank unit testbenches do not run on the derivative's RTL, which has its own (the same section).
+- Five mutants of the derivative survive within the bars, number 26 new to it (the same section; `runs/release_2p0.rst`).
+- Release 2.0's clock tree has 168 more cells than release 1.4.1's: the tree builder drove three taps' clusters with drive-2 buffers of five or six sinks on the placement that the read registers held at the macro pins give (the same section; `runs/release_2p1.rst`). Release 2.1 removes them.
+- What inside the tree builder picks drive-2 or drive-4 clusters was not traced, so release 2.1's margin of 11 cells under its goal of 944 rests on its placement (release notes, section Release 2.1, clock-tree recovery of the four-SRAM derivative).
+- Release 2.1's abstract equals release 2.0's in header and pins, but not in obstructions and the antenna areas of 29 pins (the same section).
 - Release 1.4.1 changes Metal5 and Via4 as well as the lower layers (release notes, section Releases 1.4 and 1.4.1, spare cells and a fix in metal only; `runs/release_1p4p1.rst`).
 - The one-island trial's wired flop was not taken through DRC, LVS, power or a scan shift simulation (the same section; `runs/spare_trial.rst`).
 - The spare distance is measured between cell centres (the same section).
@@ -131,7 +142,8 @@ KLayout, OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit in
 | `make metal-gds metal-views` | Release 1.4.1's GDS and hand-off views, in `build/metal/`. |
 | `make GRADE=156 gds views` | Release 1.3's, in `build/grade_156/`. |
 | `make GRADE=4sram gds views` | Release 2.0's, in `build/grade_4sram/`. |
-| `make metal-timing-reports`, `make GRADE=156 timing-reports`, `make GRADE=4sram timing-reports` | Per-mode timing reports at both corners from each release's views, with their excerpts in `runs/`. |
+| `make GRADE=4sram_recovery gds views` | Release 2.1's, in `build/grade_4sram_recovery/`, from release 2.0's layout. |
+| `make metal-timing-reports`, `make GRADE=156 timing-reports`, `make GRADE=4sram_recovery timing-reports` | Per-mode timing reports at both corners from each release's views, with their excerpts in `runs/`. |
 
 The document Building cuyahoga-ifc, in `doc/`, lists every make target
 and each check of `make ci`. `build/` is a scratch folder, and nothing in
