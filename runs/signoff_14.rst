@@ -22,12 +22,15 @@ The six earlier final DEFs came out byte for byte those of
    0facfdbd53d2260f77cdcf10970d408c918a05954bf76f62018017c4196d8372  build/metal/flow/final.def      (release 1.4.1)
    6aa4426b0da6c3e091b990889c86253661c5ff064a02ab993d2a4f8734f06e27  build/grade_4sram/flow/final.def (release 2.0)
 
-This record was written while make signoff still ran, at 03:15 UTC. By
-then the six earlier layouts had been rebuilt as above, and their sign-off
-runs had reached DRC. Release 2.1's lane had not yet started, since it
-follows release 2.0's sign-off and project checks. Its result, the final
-DEF's sha256 against ee0bb8ab... of the working tree's record run, and the
-exit status of make signoff are not yet known.
+Release 2.1's layout, built in the clone from release 2.0's, has the final
+DEF of the working tree's record run, byte for byte::
+
+   ee0bb8ab7cc0a58ea7d86ae5df80b1f9b819785c344cb1cad8afb6873d3e4919  build/grade_4sram_recovery/flow/final.def (release 2.1)
+
+By 03:55 UTC the sign-off runs of releases 1.1, 1.3, 1.4 and 2.0 had
+ended with SIGNOFF PASS (30, 30, 31 and 30 checks), and those of releases
+1.2 and 1.4.1 and of release 2.1 were running. This record was written
+then, and the end of make signoff is given below where it was seen.
 
 Release runs
 ------------
