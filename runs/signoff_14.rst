@@ -27,10 +27,55 @@ DEF of the working tree's record run, byte for byte::
 
    ee0bb8ab7cc0a58ea7d86ae5df80b1f9b819785c344cb1cad8afb6873d3e4919  build/grade_4sram_recovery/flow/final.def (release 2.1)
 
-By 03:55 UTC the sign-off runs of releases 1.1, 1.3, 1.4 and 2.0 had
-ended with SIGNOFF PASS (30, 30, 31 and 30 checks), and those of releases
-1.2 and 1.4.1 and of release 2.1 were running. This record was written
-then, and the end of make signoff is given below where it was seen.
+make signoff ran for 2 h 57 min (01:47 to 04:44 UTC) and ended with exit
+status 0. Release 2.1's lane adds about 55 min after release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Checks passed
+   * - cuyahoga_ifc, release 1.1
+     - SIGNOFF PASS
+     - 30
+   * - cuyahoga_ifc_eco, release 1.2
+     - SIGNOFF PASS
+     - 31
+   * - cuyahoga_ifc_156, the grade
+     - SIGNOFF PASS
+     - 30
+   * - cuyahoga_ifc_spares, release 1.4
+     - SIGNOFF PASS
+     - 31
+   * - cuyahoga_ifc_metal, release 1.4.1
+     - SIGNOFF PASS
+     - 31
+   * - cuyahoga_ifc_4sram, release 2.0
+     - SIGNOFF PASS
+     - 30
+   * - cuyahoga_ifc_4sram-recovery, release 2.1
+     - SIGNOFF PASS, its record check within 2% of the working tree's run
+     - 31
+
+Every project check passed on every layout. On release 2.1's::
+
+   feed points equal release 2.0's
+   ABSTRACT COMPARE PASS
+   make: every check of the final layout passed
+   release 2.1: .../start_check/final.def has sha256 2be098bc..., the released layout has 6aa4426b...
+   clk_core tree cells 933 (floor 817), at most 944: pass
+   clk_core slow mean arrival 1.976 ns, release 2.0 2.013 ns, -38 ps (within 50): pass
+   clk_core fast mean arrival 0.850 ns, release 2.0 0.871 ns, -21 ps (within 50): pass
+   clk_adc slow mean arrival 1.242 ns, release 2.0 1.279 ns, -37 ps (within 50): pass
+   clk_adc fast mean arrival 0.512 ns, release 2.0 0.523 ns, -11 ps (within 50): pass
+   RECOVERY GOALS PASS
+
+The files under runs/ that make signoff writes came out equal to the
+committed ones, apart from release 2.1's timing excerpts, clock insertion,
+cell origins and snapshot timing, which fb94159 did not yet hold. They are
+committed from this clone. Its timing excerpts equal those written by
+hand from the working tree's views of the same DEF.
 
 Release runs
 ------------

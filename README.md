@@ -84,7 +84,7 @@ Closed:
 
 - Every target of the specification is met by releases 1.1, 1.2, 1.3, 1.4, 1.4.1, 2.0 and 2.1.
 - Release 2.1 meets its own goals in its record run (`runs/release_2p1.rst`): 933 clk_core tree cells against at most 944, 10.909 mW of clock power against 11.557 mW, 55.693 mW in all, mean clock arrivals within 38 ps of release 2.0's, setup 0.375 ns and hold 0.071 ns. That run gave SIGNOFF PASS with 30 checks.
-- A fresh clone of fb94159 rebuilt the six earlier final DEFs and release 2.1's (ee0bb8ab) byte for byte under make signoff, which also signs off release 2.1 (`runs/signoff_14.rst`).
+- `make signoff` from a fresh clone of fb94159 ended with exit status 0 in 2 h 57 min, with SIGNOFF PASS for all seven configurations and every project check passed; the six earlier final DEFs and release 2.1's (ee0bb8ab) came out byte for byte as before (`runs/signoff_14.rst`).
 - `make signoff` from a fresh clone of commit 6170110 ended with exit status 0 in 2 h 16 min, with SIGNOFF PASS for releases 1.1 to 2.0 and every project check passed, and the release run of each then passed in the same clone (`runs/signoff_13.rst`).
 - The ECO of release 1.2, the spares of release 1.4 and the metal-only fix of release 1.4.1 meet their own goals (release notes, sections Release 1.2, output hold and Releases 1.4 and 1.4.1, spare cells and a fix in metal only).
 - No pending row is open. CI passed 26 of 26 checks in a clean clone of 686da5a in 1,353 s. It leaves release 2.1 out, since 2.1's flow needs release 2.0's routed layout.
