@@ -51,6 +51,16 @@ with ``signoff/cuyahoga_ifc_4sram_recovery.toml``, whose [frozen] table
 keeps release 2.0's logic, ports, pins, pin order and outline, and its own
 goals are checked by ``make GRADE=4sram_recovery recovery-goals``.
 
+Sign-off of release 2.1
+-----------------------
+
+Release 2.1 is signed off by make signoff. Its record run in the working
+tree of 686da5a gave SIGNOFF PASS with 30 checks, and a fresh clone of
+fb94159 rebuilt its final DEF byte for byte (ee0bb8ab...) and gave SIGNOFF
+PASS with 31, beside SIGNOFF PASS for the six earlier configurations and
+every project check passed (``runs/signoff_14.rst``). The release runs of
+the seven configurations in that clone were not yet made.
+
 Release 2.0 against release 2.1
 -------------------------------
 

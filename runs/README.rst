@@ -410,6 +410,16 @@ fill and taps.
      - 0
      - 694,910
      - release_2p1.rst
+   * - make signoff, fresh clone, seven configurations
+     - fb94159
+     - GDS, make signoff exit 0 in 2 h 57 min with SIGNOFF PASS for all seven and every project check passed; final DEFs as before, release 2.1's ee0bb8ab; release runs not yet run
+     - 0.3753 (release 2.1)
+     - 0
+     - 0.0707 (release 2.1)
+     - 0
+     - 0
+     - 694,910 (release 2.1)
+     - signoff_14.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
