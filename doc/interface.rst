@@ -160,13 +160,13 @@ you must not read them then.
 
 The first sweep after an acquisition starts is computed on a snapshot of
 512 samples that begins with the ninth dem_out_valid pulse counted from
-the start, which for a converter reset is the first pulse after it. This
-holds at every phase of clk_adc to clk_core from release 1.4.1 on, and
-you see it in PEAK_LAG, PEAK_MAG, PEAK_PREV and PEAK_NEXT after the first
-sweep. In releases 1.1 to 1.4 the snapshot begins with the tenth pulse
-where the ninth comes in the clk_core cycle right after the eighth, and
-with the ninth otherwise. Later snapshots start in the same way in every
-release.
+the start, which for a converter reset is the first pulse of the
+restarted stream. This holds at every phase of clk_adc to clk_core from
+release 1.4.1 on, and you see it in PEAK_LAG, PEAK_MAG, PEAK_PREV and
+PEAK_NEXT after the first sweep. In releases 1.1 to 1.4 the snapshot
+begins with the tenth pulse where the ninth comes in the clk_core cycle
+right after the eighth, and with the ninth otherwise. Later snapshots
+start in the same way in every release.
 
 If dem_out_valid is high in cycle c, the block expects the error for that
 sample in cycle c + ERR_LATENCY, with ERR_LATENCY clamped to 8 to 32. You
@@ -391,7 +391,8 @@ are the reset values.
      - FADE_LEVEL
      - [15:0]
      - 256
-     - Fade when either power is below this
+     - Fade when either power is below this. Must not be above
+       RECOVER_LEVEL.
    * - 0x0B
      - RECOVER_LEVEL
      - [15:0]
@@ -401,7 +402,7 @@ are the reset values.
      - RECOVER_HOLDOFF
      - [15:0]
      - 1024
-     - Valid samples above RECOVER_LEVEL before recovery
+     - Valid samples at or above RECOVER_LEVEL before recovery
    * - 0x0D
      - POWER_SHIFT
      - [3:0]
@@ -431,7 +432,8 @@ returns the copy of the last update before the core reset.
    * - 0x10
      - STATE
      - [2:0] state (0 IDLE, 1 ACQUIRE, 2 CONFIRM, 3 TRACK, 4 FADE),
-       [3] fade, [4] locked
+       [3] fade, which the state follows one clk_core cycle later,
+       [4] locked
    * - 0x11
      - TAU_INT
      - [8:0] floor(tau), signed

@@ -237,11 +237,11 @@ Snapshots and the tracking correlators use 8-bit samples::
 Validity
 --------
 
-Output k is sent (dem_out_valid = 1) only if every input sample that it
-uses was written after the last restart of the reader, that is
-k >= max(Dm + 1, Dd + 3) counted in samples since the restart, where Dm
-and Dd are the largest values in force since then. Earlier outputs are not
-sent.
+Output k is sent (dem_out_valid = 1) only if k >= max(Dm + 1, Dd + 3),
+counted in samples since the last restart of the reader, where Dm and Dd
+are the largest values in force when a sample reached the reader since
+then. After a core reset these can include the reset values of 8. Earlier
+outputs are not sent.
 
 The reader restarts only after a converter reset, and after a core reset
 once the first settings bank has arrived. A change of the delays, at the
@@ -344,11 +344,11 @@ capture is armed in the clk_core cycle of the eighth output, so the ninth
 is captured even where it leaves in the next cycle. Back-to-back outputs
 come while the reader catches up after a tap reload, and also in steady
 flow, because clk_core is faster than the sample rate. After a converter
-reset the count starts with the first output after the reset. This is the
-rule of release 1.4.1. Releases 1.0 to 1.4 arm the capture one cycle
-later, so their first snapshot starts with the tenth output where the
-ninth leaves in the cycle right after the eighth (section Release 1.4.1).
-Every later snapshot starts as before in all releases.
+reset the count starts with the first output of the restarted stream.
+This is the rule of release 1.4.1. Releases 1.0 to 1.4 arm the capture
+one cycle later, so their first snapshot starts with the tenth output
+where the ninth leaves in the cycle right after the eighth (section
+Release 1.4.1). Every later snapshot starts as before in all releases.
 
 A snapshot is 512 consecutive pairs, written into the idle buffer of each
 ping-pong pair while the other buffer is swept. A sweep computes, for lags
@@ -381,11 +381,13 @@ Tracking
 --------
 
 In tracking the lanes correlate the live aligned streams at the Farrow
-output, the main sample m[k-Dm-1] and F(k), each rounded to 8 bits, over a
-window of 2^TRACK_WINDOW valid samples. Lane 0 takes lag -1 (early) and
-lane 1 lag +1 (late). With the two lanes built there is no prompt lane, so
-TRACK_PROMPT reads 0. At each window end, with E = mag(-1) and
-T = mag(+1)::
+output over windows of 2^TRACK_WINDOW valid samples, which follow each
+other from the confirmation. With m8(k) and F8(k) the main sample
+m[k-Dm-1] and the Farrow output F(k) of output k, each rounded to 8 bits,
+every output k of a window adds m8(k-1) conj(F8(k-2)) to lane 0 (lag -1,
+early) and m8(k-1) conj(F8(k)) to lane 1 (lag +1, late). With the two
+lanes built there is no prompt lane, so TRACK_PROMPT reads 0. At each
+window end, with E = mag(-1) and T = mag(+1)::
 
     S     = E + T
     n     = position of the leading one of S (0 if S = 0)
@@ -542,10 +544,11 @@ the first acts:
 
 A fade that comes with a confirmation therefore wins, and acquisition
 restarts on recovery. A start of acquisition while the fade flag is set
-enters ACQUIRE for one cycle and then FADE, which counts as entered from
-ACQUIRE. This is what a reacquire command does in FADE, and what happens
-after a core reset until both branches have power. Each such start adds
-to ACQUISITIONS, so after a core reset and the first recovery it reads 2.
+enters ACQUIRE for one cycle and then FADE, unless the fade ends in that
+cycle. That FADE counts as entered from ACQUIRE. This is what a
+reacquire command does in FADE, and what happens after a core reset until
+both branches have power. Each such start adds to ACQUISITIONS, so after
+a core reset and the first recovery it reads 2.
 
 Clocks, modes and clock controllers
 ===================================
