@@ -4,7 +4,7 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 FLOW_DIR := $(BUILD)/flow
 # The flow reaches laypnr's own commands through the hooks
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
-LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(if $(LAYOUT_GRADE),flow/grade_$(LAYOUT_GRADE).tcl)
 # Release 2.1's settings read release 2.0's
 ifeq ($(GRADE),4sram_recovery)
 LAYOUT_SETTINGS += flow/grade_4sram.tcl
@@ -33,7 +33,8 @@ scan_stitch_inputs := flow/spare_grid.tcl flow/spare_islands.tcl
 endif
 
 
-PLACED_DEF := $(FLOW_DIR)/placed.def
+# A mended release has no placement stage of its own
+PLACED_DEF := $(if $(FIX_GRADE),,$(FLOW_DIR)/placed.def)
 LAYOUT_NETLIST := $(FLOW_DIR)/placed.v
 
 # Run one stage script in a session of its own
@@ -56,11 +57,61 @@ $(FLOW_DIR)/$1.odb: $(FLOW_DIR)/$1.sig | $(if $2,$(FLOW_DIR)/$2.odb)
 	@test -f $$@
 endef
 
+# A mended release starts from the final DEF of the release that it
+# mends, which that release's own build keeps up to date. The edits move
+# pins between nets, the metal stage checks the start against the
+# released sha256, and only the nets that the edits touch are routed
+# again, with every other net held.
+ifneq ($(FIX_GRADE),)
+FIX_BASE_FLOW := $(FIX_BASE_FLOW_$(FIX_GRADE))
+FIX_SHA256 := $(FIX_SHA256_$(FIX_GRADE))
+FIX_CHAINS := $(FIX_CHAINS_$(FIX_GRADE))
+FIX_START_FILES := $(FIX_BASE_FLOW)/final.def $(FIX_CHAINS)
+$(FIX_START_FILES) &: FORCE
+	$(MAKE) --no-print-directory GRADE=$(FIX_BASE_GRADE_$(FIX_GRADE)) $(FIX_BASE_FLOW)/final.def
+
+FIX_SCRIPTS := flow/reacquire_edits.tcl flow/metal_edit.tcl flow/held_route.tcl flow/splice_routes.py \
+  flow/read_final.tcl flow/spare_settings.tcl $(FIX_SHA256)
+$(FLOW_DIR)/eco.sig: $(FIX_START_FILES) FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(call signature,$@,$(FIX_SCRIPTS) $(LAYOUT_SETTINGS) $(FIX_START_FILES),$(LAYOUT_VERSION) \
+	  spare_buffer $(FIX_SPARE_BUFFER_$(FIX_GRADE)))
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sig
+	rm -f $@ $(FLOW_DIR)/final.def
+	@test -n "$(LAYOUT_VERSION)" || { echo "make: laypnr is not on PATH"; exit 1; }
+	cp $(FIX_CHAINS) $(FLOW_DIR)/scan_chains.txt
+	METAL_START_DEF=$(FIX_BASE_FLOW)/final.def REACQUIRE_SPARE_BUFFER=$(or $(FIX_SPARE_BUFFER_$(FIX_GRADE)),0) \
+	  FLOW_RESULTS=$(FLOW_DIR) laypnr -no_splash -exit flow/reacquire_edits.tcl 2>&1 | tee $(FLOW_DIR)/edits.log
+	METAL_START_DEF=$(FIX_BASE_FLOW)/final.def METAL_START_SHA256=$(FIX_SHA256) FLOW_RESULTS=$(FLOW_DIR) \
+	  laypnr -no_splash -exit flow/metal_edit.tcl 2>&1 | tee $(FLOW_DIR)/metal_edit.log
+	sort -u $(FLOW_DIR)/edited_nets.txt $(FLOW_DIR)/reroute_nets.txt > $(FLOW_DIR)/route_nets.txt
+	HELD_ROUTE_DEF=$(FLOW_DIR)/edited.def HELD_ROUTE_NETS=$(FLOW_DIR)/route_nets.txt \
+	  HELD_ROUTE_OUTPUT=$(FLOW_DIR)/held_routed.def FLOW_RESULTS=$(FLOW_DIR) \
+	  laypnr -no_splash -exit flow/held_route.tcl 2>&1 | tee $(FLOW_DIR)/held_route.log
+	python3 flow/splice_routes.py $(FLOW_DIR)/edited.def $(FLOW_DIR)/held_routed.def \
+	  $(FLOW_DIR)/route_nets.txt $(FLOW_DIR)/final.def
+	FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_DIR) \
+	  laypnr -no_splash -exit flow/read_final.tcl 2>&1 | tee $(FLOW_DIR)/read_final.log
+	@test -f $@
+
+# See the metal stage stop on a start that is not the released layout
+fix-start-check: $(FIX_BASE_FLOW)/final.def
+	mkdir -p $(BUILD)/start_check
+	{ cat $(FIX_BASE_FLOW)/final.def; echo "# changed copy"; } > $(BUILD)/start_check/start.def
+	@if METAL_START_DEF=$(BUILD)/start_check/start.def METAL_START_SHA256=$(FIX_SHA256) \
+	    FLOW_RESULTS=$(BUILD)/start_check laypnr -no_splash -exit flow/metal_edit.tcl \
+	    > $(BUILD)/start_check/metal_edit.log 2>&1; then \
+	  echo "make: the metal stage took a changed start"; exit 1; fi
+	@grep -q 'the released layout has' $(BUILD)/start_check/metal_edit.log
+	@grep -h 'metal edit:' $(BUILD)/start_check/metal_edit.log
+.PHONY: fix-start-check
+
 # Release 2.1 starts from release 2.0's final layout, whose netlist it
 # places again. Its settings check release 2.0's final DEF against the
 # released sha256 in every session, and the floorplan check holds its
 # die, macros, halos, pins, grid and feed points to release 2.0's.
-ifeq ($(GRADE),4sram_recovery)
+else ifeq ($(GRADE),4sram_recovery)
 export RELEASE_2P0_FLOW := $(BASE_BUILD)/grade_4sram/flow
 FLOORPLAN_REFERENCE := $(RELEASE_2P0_FLOW)/placed.def
 RELEASE_2P0_FILES := $(foreach file,final.def placed.def scan_chains.txt spare_islands.txt,$(RELEASE_2P0_FLOW)/$(file))
@@ -93,12 +144,14 @@ $(eval $(call layout_stage,global_place,power_grid))
 $(eval $(call layout_stage,scan_stitch,global_place))
 endif
 
+ifeq ($(FIX_GRADE),)
 $(eval $(call layout_stage,detail_place,scan_stitch))
 $(eval $(call layout_stage,clock_tree,detail_place))
 $(eval $(call layout_stage,global_route,clock_tree))
 $(eval $(call layout_stage,fill,global_route))
 $(eval $(call layout_stage,detail_route,fill))
 $(eval $(call layout_stage,eco,detail_route))
+endif
 
 # Output hold ECO of release 1.2 on the routed release 1.1 layout, which
 # writes its database, DEF and netlist into a flow folder of its own. A
