@@ -18,25 +18,66 @@ BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # GRADE, make builds the block itself.
 GRADE ?=
 GRADE_TAG := $(if $(GRADE),_$(GRADE))
+
+# Releases 1.4.2, 1.3.1 and 2.1.1 mend the reacquire command of releases
+# 1.4.1, 1.3 and 2.1 on their released layouts, in metal only (make
+# GRADE=reacquire, GRADE=156_reacquire or GRADE=4sram_reacquire TARGET).
+# Each takes the settings, constraints and power feed points of the
+# release that it mends, named here with that release's own make grade,
+# flow folder, design file, scan chains and the sha256 of its final DEF.
+FIX_GRADES := reacquire 156_reacquire 4sram_reacquire
+FIX_GRADE := $(filter $(FIX_GRADES),$(GRADE))
+FIX_BASE_GRADE_reacquire :=
+FIX_BASE_GRADE_156_reacquire := 156
+FIX_BASE_GRADE_4sram_reacquire := 4sram_recovery
+FIX_SETTINGS_reacquire :=
+FIX_SETTINGS_156_reacquire := 156
+FIX_SETTINGS_4sram_reacquire := 4sram
+FIX_BASE_FLOW_reacquire := $(BASE_BUILD)/metal/flow
+FIX_BASE_FLOW_156_reacquire := $(BASE_BUILD)/grade_156/flow
+FIX_BASE_FLOW_4sram_reacquire := $(BASE_BUILD)/grade_4sram_recovery/flow
+FIX_BASE_DESIGN_reacquire := $(BASE_BUILD)/metal/src/design.json
+FIX_BASE_DESIGN_156_reacquire := $(BASE_BUILD)/grade_156/src/design.json
+FIX_BASE_DESIGN_4sram_reacquire := $(BASE_BUILD)/grade_4sram/src/design.json
+FIX_SHA256_reacquire := flow/release_1p4p1.sha256
+FIX_SHA256_156_reacquire := flow/release_1p3.sha256
+FIX_SHA256_4sram_reacquire := flow/release_2p1.sha256
+FIX_CHAINS_reacquire := $(BASE_BUILD)/flow/scan_chains.txt
+FIX_CHAINS_156_reacquire := $(BASE_BUILD)/grade_156/flow/scan_chains.txt
+FIX_CHAINS_4sram_reacquire := $(BASE_BUILD)/grade_4sram_recovery/flow/scan_chains.txt
+FIX_POWER_reacquire := signoff/$(TOP).power.toml
+FIX_POWER_156_reacquire := signoff/$(TOP)_156.power.toml
+FIX_POWER_4sram_reacquire := signoff/$(TOP)_4sram.power.toml
+REACQUIRE_PATCHES := eco/reacquire_rtl.patch eco/reacquire_bench.patch
+
+# Release 1.4.1 keeps 0.44 ns of setup slack on the supervisor's restart
+# path, which the command's logic in front of the compare takes, so
+# release 1.4.2 drives the command from a spare buffer
+FIX_SPARE_BUFFER_reacquire := 1
+
 ifeq ($(GRADE),)
 unexport FLOW_GRADE
+LAYOUT_GRADE :=
 BUILD := $(BASE_BUILD)
 DESIGN_FILE := design.json
 RTL_FILES := $(BASE_RTL_FILES)
 else
 BUILD := $(BASE_BUILD)/grade_$(GRADE)
 DESIGN_FILE := $(BUILD)/src/design.json
-export FLOW_GRADE := $(GRADE)
+LAYOUT_GRADE := $(if $(FIX_GRADE),$(FIX_SETTINGS_$(FIX_GRADE)),$(GRADE))
+export FLOW_GRADE := $(LAYOUT_GRADE)
 endif
 SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_TAG).toml
 
 # Constraints by mode, and the one that synthesis and layout repair read.
-# Release 2.1 keeps the constraints of release 2.0.
-SDC_TAG := $(if $(filter 4sram_recovery,$(GRADE)),_4sram,$(GRADE_TAG))
+# Release 2.1 keeps the constraints of release 2.0, and a mended release
+# those of the release that it mends.
+SDC_TAG := $(if $(filter 4sram_recovery 4sram_reacquire,$(GRADE)),_4sram,$(if $(filter 156%,$(GRADE)),_156,$(if \
+  $(FIX_GRADE),,$(GRADE_TAG))))
 MODE_SDC := $(foreach mode,func shift capture,sdc/$(mode)$(SDC_TAG).sdc)
 FLOW_SDC := sdc/flow$(SDC_TAG).sdc
 SDC_PARTS := sdc/clocks.tcl sdc/interfaces.tcl sdc/crossings.tcl /opt/signoff/sdc.tcl \
-  $(if $(filter 156,$(GRADE)),sdc/period$(GRADE_TAG).tcl) $(if $(filter 4sram%,$(GRADE)),sdc/snapshot_read.tcl)
+  $(if $(filter _156,$(SDC_TAG)),sdc/period_156.tcl) $(if $(filter 4sram%,$(GRADE)),sdc/snapshot_read.tcl)
 
 SYNTH_DIR := $(BUILD)/synth
 VIEWS_DIR := $(BUILD)/views
@@ -119,6 +160,25 @@ SYNTH_DIR := $(RELEASE_2P0_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 $(DESIGN_FILE) $(SYNTH_NETLIST) &: FORCE
 	$(MAKE) --no-print-directory GRADE=4sram $(SYNTH_NETLIST)
+
+# A mended release copies the sources of the release that it mends and
+# patches them again
+else ifneq ($(FIX_GRADE),)
+FIX_BASE_DESIGN := $(FIX_BASE_DESIGN_$(FIX_GRADE))
+RTL_FILES := $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(BASE_RTL_FILES))
+CORE_PERIOD := $(if $(filter _156,$(SDC_TAG)),$(shell sed -n 's/^set core_period //p' sdc/period_156.tcl),7.142)
+ifneq ($(FIX_SETTINGS_$(FIX_GRADE)),)
+$(FIX_BASE_DESIGN): FORCE
+	$(MAKE) --no-print-directory GRADE=$(FIX_SETTINGS_$(FIX_GRADE)) $@
+endif
+$(DESIGN_FILE): $(FIX_BASE_DESIGN) $(REACQUIRE_PATCHES) flow/fix_design.py
+	rm -rf $(BUILD)/src
+	mkdir -p $(BUILD)/src
+	python3 flow/fix_design.py $(FIX_BASE_DESIGN) $(BUILD)/src $@
+	for patch in $(REACQUIRE_PATCHES); do patch -p1 --forward --batch --no-backup-if-mismatch -d $(BUILD)/src < $$patch; done
+$(RTL_FILES): $(DESIGN_FILE)
+fix-sources: $(DESIGN_FILE)
+.PHONY: fix-sources
 
 # The grade's sources are those of release 1.2, and its design file gives
 # clk_core the period of the grade's constraints
@@ -204,9 +264,10 @@ $(METAL_VIEWS_DIR)/$(TOP).gds: $(METAL_FLOW_DIR)/final.gds
 	cp $< $@
 
 # Feed points of the supplies where the chip's straps cross the block's.
-# Release 2.1 signs off with release 2.0's, so its own go to its build
-# folder, and its checks compare them with release 2.0's.
-ifeq ($(GRADE),4sram_recovery)
+# Release 2.1 signs off with release 2.0's, and a mended release with
+# those of the release that it mends, so their own go to the build folder,
+# and their checks compare them.
+ifneq ($(filter 4sram_recovery $(FIX_GRADES),$(GRADE)),)
 POWER_CONFIG := $(BUILD)/$(TOP)$(GRADE_TAG).power.toml
 else
 POWER_CONFIG := signoff/$(TOP)$(GRADE_TAG).power.toml
@@ -223,7 +284,9 @@ bench: $(DESIGN_FILE)
 # 1.4.1, then the project's own checks on each, each of which runs even
 # when an earlier one fails, the tables of cells by origin and the reports
 # of the clock trees, and the same for each grade. The sign-off runs go
-# in two lanes beside the grade's build, each at its own out folder.
+# in two lanes beside the grade's build, each at its own out folder. Each
+# mended release follows the release that it mends in that release's
+# lane.
 ifeq ($(GRADE),)
 GRADES := 156 4sram
 RELEASE_TARGETS := gds views timing-reports $(POWER_CONFIG) eco-gds eco-views eco-timing-reports \
@@ -236,13 +299,17 @@ signoff: $(RELEASE_TARGETS)
 	{ signoff run $(SPARES_SIGNOFF_CONFIG) --out $(BUILD)/signoff_spares > $(BUILD)/signoff_spares.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_spares.rc; \
 	  signoff run $(METAL_SIGNOFF_CONFIG) --out $(BUILD)/signoff_metal > $(BUILD)/signoff_metal.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff_metal.rc; } & \
+	  echo $$? > $(BUILD)/signoff_metal.rc; \
+	  $(MAKE) GRADE=reacquire signoff > $(BUILD)/signoff_grade_reacquire.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_grade_reacquire.rc; } & \
 	for grade in $(GRADES); do \
 	  { $(MAKE) GRADE=$$grade signoff > $(BUILD)/signoff_grade_$$grade.log 2>&1; echo $$? > $(BUILD)/signoff_grade_$$grade.rc; \
 	    if [ $$grade = 4sram ]; then \
 	      $(MAKE) GRADE=4sram_recovery signoff > $(BUILD)/signoff_grade_4sram_recovery.log 2>&1; \
 	      echo $$? > $(BUILD)/signoff_grade_4sram_recovery.rc; \
-	    fi; } & \
+	    fi; \
+	    $(MAKE) GRADE=$${grade}_reacquire signoff > $(BUILD)/signoff_grade_$${grade}_reacquire.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff_grade_$${grade}_reacquire.rc; } & \
 	done; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) eco-layout-checks || status=1; \
@@ -257,7 +324,7 @@ signoff: $(RELEASE_TARGETS)
 	$(MAKE) metal-clock-tree-report || status=1; \
 	wait; \
 	for run in signoff signoff_eco signoff_spares signoff_metal $(foreach grade,$(GRADES),signoff_grade_$(grade)) \
-	    signoff_grade_4sram_recovery; do \
+	    signoff_grade_4sram_recovery $(foreach grade,reacquire $(GRADES),signoff_grade_$(grade)_reacquire); do \
 	  tail -n 3 $(BUILD)/$$run.log; \
 	  test "$$(cat $(BUILD)/$$run.rc)" = 0 || { echo "make: $$run failed"; status=1; }; \
 	done; \
@@ -267,11 +334,12 @@ signoff: gds views timing-reports $(POWER_CONFIG)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \
-	$(MAKE) cell-origins || status=1; \
+	$(if $(FIX_GRADE),,$(MAKE) cell-origins || status=1;) \
 	$(MAKE) clock-tree-report || status=1; \
 	$(if $(filter 156,$(GRADE)),$(MAKE) tie-report || status=1;) \
 	$(if $(filter 4sram_recovery,$(GRADE)),$(MAKE) recovery-start-check || status=1;) \
 	$(if $(filter 4sram_recovery,$(GRADE)),$(MAKE) recovery-goals || status=1;) \
+	$(if $(FIX_GRADE),$(MAKE) fix-start-check || status=1;) \
 	exit $$status
 endif
 
@@ -349,8 +417,21 @@ ifeq ($(GRADE),4sram_recovery)
 layout-checks: $(POWER_CONFIG) $(BASE_BUILD)/grade_4sram/views/$(TOP).lef
 layout-checks: CHECK_GRID = 1
 layout-checks: CHECK_RELEASE_2P0 = 1
+layout-checks: CHECK_FEED_REFERENCE = signoff/$(TOP)_4sram.power.toml
 $(BASE_BUILD)/grade_4sram/views/$(TOP).lef: FORCE
 	$(MAKE) --no-print-directory GRADE=4sram $@
+endif
+# A mended release keeps the placement and feed points of the release that
+# it mends, so its floorplan and scan check reads its final layout. Release
+# 1.4.2 carries release 1.4's spares.
+ifneq ($(FIX_GRADE),)
+layout-checks: $(POWER_CONFIG)
+layout-checks: CHECK_PLACED = $(FINAL_DEF)
+layout-checks: CHECK_ROUTED = 1
+layout-checks: CHECK_FEED_REFERENCE = $(FIX_POWER_$(FIX_GRADE))
+endif
+ifeq ($(GRADE),reacquire)
+layout-checks: CHECK_SPARES = python3 tests/spare_distance.py --flop --types $(SPARE_TYPES) $(FINAL_DEF)
 endif
 eco-layout-checks: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_VIEW_FILES)
 eco-layout-checks: CHECK_PLACED =
@@ -393,8 +474,8 @@ layout-checks eco-layout-checks spares-layout-checks metal-layout-checks:
 	    openroad -no_splash -exit tests/floorplan_check.tcl || failed="$$failed floorplan"; \
 	fi; \
 	$(if $(strip $(CHECK_SPARES)),$(CHECK_SPARES) || failed="$$failed spare_distance";) \
-	$(if $(CHECK_RELEASE_2P0),diff signoff/$(TOP)_4sram.power.toml $(POWER_CONFIG) \
-	  && echo "feed points equal release 2.0's" || failed="$$failed feed_points";) \
+	$(if $(CHECK_FEED_REFERENCE),diff $(CHECK_FEED_REFERENCE) $(POWER_CONFIG) \
+	  && echo "feed points equal those of $(CHECK_FEED_REFERENCE)" || failed="$$failed feed_points";) \
 	$(if $(CHECK_RELEASE_2P0),python3 tests/abstract_compare.py $(BASE_BUILD)/grade_4sram/views/$(TOP).lef \
 	  $(VIEWS_DIR)/$(TOP).lef || failed="$$failed abstract";) \
 	$(if $(strip $(CHECK_CONTROLLER)),$(CHECK_CONTROLLER) || failed="$$failed controller";) \
@@ -424,7 +505,7 @@ CI_CHECKS := ci-bench ci-eco-bench unit synth equiv place equiv-layout ci-early 
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check \
   derivative-bench derivative-unit derivative-place derivative-equiv-layout derivative-early \
   derivative-floorplan-check derivative-spare-distance \
-  ci-metal-bench ci-first-snapshot-miss ci-spare-distance doc-paths
+  ci-metal-bench ci-first-snapshot-miss ci-spare-distance ci-reacquire-bench ci-reacquire-miss doc-paths
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 ci-bench:
@@ -442,6 +523,15 @@ ci-metal-bench: $(METAL_DESIGN)
 
 ci-first-snapshot-miss: $(ECO_DESIGN)
 	tests/first_snapshot_miss.sh
+
+# The bench of release 1.4.2 with its reacquire check, and that check
+# failing on release 1.4.1's RTL
+ci-reacquire-bench:
+	$(MAKE) --no-print-directory GRADE=reacquire fix-sources
+	signoff run signoff/$(TOP)_reacquire.toml --only design,bench --out $(BASE_BUILD)/signoff_reacquire_ci
+
+ci-reacquire-miss: $(METAL_DESIGN)
+	tests/reacquire_miss.sh
 
 # See the spare distance check pass on islands at the grid points of the
 # placed layout, and fail on a copy with one island left out
@@ -520,7 +610,8 @@ ci:
 
 .PHONY: ci-bench ci-early ci-four-state doc-paths unit cell-origins eco-sources eco-gds eco-layout-checks ci-eco-bench \
   metal-sources release-1p4-record spares-gds metal-gds spares-layout-checks metal-layout-checks \
-  ci-metal-bench ci-first-snapshot-miss ci-spare-distance spares-cell-origins metal-cell-origins \
+  ci-metal-bench ci-first-snapshot-miss ci-spare-distance ci-reacquire-bench ci-reacquire-miss \
+  spares-cell-origins metal-cell-origins \
   grade-bench grade-place grade-equiv-layout grade-early grade-floorplan-check tie-report \
   derivative-bench derivative-unit derivative-place derivative-equiv-layout derivative-early \
   derivative-floorplan-check derivative-spare-distance spare-distance-check
