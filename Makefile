@@ -287,18 +287,21 @@ bench: $(DESIGN_FILE)
 # in two lanes beside the grade's build, each at its own out folder. Each
 # mended release follows the release that it mends in that release's
 # lane.
+# Cores of each sign-off run, since make signoff runs up to four at once
+SIGNOFF_JOBS ?= 4
+
 ifeq ($(GRADE),)
 GRADES := 156 4sram
 RELEASE_TARGETS := gds views timing-reports $(POWER_CONFIG) eco-gds eco-views eco-timing-reports \
   spares-gds spares-views spares-timing-reports metal-synth metal-gds metal-views metal-timing-reports
 signoff: $(RELEASE_TARGETS)
 	@status=0; \
-	{ signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.rc; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco > $(BUILD)/signoff_eco.log 2>&1; \
+	{ signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.rc; \
+	  signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco > $(BUILD)/signoff_eco.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_eco.rc; } & \
-	{ signoff run $(SPARES_SIGNOFF_CONFIG) --out $(BUILD)/signoff_spares > $(BUILD)/signoff_spares.log 2>&1; \
+	{ signoff run -j $(SIGNOFF_JOBS) $(SPARES_SIGNOFF_CONFIG) --out $(BUILD)/signoff_spares > $(BUILD)/signoff_spares.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_spares.rc; \
-	  signoff run $(METAL_SIGNOFF_CONFIG) --out $(BUILD)/signoff_metal > $(BUILD)/signoff_metal.log 2>&1; \
+	  signoff run -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_CONFIG) --out $(BUILD)/signoff_metal > $(BUILD)/signoff_metal.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_metal.rc; \
 	  $(MAKE) GRADE=reacquire signoff > $(BUILD)/signoff_grade_reacquire.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_grade_reacquire.rc; } & \
@@ -332,7 +335,7 @@ signoff: $(RELEASE_TARGETS)
 else
 signoff: gds views timing-reports $(POWER_CONFIG)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(if $(FIX_GRADE),,$(MAKE) cell-origins || status=1;) \
 	$(MAKE) clock-tree-report || status=1; \

@@ -12,7 +12,10 @@ only at a fixed thread count.
 The block's own targets build release 1.1. The targets with the ``eco-``,
 ``spares-`` and ``metal-`` prefixes build releases 1.2, 1.4 and 1.4.1 on
 it, and ``GRADE=156``, ``GRADE=4sram`` and ``GRADE=4sram_recovery`` build
-releases 1.3, 2.0 and 2.1 in folders of their own. The release notes say what each release is.
+releases 1.3, 2.0 and 2.1 in folders of their own. ``GRADE=reacquire``,
+``GRADE=156_reacquire`` and ``GRADE=4sram_reacquire`` build releases
+1.4.2, 1.3.1 and 2.1.1, which mend releases 1.4.1, 1.3 and 2.1 on their
+released layouts. The release notes say what each release is.
 
 Targets
 =======
@@ -97,6 +100,21 @@ Targets
        (``flow/release_2p0.sha256``), which release 2.1's settings check,
        and the clk_core trees of releases 1.4.1, 2.0 and 2.1 compared tap
        by tap from their final layouts (``runs/tree_trace.txt``).
+   * - ``make GRADE=reacquire TARGET``, ``make GRADE=156_reacquire TARGET``,
+       ``make GRADE=4sram_reacquire TARGET``
+     - Releases 1.4.2, 1.3.1 and 2.1.1 in ``build/grade_reacquire/``,
+       ``build/grade_156_reacquire/`` and ``build/grade_4sram_reacquire/``.
+       Each builds the release that it mends first, where its files are
+       missing or out of date. Targets: ``fix-sources`` (that release's
+       sources patched with ``eco/reacquire_rtl.patch`` and
+       ``eco/reacquire_bench.patch``), ``synth``, ``final`` (the edits of
+       ``flow/reacquire_edits.tcl`` on the released layout, after its
+       sha256 is checked against ``flow/release_1p4p1.sha256``,
+       ``flow/release_1p3.sha256`` or ``flow/release_2p1.sha256``),
+       ``gds views``, ``timing-reports``, ``layout-checks`` (with the feed
+       points compared with those of the mended release),
+       ``clock-tree-report``, ``fix-start-check`` (the metal stage seen to
+       stop on a changed start) and ``signoff``.
    * - ``make GRADE=156 TARGET``
      - The same targets for the release 1.3 grade at 6.4 ns, in
        ``build/grade_156/``: ``synth``, ``place``, ``final``, ``gds views``,
@@ -118,7 +136,11 @@ Targets
        the clock tree reports (``runs/cell_origins*.txt``,
        ``runs/clock_tree*.txt``). Release 2.1 is built and signed off
        after release 2.0, in the same lane, because it starts from
-       release 2.0's layout.
+       release 2.0's layout. Releases 1.4.2, 1.3.1 and 2.1.1 follow
+       releases 1.4.1, 1.3 and 2.1 in their lanes in the same way
+       (``signoff/cuyahoga_ifc_reacquire.toml``,
+       ``signoff/cuyahoga_ifc_156_reacquire.toml``,
+       ``signoff/cuyahoga_ifc_4sram_reacquire.toml``).
 
 Checks of make ci
 =================
@@ -126,8 +148,8 @@ Checks of make ci
 ``make ci`` is the test command that CI runs. It runs each check below as
 a make target of its own, goes on after a failure, and ends with a count
 of the checks passed and failed. It fails when one check fails.
-CI leaves release 2.1 out, because its flow starts from release 2.0's
-routed layout, which CI does not build.
+CI leaves out the layouts of releases 2.1, 1.4.2, 1.3.1 and 2.1.1,
+because their flows start from routed layouts, which CI does not build.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +193,11 @@ routed layout, which CI does not build.
    * - ``ci-metal-bench``, ``ci-first-snapshot-miss``
      - Release 1.4.1: its patched bench, and that bench's failure on
        release 1.2's RTL.
+   * - ``ci-reacquire-bench``, ``ci-reacquire-miss``
+     - Release 1.4.2: its patched bench, and the reacquire check failing on
+       release 1.4.1's RTL in both cases and in nothing else
+       (``tests/reacquire_miss.sh``, which with ``--mended`` passes only
+       on the mended RTL).
    * - ``ci-spare-distance``
      - The spare distance check on islands at the grid points of the
        placed layout, and its failure with one island left out.

@@ -13,14 +13,17 @@ document, and the derivations of the figures below in the specification.
 Hand-off views
 ==============
 
-Release 1.4.1 is the one to integrate at 140 MHz. You build its views
-with ``make metal-views``, which writes them into build/metal/views/. It
-is release 1.2 with 36 islands of spare cells (release 1.4) and the
-first-snapshot fix made on three of those spares in metal only (release
-notes, section Releases 1.4 and 1.4.1, spare cells and a fix in metal
-only). Releases 1.2, 1.4 and 1.4.1 have the same ports, pins, outline,
-clock trees and placement, so their abstracts can take each other's
-place. ``make spares-views`` writes release 1.4's views into
+Release 1.4.2 is the one to integrate at 140 MHz. You build its views
+with ``make GRADE=reacquire views``, which writes them into
+build/grade_reacquire/views/. It is release 1.2 with 36 islands of spare
+cells (release 1.4), the first-snapshot fix made on three of those spares
+in metal only (release 1.4.1, release notes, section Releases 1.4 and
+1.4.1, spare cells and a fix in metal only) and the reacquire mend, also
+in metal only (section Releases 1.4.2, 1.3.1 and 2.1.1, the reacquire
+mend, below). Releases 1.2, 1.4, 1.4.1 and 1.4.2 have the same ports,
+pins, outline, clock trees and placement, so their abstracts can take
+each other's place. ``make metal-views`` writes release 1.4.1's views into
+build/metal/views/, ``make spares-views`` release 1.4's into
 build/spares/views/, ``make eco-views`` release 1.2's into
 build/eco/views/ and ``make views`` those of release 1.1, the base of the
 ECO, into build/views/. Releases 1.1 and 1.2 differ in 37 cells in front
@@ -28,20 +31,22 @@ of and beside the demodulator output registers. Nothing in build/ is
 committed, so you take the views from a build of the commit that you
 receive.
 
-For a chip that runs clk_core at 156.25 MHz, you integrate release 1.3,
-the grade at 6.4 ns, which has neither the spares nor the fix. Its views
-are written by ``make GRADE=156 views`` into build/grade_156/views/. It
-has release 1.2's function, ports, die, macro positions and pin
-positions, so its abstract takes release 1.2's place unchanged, and its
-Liberty and constraint views are timed at 6.4 ns. Its cells, placement
-and clock trees are its own (release notes, section Release 1.3, the
-156.25 MHz grade).
+For a chip that runs clk_core at 156.25 MHz, you integrate release 1.3.1,
+the grade at 6.4 ns (release 1.3) with the reacquire mend in metal only,
+which has neither the spares nor the first-snapshot fix. Its views are
+written by ``make GRADE=156_reacquire views`` into
+build/grade_156_reacquire/views/. It has release 1.2's function, ports,
+die, macro positions and pin positions, so its abstract takes release
+1.2's place unchanged, and its Liberty and constraint views are timed at
+6.4 ns. Its cells, placement and clock trees are release 1.3's (release
+notes, section Release 1.3, the 156.25 MHz grade).
 
-For the smaller chip you integrate release 2.0, the four-SRAM derivative,
-whose outline and pins differ from the block's (section Release 2.0, the
-four-SRAM derivative, below, and release notes, section Release 2.0, the
-four-SRAM derivative). The release notes give each release's changes,
-sign-off figures and open points.
+For the smaller chip you integrate release 2.1.1, the four-SRAM
+derivative of release 2.0 with the smaller clock tree of release 2.1 and
+the reacquire mend, whose outline and pins differ from the block's
+(section Release 2.0, the four-SRAM derivative, below, and release notes,
+section Release 2.0, the four-SRAM derivative). The release notes give
+each release's changes, sign-off figures and open points.
 
 .. list-table::
    :header-rows: 1
@@ -493,15 +498,16 @@ first layout.
      - Release
      - Views
    * - Six-macro chip, clk_core at 140 MHz
-     - 1.4.1
-     - ``make metal-views``, in build/metal/views/
+     - 1.4.2
+     - ``make GRADE=reacquire views``, in build/grade_reacquire/views/
    * - Chip with clk_core at 156.25 MHz
-     - 1.3
-     - ``make GRADE=156 views``, in build/grade_156/views/
+     - 1.3.1
+     - ``make GRADE=156_reacquire views``, in
+       build/grade_156_reacquire/views/
    * - Smaller chip, clk_core at 140 MHz
-     - 2.1, in place of 2.0
-     - ``make GRADE=4sram_recovery views``, in
-       build/grade_4sram_recovery/views/
+     - 2.1.1, in place of 2.0 and 2.1
+     - ``make GRADE=4sram_reacquire views``, in
+       build/grade_4sram_reacquire/views/
 
 The views have the file names and the form of the table under Hand-off
 views, with these differences:
@@ -594,6 +600,23 @@ chip's floorplan, scan patterns or clock balance:
 - The power at the typical workload falls from 56.339 to 55.693 mW, of
   which the clock group from 11.557 to 10.909 mW. The static drop from
   release 2.0's feed points is 0.076% on the worse rail.
+
+Releases 1.4.2, 1.3.1 and 2.1.1 in place of 1.4.1, 1.3 and 2.1
+--------------------------------------------------------------
+
+Each of the three is the layout of the release that it replaces with the
+reacquire mend in metal only (release notes, section Releases 1.4.2,
+1.3.1 and 2.1.1, the reacquire mend). It drops into that release's place:
+
+- The die, pins, pin shapes, macros, supply straps, feed points, cells,
+  placement and clock trees are those of the release that it replaces.
+  Only wires and vias from Metal1 to Metal4 change, so take its abstract
+  for the chip's antenna check.
+- The register names, scan chains and lockup latches stay. The logic in
+  front of the supervisor's restart changes, and release 1.4.2 uses the
+  buffer of spare island spare_i16, so regenerate the test patterns.
+- Take its timing views (Liberty, SPEF and SDC), since the supervisor's
+  restart path and the rerouted nets have changed.
 
 Not run at block level
 ======================

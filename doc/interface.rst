@@ -552,6 +552,10 @@ Where requests meet
        power, fade and the supervisor. Only the first acts.
    * - A reacquire command in IDLE
      - Ignored
+   * - A reacquire command in the bank that ends IDLE
+     - One start of acquisition. The command reaches the supervisor in the
+       clk_core cycle in which the rest of its bank does, and meets the
+       start from IDLE there, so ACQUISITIONS is incremented once.
    * - A write of a status address
      - Ignored. The frame leaves with op = 11.
    * - A frame cut short

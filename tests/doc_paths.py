@@ -43,6 +43,10 @@ def build_folders():
     if match is None:
         sys.exit("doc_paths: no GRADES list in the Makefile")
     grades = match.group(1).split()
+    # Releases mended on their layouts build in grade folders too
+    match = re.search(r"^FIX_GRADES\s*:?=\s*(.+)$", text, re.M)
+    if match is not None:
+        grades += match.group(1).split()
     for found in re.finditer(r"(?:\$\((?:BASE_)?BUILD\)|(?<![\w/])build)/([A-Za-z0-9_]+(?:\$\(GRADE\))?)", text):
         folder = found.group(1)
         if folder.endswith("$(GRADE)"):
