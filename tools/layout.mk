@@ -107,6 +107,17 @@ fix-start-check: $(FIX_BASE_FLOW)/final.def
 	@grep -h 'metal edit:' $(BUILD)/start_check/metal_edit.log
 .PHONY: fix-start-check
 
+# Draw a mended release with the cells whose pins moved and the nets that
+# the mend rewired
+fix-layout-image: $(FLOW_DIR)/final.def
+	@command -v pngquant > /dev/null || { echo "make: pngquant is not installed (apt-get install pngquant)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(FLOW_DIR)/layout.png \
+	  IMAGE_MARK="$$(awk '$$1 == "connect" {print $$2}' $(FLOW_DIR)/edits.txt | sort -u)" \
+	  IMAGE_NETS="$$(grep -v '^spare_.*_low[0-9]*$$' $(FLOW_DIR)/edited_nets.txt | sed 's/\\[[]/*/g; s/\\[]]/*/g')" \
+	  openroad -gui -no_splash -exit flow/layout_image.tcl
+	pngquant --quality 40-80 --speed 1 --force --output doc/layout$(GRADE_TAG).png $(FLOW_DIR)/layout.png
+.PHONY: fix-layout-image
+
 # Release 2.1 starts from release 2.0's final layout, whose netlist it
 # places again. Its settings check release 2.0's final DEF against the
 # released sha256 in every session, and the floorplan check holds its
