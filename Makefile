@@ -86,9 +86,11 @@ EQUIV_DIR := $(BUILD)/equiv
 
 # Rewrite a signature only when the hash of its inputs changes, so that a
 # stage reruns when the content of its inputs changes and not on dates.
+# The new hash goes to a file of the shell's own, since the lanes of make
+# signoff check the same signatures at once.
 # $(call signature,FILE,INPUT_FILES,SETTINGS)
-signature = mkdir -p $(dir $1) && { sha256sum $2; echo '$3'; } > $1.new && \
-  if cmp -s $1.new $1; then rm -f $1.new; else mv $1.new $1; echo "make: $1 changed"; fi
+signature = mkdir -p $(dir $1) && { sha256sum $2; echo '$3'; } > $1.$$$$.new && \
+  if cmp -s $1.$$$$.new $1; then rm -f $1.$$$$.new; else mv $1.$$$$.new $1; echo "make: $1 changed"; fi
 
 .PHONY: all synth equiv floorplan place cts route gds views bench signoff layout-checks ci clean FORCE
 all: synth
