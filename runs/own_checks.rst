@@ -265,3 +265,51 @@ Release 2.1's own checks were run on its layout from the working tree of
    * - ``flow/tree_trace.py``
      - ``tree_trace: wrote runs/tree_trace.txt`` from three layouts
      - a trace folder that does not exist: a FileNotFoundError, exit 1
+
+Releases 1.4.2, 1.3.1 and 2.1.1
+-------------------------------
+
+The checks of the reacquire mend were run on the three mended layouts
+and sources in the working tree, and on damaged inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mended releases
+     - Bad input
+   * - ``tests/reacquire_miss.sh``
+     - On the RTL of releases 1.4.1, 1.3 (``--period 6.4``) and 2.0, with
+       the bench patched: both writes from IDLE raise ACQUISITIONS by 2,
+       ``REACQUIRE MISS PASS``. With ``--mended``: rises of 1, BENCH PASS,
+       ``REACQUIRE MISS PASS``
+     - the mended RTL without ``--mended``: ``REACQUIRE MISS FAIL: the
+       bench passed, so a reacquire write from IDLE counted one start``; a
+       bench patch with one context line changed: ``does not apply to the
+       bench of build/metal/src``; the simulator off the path:
+       ``REACQUIRE MISS FAIL: simulator not installed``. Each exit 1
+   * - the edit stage's start check (``flow/metal_edit.tcl`` with
+       ``flow/release_1p4p1.sha256``, ``flow/release_1p3.sha256`` and
+       ``flow/release_2p1.sha256``)
+     - ``metal edit: start ... matches the released sha256`` for 0facfdbd...,
+       79f79be4... and ee0bb8ab...
+     - ``make GRADE=reacquire fix-start-check`` and the same for the other
+       two, on copies of the released DEFs with one line added: ``has
+       sha256 590c111d..., the released layout has 0facfdbd...`` (and
+       c9d5b3d6... against 79f79be4..., b97a56cd... against ee0bb8ab...),
+       exit 1
+   * - ``flow/reacquire_edits.tcl``, its limit of 40 cells of next-state
+       logic
+     - 4 to 6 cells in the three layouts
+     - its first version, which took a register from the master's
+       sequential flag, which no timing view had set: ``the next-state
+       logic of the toggle passes 40 cells``, exit 1
+   * - the feed-point comparison of ``make layout-checks``
+     - ``feed points equal those of signoff/cuyahoga_ifc.power.toml`` (and
+       of the 156 and 4sram files)
+     - a copy of release 1.4.2's feed points with one point moved by
+       1 um: ``differ``, exit 1
+   * - ``tests/doc_paths.py`` with the mended releases' build folders
+     - ``DOC PATHS PASS``
+     - ``build/grade_4sram_reacquir/`` in the building document: ``make
+       writes no folder build/grade_4sram_reacquir``, ``DOC PATHS FAIL``

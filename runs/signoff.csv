@@ -44,6 +44,21 @@ cuyahoga_ifc-metal,setup_slack_ns,0.443466
 cuyahoga_ifc-metal,synth_cells,31998
 cuyahoga_ifc-metal,timed_endpoints,43493
 cuyahoga_ifc-metal,wire_length_um,1.7717e+06
+cuyahoga_ifc-reacquire,bench_output_msps,99.998
+cuyahoga_ifc-reacquire,cell_area_um2,692442
+cuyahoga_ifc-reacquire,core_area_um2,2.02317e+06
+cuyahoga_ifc-reacquire,die_area_um2,2.08662e+06
+cuyahoga_ifc-reacquire,die_aspect,1.5002
+cuyahoga_ifc-reacquire,excepted_endpoints,9518
+cuyahoga_ifc-reacquire,exceptions,27
+cuyahoga_ifc-reacquire,hold_slack_ns,0.068234
+cuyahoga_ifc-reacquire,max_delays_ns,27.142
+cuyahoga_ifc-reacquire,period_ns,7.142
+cuyahoga_ifc-reacquire,power_mw,54.5918
+cuyahoga_ifc-reacquire,setup_slack_ns,0.074636
+cuyahoga_ifc-reacquire,synth_cells,33070
+cuyahoga_ifc-reacquire,timed_endpoints,43493
+cuyahoga_ifc-reacquire,wire_length_um,1.77173e+06
 cuyahoga_ifc-spares,bench_output_msps,99.998
 cuyahoga_ifc-spares,cell_area_um2,692442
 cuyahoga_ifc-spares,core_area_um2,2.02317e+06
@@ -74,6 +89,21 @@ cuyahoga_ifc_156,setup_slack_ns,0.087708
 cuyahoga_ifc_156,synth_cells,33571
 cuyahoga_ifc_156,timed_endpoints,43493
 cuyahoga_ifc_156,wire_length_um,1.75679e+06
+cuyahoga_ifc_156-reacquire,bench_output_msps,99.997
+cuyahoga_ifc_156-reacquire,cell_area_um2,689510
+cuyahoga_ifc_156-reacquire,core_area_um2,2.02317e+06
+cuyahoga_ifc_156-reacquire,die_area_um2,2.08662e+06
+cuyahoga_ifc_156-reacquire,die_aspect,1.5002
+cuyahoga_ifc_156-reacquire,excepted_endpoints,9518
+cuyahoga_ifc_156-reacquire,exceptions,27
+cuyahoga_ifc_156-reacquire,hold_slack_ns,0.07545
+cuyahoga_ifc_156-reacquire,max_delays_ns,26.4
+cuyahoga_ifc_156-reacquire,period_ns,6.4
+cuyahoga_ifc_156-reacquire,power_mw,57.8685
+cuyahoga_ifc_156-reacquire,setup_slack_ns,0.087708
+cuyahoga_ifc_156-reacquire,synth_cells,33642
+cuyahoga_ifc_156-reacquire,timed_endpoints,43493
+cuyahoga_ifc_156-reacquire,wire_length_um,1.75679e+06
 cuyahoga_ifc_4sram,bench_output_msps,100.004
 cuyahoga_ifc_4sram,cell_area_um2,693241
 cuyahoga_ifc_4sram,core_area_um2,1.97042e+06
@@ -90,6 +120,22 @@ cuyahoga_ifc_4sram,setup_slack_ns,0.191759
 cuyahoga_ifc_4sram,synth_cells,33215
 cuyahoga_ifc_4sram,timed_endpoints,43286
 cuyahoga_ifc_4sram,wire_length_um,1.70346e+06
+cuyahoga_ifc_4sram-reacquire,bench_output_msps,100.004
+cuyahoga_ifc_4sram-reacquire,cell_area_um2,694910
+cuyahoga_ifc_4sram-reacquire,core_area_um2,1.97042e+06
+cuyahoga_ifc_4sram-reacquire,die_area_um2,2.03304e+06
+cuyahoga_ifc_4sram-reacquire,die_aspect,1.4999
+cuyahoga_ifc_4sram-reacquire,excepted_endpoints,9978
+cuyahoga_ifc_4sram-reacquire,exceptions,29
+cuyahoga_ifc_4sram-reacquire,hold_slack_ns,0.071229
+cuyahoga_ifc_4sram-reacquire,max_delays_ns,27.142
+cuyahoga_ifc_4sram-reacquire,multicycles,3
+cuyahoga_ifc_4sram-reacquire,period_ns,7.142
+cuyahoga_ifc_4sram-reacquire,power_mw,55.6948
+cuyahoga_ifc_4sram-reacquire,setup_slack_ns,0.375348
+cuyahoga_ifc_4sram-reacquire,synth_cells,33271
+cuyahoga_ifc_4sram-reacquire,timed_endpoints,43286
+cuyahoga_ifc_4sram-reacquire,wire_length_um,1.67853e+06
 cuyahoga_ifc_4sram-recovery,bench_output_msps,100.004
 cuyahoga_ifc_4sram-recovery,cell_area_um2,694910
 cuyahoga_ifc_4sram-recovery,core_area_um2,1.97042e+06
