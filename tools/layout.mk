@@ -107,6 +107,19 @@ fix-start-check: $(FIX_BASE_FLOW)/final.def
 	@grep -h 'metal edit:' $(BUILD)/start_check/metal_edit.log
 .PHONY: fix-start-check
 
+# See the edit script stop on a copy of the start with a buffer between the
+# toggle and both its XOR and the supervisor's compare
+fix-edit-check: $(FIX_BASE_FLOW)/final.def
+	mkdir -p $(BUILD)/edit_check
+	DAMAGE_START_DEF=$(FIX_BASE_FLOW)/final.def DAMAGED_DEF=$(BUILD)/edit_check/start.def \
+	  openroad -no_splash -exit tests/cases/damage_reacquire.tcl > $(BUILD)/edit_check/damage.log 2>&1
+	@grep -h 'damage reacquire:' $(BUILD)/edit_check/damage.log
+	@if METAL_START_DEF=$(BUILD)/edit_check/start.def FLOW_RESULTS=$(BUILD)/edit_check \
+	    laypnr -no_splash -exit flow/reacquire_edits.tcl > $(BUILD)/edit_check/edits.log 2>&1; then \
+	  echo "make: the edit script took a toggle behind a buffer"; exit 1; fi
+	@grep -h 'which reads the toggle, also drives' $(BUILD)/edit_check/edits.log
+.PHONY: fix-edit-check
+
 # Draw a mended release with the cells whose pins moved and the nets that
 # the mend rewired
 fix-layout-image: $(FLOW_DIR)/final.def
