@@ -345,6 +345,7 @@ signoff: gds views timing-reports $(POWER_CONFIG)
 	$(if $(filter 4sram_recovery,$(GRADE)),$(MAKE) recovery-start-check || status=1;) \
 	$(if $(filter 4sram_recovery,$(GRADE)),$(MAKE) recovery-goals || status=1;) \
 	$(if $(FIX_GRADE),$(MAKE) fix-start-check || status=1;) \
+	$(if $(FIX_GRADE),$(MAKE) fix-edit-check || status=1;) \
 	exit $$status
 endif
 

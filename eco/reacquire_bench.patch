@@ -43,3 +43,8 @@
      // Writes to status addresses are ignored
      note("status writes ignored");
      wait_ns(5000.0);
+@@ -3181,3 +3217,3 @@
+   localparam real REACQUIRE_NS = 120.0;
+-  localparam int REACQUIRE_CYCLES = 6;
++  localparam int REACQUIRE_CYCLES = 5;
+   localparam real FADE_LEAD_CYCLES = 2.6;

@@ -67,6 +67,45 @@ while {[llength $frontier] > 0} {
 }
 puts "reacquire edits: next-state logic of [dict size $cone] cells: [join [dict values $cone] { }]"
 
+# Stop where the toggle reaches other logic through its next-state cells
+# A next-state cell that reads the toggle and also drives a pin outside
+# that logic, other than the register's D, would keep that pin on the old
+# value, so such a netlist needs edits of its own. So does a register
+# whose inverted output is in use.
+set output_n [$toggle findITerm Q_N]
+if {$output_n ne "NULL" && [$output_n getNet] ne "NULL"} {
+  error "reacquire edits: the register's Q_N drives [[$output_n getNet] getName]"
+}
+set reached [dict create]
+set frontier [list $toggle_net]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $cone [$inst getName]] || [dict exists $reached [$inst getName]]} {
+      continue
+    }
+    dict set reached [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach reader [[$output getNet] getITerms] {
+        set reader_inst [$reader getInst]
+        if {![$reader isInputSignal] || [dict exists $cone [$reader_inst getName]]} {
+          continue
+        }
+        if {$reader_inst eq $toggle && [[$reader getMTerm] getName] eq "D"} {
+          continue
+        }
+        error "reacquire edits: [$inst getName], which reads the toggle, also drives [$reader_inst getName]/[[$reader getMTerm] getName]"
+      }
+      lappend frontier [$output getNet]
+    }
+  }
+}
+
 # Sort a pin that reads the toggle
 # A pin stays when its cell is next-state logic or when it is a scan input,
 # and moves otherwise. A buffer moves only when every pin behind it would

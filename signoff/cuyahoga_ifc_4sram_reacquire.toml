@@ -101,7 +101,7 @@ max = 54.0
 start = "build/grade_4sram_recovery/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the change moves the pins that read the core's reacquire toggle to its next state and reroutes the two nets on Metal1 to Metal4; no cell or fill cell is added, moved or removed, and TopVia1 and TopMetal1 keep every shape"
+reason = "the change moves the pins that read the core's reacquire toggle to its next state and reroutes the touched nets and those around toggle_seen on Metal1 to Metal4; no cell or fill cell is added, moved or removed, and the layers from TopVia1 up keep every shape"
 
 # Targets of a change in metal only
 [[goal]]
