@@ -114,7 +114,10 @@ Targets
        ``gds views``, ``timing-reports``, ``layout-checks`` (with the feed
        points compared with those of the mended release),
        ``clock-tree-report``, ``fix-start-check`` (the metal stage seen to
-       stop on a changed start) and ``signoff``.
+       stop on a changed start), ``fix-edit-check`` (the edit script seen
+       to stop on a copy with a buffer on the toggle,
+       ``tests/cases/damage_reacquire.tcl``), ``fix-layout-image``
+       (``doc/layout_reacquire.png`` for release 1.4.2) and ``signoff``.
    * - ``make GRADE=156 TARGET``
      - The same targets for the release 1.3 grade at 6.4 ns, in
        ``build/grade_156/``: ``synth``, ``place``, ``final``, ``gds views``,

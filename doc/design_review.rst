@@ -524,3 +524,63 @@ the spare flops were found sound.
        registers free gives 447 to 454 leaves. The configuration and
        target were added only once a trial met the goals at the tree and
        at global route.
+
+Reacquire mend, releases 1.4.2, 1.3.1 and 2.1.1
+===============================================
+
+Releases 1.4.2, 1.3.1 and 2.1.1 mend a reacquire command in the bank that
+ends IDLE on the layouts of releases 1.4.1, 1.3 and 2.1. The mend was
+reviewed after it had been built and signed off in the working tree. One
+reviewer read the plan's section on the mend, the RTL and bench patches,
+the supervisor, the edit script and its make rules, the rules of the
+specification and the interface that it must meet, and the run record,
+and ran short simulations of its own. The review found no fault in the
+function: a command in each state, ring and core resets swept across a
+transfer, the first bank after a core reset, two banks close together,
+the crossings, scan and the edits as applied to the three netlists all
+held. It found one medium fault and two low ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A netlist with a buffer on the toggle's output in front of both
+       its next-state XOR and the supervisor's compare. The buffer lies in
+       the next-state logic, so its pins stay, and only toggle_seen's D
+       moves. The compare then reads the register while the copy follows
+       the next state, and every command is lost. The edit script wrote
+       this one edit without an error. None of the three released
+       netlists has that shape.
+     - medium
+     - The edit script stops where a next-state cell that reads the
+       toggle drives a pin outside that logic other than the register's
+       D, and where the register's Q_N is in use.
+     - make fix-edit-check on each mended release, in its make signoff:
+       a damaged copy of the start (tests/cases/damage_reacquire.tcl)
+       stops the script with "which reads the toggle, also drives". The
+       earlier script took the same copy with one edit. Sign-off's
+       equivalence on each layout.
+   * - R2
+     - The bench's cancel_sweep aims its reacquire commands with
+       REACQUIRE_CYCLES = 6, measured before the mend. On the mended RTL a
+       command acts one cycle earlier, so the trial aimed 3 cycles after
+       the end of the sweep lands 2 after it, within the margin but off
+       its aim.
+     - low
+     - eco/reacquire_bench.patch sets REACQUIRE_CYCLES = 5.
+     - cancel_sweep on the mended RTL of all three releases: the
+       commands aimed 3 cycles before and after the end land at -2 to -3
+       and +2 to +4 and straddle it (runs/release_reacquire.rst).
+   * - R3
+     - The frozen tables' reasons spoke of two rerouted nets in every
+       release, where release 1.4.2 reroutes 5 and gives the command's
+       wire to a spare buffer, and release 2.1.1 reroutes 27.
+     - low
+     - Each configuration's reason names what its release changes.
+     - The configurations themselves.

@@ -2498,3 +2498,89 @@ final DEFs of releases 1.4.1, 2.0 and 2.1 (flow/tree_trace.tcl) and
 compares them tap by tap in runs/tree_trace.txt (flow/tree_trace.py).
 The trace and the figures of release 2.1 are in its run record,
 runs/release_2p1.rst.
+
+Releases 1.4.2, 1.3.1 and 2.1.1, the reacquire mend
+===================================================
+
+A reacquire command and a start from IDLE that reach the supervisor in
+one clk_core cycle are one event (section Branch power, fade and the
+supervisor). In releases up to 1.4.1, 1.3 and 2.1 the settings transfer
+loads the bank into the core copy on settings_take, but flips the core's
+reacquire toggle from settings_taken, one cycle later. A bank that sets
+acq_enable and flips the ring's toggle therefore starts acquisition from
+IDLE in one cycle and again on the command in the next. Releases 1.4.2,
+1.3.1 and 2.1.1 are releases 1.4.1, 1.3 and 2.1 with this mended on their
+released layouts, with only wires and vias changed.
+
+The change
+----------
+
+eco/reacquire_rtl.patch changes ifc_settings_sync alone. The toggle
+register keeps its next state, and the core's settings carry that next
+state in place of the register::
+
+    command = ring_running_core & settings_taken & !first_taken
+              & (received.reacquire_toggle != reacquire_seen)
+    next    = reacquire_toggle ^ command
+
+The command holds the register's own update condition, ring_running_core
+included, so next never shows a flip that the register does not make.
+The supervisor's copy toggle_seen follows next as well, so a command is
+seen once: next differs from the copy in the cycle of the bank, and the
+register, now equal to next, equals the copy one cycle later. The command
+is formed from core-domain registers only, the core copy of the bank
+among them, so no crossing is added.
+
+In every netlist next is the output of an XOR of the register and the
+command, which drives the register's D pin. flow/reacquire_edits.tcl finds
+the register by its RTL name, collects its next-state logic back to the
+registers that feed it, and moves every other pin that reads the register
+to next: the supervisor's compare and the D pin of toggle_seen. It stops
+where a next-state cell that reads the register also drives other logic,
+or where the register's inverted output is in use, since moving the
+readers alone would then leave a compare on the old value. The scan
+input of the next flop in the chain stays on the register, even where
+that flop is toggle_seen, as in release 2.1. flow/metal_edit.tcl applies
+the edits after checking its start against the released sha256 of the
+mended release's final DEF (flow/release_1p4p1.sha256,
+flow/release_1p3.sha256, flow/release_2p1.sha256). The touched nets are
+routed on Metal1 to Metal4 with every other net held, and TopVia1 and
+the layers above keep every shape.
+
+The next state passes the command's NAND2, NOR3 and the toggle's XOR, so
+it reaches the supervisor's compare about 1.5 ns later than the
+register's output did in release 1.4.1. Releases 1.3 and 2.1 keep their
+worst setup slack with it. Release 1.4.1 places the command's
+NOR3 121 um from the toggle's XOR and has 0.443 ns on that path, which
+runs on into its first-snapshot spares, so release 1.4.2 hands the
+NOR3's wire to the free spare buffer nearest to it (spare_i16_buf0,
+34 um away). Where one cell keeps a pin on the toggle and moves another,
+as toggle_seen does in release 2.1, the signal nets with wires within
+2 um of that cell are routed again as well, since the two pins had shared
+a wire and with every wire held the router found no access to both.
+
+eco/reacquire_bench.patch adds to the bench's registers run a write of
+CONTROL = 0x0101 from IDLE, once with acquisition disabled and once in
+manual mode, and checks that ACQUISITIONS rises by exactly 1 each time.
+It fails on the RTL of releases 1.4.1, 1.3 and 2.0 with rises of 2
+(tests/reacquire_miss.sh).
+
+Sign-off of the mended releases
+-------------------------------
+
+signoff/cuyahoga_ifc_reacquire.toml, signoff/cuyahoga_ifc_156_reacquire.toml
+and signoff/cuyahoga_ifc_4sram_reacquire.toml include the locked limits
+and the power file of the mended release and keep its modes, crossings,
+workload and macros. Each design is the mended release's RTL and bench
+with both patches, and its synthesized netlist is that RTL's synthesis,
+so that equivalence compares the layout with the mended function. Each
+frozen start is the mended release's final DEF, keeping ports, pins, pin
+order, outline, clock trees, placement and base layers, with the layers
+from TopVia1 up listed. The goals are no cell added, moved, resized or
+removed, and the utilization of 52% to 54%. The layouts get every project
+check of the mended release, with the floorplan and chains read from the
+routed layout and the feed points compared with the mended release's.
+make fix-start-check shows the edit stage stop on a changed start, and
+make fix-edit-check shows the edit script stop on a copy of the start
+with a buffer between the toggle and both its XOR and the compare, where
+the edits that it would write lose every command.

@@ -420,6 +420,46 @@ fill and taps.
      - 0
      - 694,910 (release 2.1)
      - signoff_14.rst
+   * - Release 1.4.2, pins moved alone
+     - working tree before ba97ed4
+     - final DEF and timing reports
+     - -0.0065 (views, slow)
+     - not measured
+     - 0.0704 (views)
+     - 0
+     - 0 (router)
+     - 692,442
+     - release_reacquire.rst
+   * - Release 1.4.2, compare on a spare XOR
+     - working tree before ba97ed4
+     - final DEF and timing reports
+     - -0.2870 (views, slow)
+     - not measured
+     - 0.0704 (views)
+     - 0
+     - 0 (router)
+     - 692,442
+     - release_reacquire.rst
+   * - Release 2.1.1, pins moved alone
+     - working tree before ba97ed4
+     - held route stopped after 33 iterations with 1 to 3 violations
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1 to 3 (router)
+     - 694,910
+     - release_reacquire.rst
+   * - Releases 1.4.2, 1.3.1 and 2.1.1, working tree
+     - ba97ed4, DEFs 409b4455, 82e2f53d, c7c71cda
+     - GDS, SIGNOFF PASS for each (30 checks, --record); layout checks passed
+     - 0.0746, 0.0877, 0.3753
+     - 0
+     - 0.0682, 0.0755, 0.0712
+     - 0
+     - 0
+     - 692,442, 689,510, 694,910
+     - release_reacquire.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -488,4 +528,10 @@ builds), ``tree_trace.txt`` (the clk_core trees of releases 1.4.1, 2.0 and
 2.1 by tap, written by make tree-trace) and its own
 ``clock_tree_4sram_recovery.txt`` and the other files of the same names
 with ``4sram_recovery``, written by the same targets with
-``GRADE=4sram_recovery``.
+``GRADE=4sram_recovery``. Releases 1.4.2, 1.3.1 and 2.1.1, the reacquire
+mend, have ``release_reacquire.rst`` (the trials, their sign-off and the
+fresh clone that rebuilt them) and their own ``timing_reacquire_*.txt``,
+``clock_insertion_reacquire.txt``, ``controller_sim_reacquire.txt`` and
+the files of the same names with ``156_reacquire`` and
+``4sram_reacquire``, written by the same targets with ``GRADE=reacquire``,
+``GRADE=156_reacquire`` and ``GRADE=4sram_reacquire``.

@@ -100,9 +100,10 @@ ee0bb8ab...).
 Sign-off
 --------
 
-Each configuration was signed off in the working tree of 4851b72 with
+Each configuration was signed off in the working tree at ba97ed4, whose
+flow and sources the later commits leave as they are, with
 ``--record``, which wrote its first rows to ``runs/signoff.csv``. The
-three ran side by side at five cores each. The first runs of releases
+three ran side by side, each started by hand with five cores (-j 5). The first runs of releases
 1.3.1 and 2.1.1 were stopped and run again from the start, because a
 layout check had rebuilt their final DEFs under them, with the same
 content (its timing excerpts came out the same to 0.1 ps).
@@ -171,6 +172,31 @@ depth and clock insertion. Insertion and skew lie within 1 ps of the
 mended releases', but clk_adc in release 2.1.1 at 1.256 ns against
 1.252 ns, where rerouted nets pass its wires.
 
-Not run: the release runs of the three configurations (``--release``),
-and a fresh clone's ``make signoff`` of all ten configurations, which
-would take about four hours at this machine's load.
+Review
+------
+
+A review of the mend after these runs (design review, section Reacquire
+mend) found the edit script blind to a buffer between the toggle and both
+its XOR and the compare (R1), and cancel_sweep's reacquire aim one cycle
+late on the mended RTL (R2). On a copy of release 1.4.1's start with such
+a buffer (``tests/cases/damage_reacquire.tcl``) the earlier script wrote
+one edit, toggle_seen's D alone, and no error. The script now stops::
+
+   reacquire edits: damage_toggle_buffer, which reads the toggle, also drives _28768_/A
+
+and the same on the copies of releases 1.3 and 2.1 (``make GRADE=...
+fix-edit-check``). Rebuilt with it, the three final DEFs came out byte for
+byte as signed off (409b4455..., 82e2f53d..., c7c71cda...). With
+REACQUIRE_CYCLES = 5 the cancel_sweep run on the mended RTL, in the
+simulator with the unit testbenches' models, gave BENCH PASS on all
+three, with the reacquire trials straddling the end of the sweep::
+
+   reacquire aimed -3 cycles from the end of the sweep (write lands at -2): last sweep kept
+   reacquire aimed 3 cycles from the end of the sweep (write lands at 2): cancelled sweep published
+
+(release 1.4.2's RTL; -3 and +4 on release 1.3.1's at 6.4 ns, -3 and +3
+on release 2.1.1's). The sign-off runs above used the bench before this
+change.
+
+Not run: a fresh clone's ``make signoff`` of all ten configurations,
+which would take about four hours at this machine's load.
