@@ -349,6 +349,12 @@ signoff: gds views timing-reports $(POWER_CONFIG)
 	exit $$status
 endif
 
+# A mended release's layout does not read its synthesized netlist, which
+# its sign-off compares with
+ifneq ($(FIX_GRADE),)
+signoff: $(SYNTH_NETLIST)
+endif
+
 # Release 2.1's own goals: the clk_core tree cells of its clock report, and
 # the mean arrivals of its layout checks against those of release 2.0's
 ifeq ($(GRADE),4sram_recovery)
