@@ -4,14 +4,132 @@ cuyahoga-ifc release notes
 
 cuyahoga-ifc is the two-branch IF space-diversity combiner of a long-haul
 microwave backhaul receiver, in IHP SG13G2. Its clk_core runs at 140 MHz
-in every release but the 156.25 MHz grade. Release 1.4.1 goes into the
-modem chip at 140 MHz. Release 1.3 goes into the chip whose demodulator
-runs at 156.25 MHz. Release 2.1 goes into the smaller chip with four SRAM
-macros in place of release 2.0, whose netlist and floorplan it keeps
-(integration notes, section Release 2.0, the four-SRAM derivative).
-Releases 1.0, 1.1, 1.2, 1.4 and 2.0 are the bases of later releases and
-are not integrated. make still builds releases 1.1 to 2.1 from one
-checkout, and release 1.0 from its own commit (section Release 1.0).
+in every release but the 156.25 MHz grade. Release 1.4.2 goes into the
+modem chip at 140 MHz. Release 1.3.1 goes into the chip whose demodulator
+runs at 156.25 MHz. Release 2.1.1 goes into the smaller chip with four
+SRAM macros, with the netlist and floorplan of release 2.0 (integration
+notes, section Release 2.0, the four-SRAM derivative). Each of the three
+is the layout of release 1.4.1, 1.3 or 2.1 with the reacquire mend in
+metal only. Releases 1.0 to 1.4.1, 1.3, 2.0 and 2.1 are the bases of
+later releases and are not integrated. make still builds releases 1.1 to
+2.1.1 from one checkout, and release 1.0 from its own commit (section
+Release 1.0).
+
+Releases 1.4.2, 1.3.1 and 2.1.1, the reacquire mend
+===================================================
+
+A reacquire command written in the settings bank that ends IDLE starts
+acquisition once in these releases, as the specification gives (section
+Branch power, fade and the supervisor) and the interface lists under
+Where requests meet. In every earlier release the core's copy of the
+reacquire toggle changed one clk_core cycle after the rest of its bank.
+A write of CONTROL = 0x0101 from IDLE, with acquisition disabled or in
+manual mode, then started acquisition from IDLE and again on the command
+one cycle later, and ACQUISITIONS rose by 2.
+
+The core now hands the supervisor the next state of its toggle
+(``eco/reacquire_rtl.patch``), and the bench's registers run checks the
+write from IDLE in both cases (``eco/reacquire_bench.patch``). Both are
+patches on the RTL and bench of each mended release. On each layout the
+supervisor's pins that read the toggle move to the net of its next state
+(``flow/reacquire_edits.tcl``), and only the touched nets are routed
+again, on Metal1 to Metal4, with every other net held. No cell is added,
+moved, resized or removed, and TopVia1 and the layers above keep every
+shape. Release 1.4.2 also drives the command's wire from the spare
+buffer of island spare_i16, because release 1.4.1 places the command
+logic 121 um from the toggle's own XOR and leaves 0.443 ns on the
+supervisor's
+restart path, which the pins moved alone would overdraw by 6.5 ps.
+Release 2.1.1 routes again the 25 nets around the supervisor's copy of
+the toggle, whose data and scan pins had shared a wire
+(``runs/release_reacquire.rst``).
+
+You build the three releases with ``make GRADE=reacquire``, ``make
+GRADE=156_reacquire`` and ``make GRADE=4sram_reacquire`` and a target, in
+``build/grade_reacquire/``, ``build/grade_156_reacquire/`` and
+``build/grade_4sram_reacquire/``. make first builds the release that each
+mends, and the edit stage checks that release's final DEF against its
+released sha256. ``gds views`` writes the hand-off views. The releases
+sign off with ``signoff/cuyahoga_ifc_reacquire.toml``,
+``signoff/cuyahoga_ifc_156_reacquire.toml`` and
+``signoff/cuyahoga_ifc_4sram_reacquire.toml``, whose [frozen] tables
+keep the ports, pins, pin order, outline, clock tree, placement and the
+layers from TopVia1 up of the mended release, and whose goals allow no
+cell added, moved, resized or removed.
+
+Sign-off of releases 1.4.2, 1.3.1 and 2.1.1
+-------------------------------------------
+
+The three releases are signed off. Each gave SIGNOFF PASS with 30 checks
+in the working tree at ba97ed4, and the first rows of their record in
+``runs/signoff.csv`` come from those runs (``runs/release_reacquire.rst``).
+No cell is added, moved, resized or removed. The project's checks pass on
+all three layouts, and their insertion, skew and port slacks lie within
+1 ps of the mended releases', but clk_adc in release 2.1.1 at 1.256 ns
+against 1.252 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Release 1.4.2
+     - Release 1.3.1
+     - Release 2.1.1
+   * - Mended release
+     - 1.4.1
+     - 1.3
+     - 2.1
+   * - Setup, func and capture, slow corner
+     - 0.075 ns, against 0.443 ns
+     - 0.088 ns, as before
+     - 0.375 ns, as before
+   * - Worst hold (shift, fast corner)
+     - 0.068 ns, as before
+     - 0.075 ns, as before
+     - 0.071 ns, as before
+   * - Nets routed again
+     - 5
+     - 2
+     - 27
+   * - Power at the workload
+     - 54.592 mW, as before
+     - 57.869 mW, against 57.868 mW
+     - 55.695 mW, against 55.693 mW
+   * - Final DEF
+     - 409b4455...
+     - 82e2f53d...
+     - c7c71cda...
+
+A fresh clone of 1fd24c8, brought forward to eefb7f7, built the three
+releases and the releases that they mend from an empty build folder. The
+six final DEFs came out byte for byte as above and as released, and
+``make GRADE=reacquire signoff`` and the same for the other two gave
+SIGNOFF PASS with 31 checks each, their record checks among them, and
+every project check passed. The release runs of the three
+configurations (``--release``) then gave SIGNOFF PASS with 31 checks each
+in the same clone. ``make signoff`` of all ten
+configurations was not run at this commit.
+
+Open and weak points
+--------------------
+
+- Release 1.4.2 keeps 0.075 ns of setup slack at the slow corner, against
+  0.443 ns in release 1.4.1. Its worst path runs from the command logic
+  through the supervisor's restart into release 1.4.1's spare gates of the
+  first-snapshot fix, and rests on the spare buffer of spare_i16.
+- The bench checks a reacquire command in the bank that leaves IDLE. A
+  command in a bank that lets a fade end in the same cycle is not tested,
+  and the interface's row for a reacquire command in FADE does not name
+  that case.
+- The reference netlist of release 1.4.2 is synthesized without the wire
+  pricing of release 1.4.1's reference, so its synthesized cell count
+  (33,070) is not comparable with 31,998.
+- Release 2.0's resets_together run, with the unit testbenches' models of
+  the cells and SRAMs in the simulator, ends with status 1, because the
+  snapshot assertions fire before the first reset. Sign-off's runs of the
+  same test pass. This was seen on release 2.0's own RTL as well.
+
 
 Release 2.1, clock-tree recovery of the four-SRAM derivative
 ============================================================

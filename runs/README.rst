@@ -460,6 +460,16 @@ fill and taps.
      - 0
      - 692,442, 689,510, 694,910
      - release_reacquire.rst
+   * - Releases 1.4.2, 1.3.1 and 2.1.1, fresh clone
+     - 1fd24c8, brought forward to eefb7f7
+     - GDS, make GRADE=... signoff exit 0 for each, SIGNOFF PASS (31 checks); release runs SIGNOFF PASS (31 checks); DEFs as in the working tree
+     - 0.0746, 0.0877, 0.3753
+     - 0
+     - 0.0682, 0.0755, 0.0712
+     - 0
+     - 0
+     - 692,442, 689,510, 694,910
+     - release_reacquire.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced

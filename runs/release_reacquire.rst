@@ -198,5 +198,54 @@ three, with the reacquire trials straddling the end of the sweep::
 on release 2.1.1's). The sign-off runs above used the bench before this
 change.
 
+Fresh clone
+-----------
+
+A fresh clone of 1fd24c8 with an empty build folder built releases
+1.4.1, 1.3 and 2.1 one after another and then ran ``make GRADE=reacquire
+signoff`` and the same for the other two side by side. Each ended in
+about 4 minutes with exit status 2: sign-off failed on every check with
+``there is no file build/grade_reacquire/src/design.json``, because the
+layout of a mended release reads neither its patched sources nor its
+synthesized netlist, and nothing else had built them. The edit, start and
+damaged-copy checks and the project's layout checks had passed. The
+target now builds the synthesized netlist first (eefb7f7).
+
+The same clone, brought forward to eefb7f7, ran the three targets again
+on its build folder::
+
+   make GRADE=156_reacquire signoff rc=0 3479 s
+   make GRADE=4sram_reacquire signoff rc=0 3433 s
+   make GRADE=reacquire signoff rc=0 3661 s
+   SIGNOFF PASS cuyahoga_ifc-reacquire: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc_156-reacquire: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cuyahoga_ifc_4sram-reacquire: 31 passed; not applicable: rebuilt, levels, faults
+
+These runs used the bench with REACQUIRE_CYCLES = 5. Each ran with the
+record check, against the rows of the working tree's runs, and every
+project check passed, with the edit script stopping on
+the damaged copy and the metal stage on the changed start. The final DEFs
+of releases 1.4.1, 1.3 and 2.1 (0facfdbd..., 79f79be4..., ee0bb8ab...)
+and of the three mended releases (409b4455..., 82e2f53d..., c7c71cda...)
+came out byte for byte as in the working tree. The files under runs/
+that the targets write came out equal to the committed ones, and the
+clock tree reports ``clock_tree_reacquire.txt``,
+``clock_tree_156_reacquire.txt`` and ``clock_tree_4sram_reacquire.txt``,
+which the working tree had not written, are committed from the clone.
+They equal the mended releases' reports, but for clk_adc in release 2.1.1,
+whose arrivals are 3 to 5 ps later.
+
+The release run of each configuration followed in the same clone, each
+with its own output folder and five cores::
+
+   release run 4sram_reacquire rc=0 2068 s
+   release run 156_reacquire rc=0 2112 s
+   release run reacquire rc=0 2180 s
+   SIGNOFF PASS cuyahoga_ifc-reacquire: 31 passed; not applicable: rebuilt, levels, faults
+
+Releases 1.3.1 and 2.1.1 gave the same verdict with 31 checks. Each run
+noted that the kit's extra DRC rules are not run on a release of over
+10,000 cells, as for every earlier release run.
+
 Not run: a fresh clone's ``make signoff`` of all ten configurations,
 which would take about four hours at this machine's load.
