@@ -328,10 +328,10 @@ signoff: $(RELEASE_TARGETS)
 	$(MAKE) spares-clock-tree-report || status=1; \
 	$(MAKE) metal-clock-tree-report || status=1; \
 	wait; \
-	for run in signoff signoff_eco signoff_spares signoff_metal $(foreach grade,$(GRADES),signoff_grade_$(grade)) \
-	    signoff_grade_4sram_recovery $(foreach grade,reacquire $(GRADES),signoff_grade_$(grade)_reacquire); do \
-	  tail -n 3 $(BUILD)/$$run.log; \
-	  test "$$(cat $(BUILD)/$$run.rc)" = 0 || { echo "make: $$run failed"; status=1; }; \
+	for run in signoff signoff_eco signoff_spares signoff_metal signoff_grade_reacquire \
+	    $(foreach grade,$(GRADES),signoff_grade_$(grade) signoff_grade_$(grade)_reacquire) signoff_grade_4sram_recovery; do \
+	  if [ -f $(BUILD)/$$run.log ]; then tail -n 3 $(BUILD)/$$run.log; else echo "make: $$run wrote no log"; fi; \
+	  test "$$(cat $(BUILD)/$$run.rc 2>/dev/null)" = 0 || { echo "make: $$run failed"; status=1; }; \
 	done; \
 	exit $$status
 else
