@@ -104,7 +104,8 @@ fix-start-check: $(FIX_BASE_FLOW)/final.def
 	    > $(BUILD)/start_check/metal_edit.log 2>&1; then \
 	  echo "make: the metal stage took a changed start"; exit 1; fi
 	@grep -q 'the released layout has' $(BUILD)/start_check/metal_edit.log
-	@grep -h 'metal edit:' $(BUILD)/start_check/metal_edit.log
+	@grep -h 'metal edit:' $(BUILD)/start_check/metal_edit.log | sed 's/^/make: expected refusal: /'
+	@echo "make: $@ passed: the metal stage refused a changed copy of its start"
 .PHONY: fix-start-check
 
 # See the edit script stop on a copy of the start with a buffer between the
@@ -117,7 +118,8 @@ fix-edit-check: $(FIX_BASE_FLOW)/final.def
 	@if METAL_START_DEF=$(BUILD)/edit_check/start.def FLOW_RESULTS=$(BUILD)/edit_check \
 	    laypnr -no_splash -exit flow/reacquire_edits.tcl > $(BUILD)/edit_check/edits.log 2>&1; then \
 	  echo "make: the edit script took a toggle behind a buffer"; exit 1; fi
-	@grep -h 'which reads the toggle, also drives' $(BUILD)/edit_check/edits.log
+	@grep -h 'which reads the toggle, also drives' $(BUILD)/edit_check/edits.log | sed 's/^/make: expected refusal: /'
+	@echo "make: $@ passed: the edit script refused the damaged copy"
 .PHONY: fix-edit-check
 
 # Draw a mended release with the cells whose pins moved and the nets that
@@ -157,7 +159,8 @@ recovery-start-check: $(RELEASE_2P0_FLOW)/final.def
 	{ cat $(RELEASE_2P0_FLOW)/final.def; echo "# changed copy"; } > $(BUILD)/start_check/final.def
 	@if RELEASE_2P0_DEF=$(BUILD)/start_check/final.def tclsh flow/settings.tcl > $(BUILD)/start_check/settings.log 2>&1; then \
 	  echo "make: release 2.1's settings took a changed release 2.0 DEF"; exit 1; fi
-	@grep -h 'the released layout has' $(BUILD)/start_check/settings.log
+	@grep -h 'the released layout has' $(BUILD)/start_check/settings.log | sed 's/^/make: expected refusal: /'
+	@echo "make: $@ passed: the settings refused a changed copy of release 2.0's DEF"
 .PHONY: recovery-start-check
 else
 $(eval $(call layout_stage,setup,))
@@ -259,7 +262,8 @@ metal-start-check: $(SPARES_FLOW_DIR)/final.def
 	    > $(METAL_DIR)/start_check/metal_edit.log 2>&1; then \
 	  echo "make: the metal stage took a changed start"; exit 1; fi
 	@grep -q 'the released layout has' $(METAL_DIR)/start_check/metal_edit.log
-	@grep -h 'metal edit:' $(METAL_DIR)/start_check/metal_edit.log
+	@grep -h 'metal edit:' $(METAL_DIR)/start_check/metal_edit.log | sed 's/^/make: expected refusal: /'
+	@echo "make: $@ passed: the metal stage refused a changed copy of release 1.4's layout"
 
 # One island on a copy of release 1.2, as placed and with its flop wired
 # to a small clk_core leaf, scan_en and a chain, for the trial that
