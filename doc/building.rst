@@ -143,7 +143,13 @@ Targets
        releases 1.4.1, 1.3 and 2.1 in their lanes in the same way
        (``signoff/cuyahoga_ifc_reacquire.toml``,
        ``signoff/cuyahoga_ifc_156_reacquire.toml``,
-       ``signoff/cuyahoga_ifc_4sram_reacquire.toml``).
+       ``signoff/cuyahoga_ifc_4sram_reacquire.toml``). Each
+       configuration's run writes a log and its exit status to
+       ``build/``. The target ends with the last lines of the ten logs
+       and fails when a configuration failed or left no log. The start
+       checks print the refusal of a changed layout
+       that they test for on a line that begins with ``make: expected
+       refusal:``, followed by a line that says the check passed.
 
 Checks of make ci
 =================
