@@ -159,7 +159,7 @@ recovery-start-check: $(RELEASE_2P0_FLOW)/final.def
 	{ cat $(RELEASE_2P0_FLOW)/final.def; echo "# changed copy"; } > $(BUILD)/start_check/final.def
 	@if RELEASE_2P0_DEF=$(BUILD)/start_check/final.def tclsh flow/settings.tcl > $(BUILD)/start_check/settings.log 2>&1; then \
 	  echo "make: release 2.1's settings took a changed release 2.0 DEF"; exit 1; fi
-	@grep -h 'the released layout has' $(BUILD)/start_check/settings.log | sed 's/^/make: expected refusal: /'
+	@grep -h '^release 2.1: .* the released layout has' $(BUILD)/start_check/settings.log | sed 's/^/make: expected refusal: /'
 	@echo "make: $@ passed: the settings refused a changed copy of release 2.0's DEF"
 .PHONY: recovery-start-check
 else
