@@ -108,8 +108,10 @@ six final DEFs came out byte for byte as above and as released, and
 SIGNOFF PASS with 31 checks each, their record checks among them, and
 every project check passed. The release runs of the three
 configurations (``--release``) then gave SIGNOFF PASS with 31 checks each
-in the same clone. ``make signoff`` of all ten
-configurations was not run at this commit.
+in the same clone. A fresh clone of 28afaca then ran ``make signoff`` of
+all ten configurations. It rebuilt every final DEF byte for byte and gave
+SIGNOFF PASS for each, with every project check passed
+(``runs/signoff_15.rst``).
 
 Open and weak points
 --------------------
@@ -176,8 +178,9 @@ Release 2.1 is signed off by make signoff. Its record run in the working
 tree of 686da5a gave SIGNOFF PASS with 30 checks, and a fresh clone of
 fb94159 rebuilt its final DEF byte for byte (ee0bb8ab...) and gave SIGNOFF
 PASS with 31, beside SIGNOFF PASS for the six earlier configurations and
-every project check passed (``runs/signoff_14.rst``). The release runs of
-the seven configurations in that clone were not yet made.
+every project check passed (``runs/signoff_14.rst``). A fresh clone of
+28afaca gave the same with releases 1.4.2, 1.3.1 and 2.1.1 beside them
+(``runs/signoff_15.rst``). Release 2.1 has had no release run.
 
 Release 2.0 against release 2.1
 -------------------------------

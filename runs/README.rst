@@ -470,6 +470,16 @@ fill and taps.
      - 0
      - 692,442, 689,510, 694,910
      - release_reacquire.rst
+   * - make signoff, fresh clone, ten configurations
+     - 28afaca
+     - GDS, make signoff exit 0 in 2 h 38 min with SIGNOFF PASS for all ten and every project check passed; all ten final DEFs as released; release runs not run
+     - 0.0746, 0.0877, 0.3754 (releases 1.4.2, 1.3.1, 2.1.1)
+     - 0
+     - 0.0682, 0.0755, 0.0712
+     - 0
+     - 0
+     - 692,442, 689,510, 694,910
+     - signoff_15.rst
 
 Overflow counts global-routing edges over their real track count. Every
 routed run so far leaves one Metal2 edge one track over the reduced
@@ -545,3 +555,6 @@ fresh clone that rebuilt them) and their own ``timing_reacquire_*.txt``,
 the files of the same names with ``156_reacquire`` and
 ``4sram_reacquire``, written by the same targets with ``GRADE=reacquire``,
 ``GRADE=156_reacquire`` and ``GRADE=4sram_reacquire``.
+``signoff_14.rst`` records make signoff of releases 1.1 to 2.1 from a
+fresh clone of fb94159, and ``signoff_15.rst`` that of all ten
+configurations from a fresh clone of 28afaca.

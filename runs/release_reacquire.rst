@@ -248,4 +248,5 @@ noted that the kit's extra DRC rules are not run on a release of over
 10,000 cells, as for every earlier release run.
 
 Not run: a fresh clone's ``make signoff`` of all ten configurations,
-which would take about four hours at this machine's load.
+which would take about four hours at this machine's load. It was run
+later from a fresh clone of 28afaca (``signoff_15.rst``).

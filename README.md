@@ -60,7 +60,8 @@ ba97ed4 (`runs/release_reacquire.rst`), and from their `runs/timing_reacquire_MO
 and `runs/clock_insertion_reacquire.txt` and the files of the same names
 with `156_reacquire` and `4sram_reacquire`. The figures of releases 1.4.1,
 1.3, 2.1 and the earlier releases are in the release notes. A fresh clone
-of fb94159 rebuilt and signed off releases 1.1 to 2.1 (`runs/signoff_14.rst`).
+of 28afaca rebuilt all ten layouts byte for byte, and `make signoff` gave
+the same setup and hold figures (`runs/signoff_15.rst`).
 
 ## Releases
 
@@ -89,13 +90,13 @@ Closed:
 - Releases 1.4.2, 1.3.1 and 2.1.1 mend a reacquire command in the bank that ends IDLE, which started acquisition twice in every earlier release. Each gave SIGNOFF PASS with 30 checks in the working tree, in metal only with no cell added, moved, resized or removed, and every project check passed on its layout (`runs/release_reacquire.rst`). A fresh clone of 1fd24c8, brought forward to eefb7f7, rebuilt their layouts byte for byte, and `make GRADE=... signoff` and the release run of each gave SIGNOFF PASS with 31 checks, record included, with every project check passed.
 - The bench's check of that command fails on the RTL of releases 1.4.1, 1.3 and 2.0 and passes on the mended RTL (`tests/reacquire_miss.sh`, in CI for release 1.4.1).
 - Release 2.1 meets its own goals in its record run (`runs/release_2p1.rst`): 933 clk_core tree cells against at most 944 and 10.909 mW of clock power against 11.557 mW.
-- `make signoff` from a fresh clone of fb94159 ended with exit status 0 in 2 h 57 min, with SIGNOFF PASS for releases 1.1 to 2.1 and every project check passed (`runs/signoff_14.rst`). Their final DEFs came out byte for byte the same again in this work's builds.
+- `make signoff` from a fresh clone of 28afaca ended with exit status 0 in 2 h 38 min, with SIGNOFF PASS for all ten configurations, releases 1.1 to 2.1.1, and every project check passed. All ten final DEFs came out byte for byte as released (`runs/signoff_15.rst`).
 - The ECO of release 1.2, the spares of release 1.4 and the metal-only fix of release 1.4.1 meet their own goals (release notes, sections Release 1.2, output hold and Releases 1.4 and 1.4.1, spare cells and a fix in metal only).
-- No pending row is open. CI passed 28 of 28 checks in a clean clone of a4005fd in 1,008 s. It leaves out the layouts of releases 2.1, 1.4.2, 1.3.1 and 2.1.1, since their flows start from routed layouts.
+- No pending row is open. CI passed 28 of 28 checks in a clean clone of 9b180f7 in 713 s. It leaves out the layouts of releases 2.1, 1.4.2, 1.3.1 and 2.1.1, since their flows start from routed layouts.
 
 Open or weak points:
 
-- `make signoff` of all ten configurations was not run from a fresh clone of the commit that adds releases 1.4.2, 1.3.1 and 2.1.1, though their own targets and release runs were (`runs/release_reacquire.rst`). Releases 1.1 to 2.1 last had release runs in a fresh clone of 6170110, and release 2.1 none (`runs/signoff_13.rst`, `runs/signoff_14.rst`).
+- The release runs (`--release`) were not run in the clone of 28afaca. Releases 1.4.2, 1.3.1 and 2.1.1 last had theirs in a fresh clone of eefb7f7 (`runs/release_reacquire.rst`), releases 1.1 to 2.0 in one of 6170110 (`runs/signoff_13.rst`), and release 2.1 none.
 - Release 1.4.2 keeps 0.075 ns of setup slack at the slow corner, against 0.443 ns in release 1.4.1, on a path that rests on one spare buffer (release notes, section Releases 1.4.2, 1.3.1 and 2.1.1, the reacquire mend).
 - A reacquire command in a bank that lets a fade end in the same cycle is not tested, and the interface's row for a command in FADE does not name that case (the same section).
 - Release 1.4.2's reference netlist is synthesized without release 1.4.1's wire pricing (the same section).
