@@ -92,7 +92,7 @@ Closed:
 - Release 2.1 meets its own goals in its record run (`runs/release_2p1.rst`): 933 clk_core tree cells against at most 944 and 10.909 mW of clock power against 11.557 mW.
 - `make signoff` from a fresh clone of 28afaca ended with exit status 0 in 2 h 38 min, with SIGNOFF PASS for all ten configurations, releases 1.1 to 2.1.1, and every project check passed. All ten final DEFs came out byte for byte as released (`runs/signoff_15.rst`).
 - The ECO of release 1.2, the spares of release 1.4 and the metal-only fix of release 1.4.1 meet their own goals (release notes, sections Release 1.2, output hold and Releases 1.4 and 1.4.1, spare cells and a fix in metal only).
-- No pending row is open. CI passed 28 of 28 checks in a clean clone of 9b180f7 in 713 s. It leaves out the layouts of releases 2.1, 1.4.2, 1.3.1 and 2.1.1, since their flows start from routed layouts.
+- No pending row is open. CI passed 28 of 28 checks in a clean clone of 2432ba2 in 640 s. It leaves out the layouts of releases 2.1, 1.4.2, 1.3.1 and 2.1.1, since their flows start from routed layouts.
 
 Open or weak points:
 
